@@ -136,7 +136,7 @@ Y(q), with bit b of X(q) equal to x(q+b) (likewise Y). From the state:
 
    c1(q) = X0 xor Y0
    c2(q) = X4 xor X7 xor X18 xor Y4 xor Y6 xor Y17
-   x(q-1) = X24 xor X2            y(q-1) = Y24 xor Y3 xor Y2 xor Y1
+   x(q-1) = X24 xor X2            y(q-1) = Y24 xor Y2 xor Y1 xor Y0
 
 c2 is the sequence shifted by 16,777,232 chips, as the standard defines it
 (the model checks the taps against the shift). The code restarts from the
@@ -326,7 +326,7 @@ Final symbols (D2). For each component:
 
 A start-cut symbol whose frame symbol number matches a carried entry of the
 same user (tag = frame symbol number mod 16) adds it, zo = sat(zo + carry,
-16). The decoder receives f = sat(rnd(zo, 8), 8) for each component. An
+16). The decoder receives f = sat(zo, 8) for each component. An
 end-cut symbol is not sent; its zo goes into the carry table and is added
 in the next window, so every symbol reaches the decoder once, despread over
 all its chips. A start-cut symbol without a matching entry is sent with its
@@ -358,8 +358,8 @@ A window's list is accepted when
 * the window symbols add up to at most 512, sum of S_u <= 512.
 
 A user has at most 11 window symbols (SF 64, spread 127) and at most 5 in
-one engine, so 32 users always fit the store at SF 128 and above, and at
-SF 64 when the spread stays below 64 (10 symbols a user). Symbol traffic
+one engine, so 32 users need at most 352 slots and the last rule always
+holds within the others. Symbol traffic
 never binds. For a user and a pass each engine receives 1 + 5 symbol beats
 and 12 descriptor beats within the 4 x 128 / ``LANES`` cycles of the
 user's fingers, so the cycle count is

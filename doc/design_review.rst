@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan of the block was checked against the requirements before design
+work by working concrete cases through it. Each finding below was shown
+with a failing case, and the specification was changed as stated. A second
+set of cases (R-10 to R-15) came from a later reading of the plan and the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - A stream slot held the pass pipeline. The read issued just before the slot lost its data on the bank output to the stream read, and the held read register wrote last window's residual into four chips of the current window at every slot.
+     - high
+     - The slot is a bubble in every engine. No pass read is issued in it, the stream reads port A in the slot and writes port B two cycles later in the bubble's write stage, and no stage holds.
+     - every bench run (slots fall beside pass reads in every engine and pass) compared with the model; engine assertions on port B writers, read and write of one address, update latency
+   * - R-2
+     - A finger whose delay is not a multiple of SF touches 512 / SF + 1 symbols of the window, more with delay spread. 32 users at SF 64 needed up to 352 symbols against a 256-word store, and a symbol cut by the window edge was sent despread over part of its chips.
+     - high
+     - Window symbols are counted from the delays (S_u). The store holds two symbols a word (512). An end-cut symbol's D2 sum is carried and added in the next window, which sends it once.
+     - model tests of symbol counting and carries; bench cases edges and workload (spread up to 70 chips at SF 64) compared with the model, every decoder word once
+   * - R-3
+     - The plan accepted SF 4 users, whose partial sums (four a cycle into one single-port store) needed about 18,700 cycles a window and lost sums below SF 32.
+     - high
+     - Engines accumulate a user's weighted sums over its four fingers and send one sum a symbol. SF is limited to 64 to 256, where symbol traffic never binds, and the cycle formula is stated.
+     - bench cases lowsf and mixsf; workload run with its window_cycles figure
+   * - R-4
+     - After the last finger of the last user all four engines deliver their sums at once. A combiner one symbol wide took 13 cycles, over the 12 allowed, and a store read feeding an add did not fit the period.
+     - high
+     - Four combiner slices, one per engine, with store reads issued ahead. The stage-2 passes take users in descending order, so the turnaround user goes straight from the combiner to the engines.
+     - ``TURNAROUND`` register read by the bench (figure turnaround_cycles) and an RTL assertion, cases edges and edges2
+   * - R-5
+     - Residual energy summed on every R1 write counted a sample once for each finger that wrote it (63 N with 32 fingers on one sample index).
+     - medium
+     - Energy is summed only by the last enabled R1 finger of each sample index.
+     - model test with known noise and perfect cancellation; w2 compared through the bench cases
+   * - R-6
+     - A user-table write reached the core and rst_n fell before the acknowledge, so the access ended with PSLVERR although the word had changed. The end of a core reset was undefined as seen from APB.
+     - medium
+     - Such an access completes with PSLVERR, a write may have taken effect, and software reloads after a core reset. ``STATUS`` shows the core ready 4 ``pclk`` cycles after the synchronised rst_n rises.
+     - bench runs apb_core_reset and core_reset
+   * - R-7
+     - The weight table sat in the pclk domain and the core read it directly, so a write could be captured half old and half new, and presetn cleared the weights in mid-window.
+     - medium
+     - Weights in use are core registers, loaded through the handshake and switched in at a window start. presetn changes none of them.
+     - crossings check; bench run apb_reset with results equal to the model
+   * - R-8
+     - The far engines were named wrongly. Measured from the inside corner, engine 1 is nearest and engines 2 and 3 farthest, and a corridor register bought nothing at about 0.4 ns/mm.
+     - low
+     - Floorplan text restated, no corridor register, the four engines' bus paths matched.
+     - flat timing of each engine's bus paths
+   * - R-9
+     - The plan said every bank input has negative setup. Only address, data and mask do, and the enables need 0.3 to 1.0 ns.
+     - low
+     - Corrected in the specification. The period covers it.
+     - timing at both levels
+   * - R-10
+     - One user, one finger, no noise, s1 = +1, w1 = 1. R1 cancels the whole signal, D1 despreads zero, s2 = 0, and R2 puts the signal back.
+     - high
+     - Each D pass adds the user's own regeneration back, 2p a chip for the finger's own code, before the decision.
+     - model test of add-back; every bench case
+   * - R-11
+     - An SF 64 user with fingers at 60 and 70 chips has two end-cut symbols in one window, and one carry entry a user lost one.
+     - high
+     - Three carry entries a user, tagged with the frame symbol number.
+     - model test of the 60/70-chip user; bench case edges
+   * - R-12
+     - The long code restarts every 38,400 chips. A finger whose segment holds the frame boundary got a code that ran on past it.
+     - high
+     - The code state is computed for each finger and engine from the frame position, and the finger descriptor carries the wrap chip and the seed.
+     - model test of a wrap inside a segment; bench case edges
+   * - R-13
+     - With fingers at 60 and 70 chips at SF 64 an engine's segment touches four symbols, and the plan sized the engine for three.
+     - medium
+     - Up to five local symbols a segment (spread up to 127 chips at SF 64), five symbol beats a user.
+     - model test; bench case edges2 with that user last
+   * - R-14
+     - A core reset in the middle of a RAKE list left the next list paired with the wrong window, for good.
+     - high
+     - A window number on both input streams (``fe_window`` and the list header, marked by ``rake_fin_first``); lists are dropped until the number matches.
+     - bench run core_reset
+   * - R-15
+     - A user-table write between R1 and R2 changed a user's code, so R2 subtracted with another code than R1.
+     - high
+     - Two sets of 32 users. Writes to a set in use are refused, and ``CONTROL`` selects the set that the next list takes.
+     - bench run tables

@@ -1,0 +1,247 @@
+#!/usr/bin/env python3
+import pathlib
+import sys
+import textwrap
+
+import numpy as np
+
+from pic_model import ENGINES, STORE_SLOTS, UserEntry, Weights, finger_descriptor
+from scenario import Path, Scenario, UserSpec, random_users
+
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def workload():
+    generator = np.random.default_rng(101)
+    users = random_users(32, generator, spread=70, gain_range=(2.0, 16.0))
+    weights = Weights(stage1=112, tanh_shift=11, out_shift=0, z_shift=0,
+                      table=[160 - 6 * i for i in range(16)])
+    return Scenario(users, 6, weights, seed=101, noise=4.0)
+
+
+def edge_users(generator):
+    def path(sample, delay, low=5.0, high=16.0):
+        magnitude = np.exp(generator.uniform(np.log(low), np.log(high)))
+        return Path(True, sample, delay, magnitude * np.exp(1j * generator.uniform(0, 2 * np.pi)))
+
+    def off(sample):
+        return Path(False, sample, 0, 0j)
+
+    users = [
+        # fingers at 60 and 70 chips, two end-cut symbols a window
+        UserSpec(UserEntry(0x00F00D, 64, 5, 0), 100, [path(0, 60), path(1, 70), off(2), off(3)]),
+        # symbol boundary of the earliest finger on window and segment edges
+        UserSpec(UserEntry(0x03A001, 64, 12, 64 * 100 + 10), 100,
+                 [path(2, 10), path(3, 40), path(0, 75), path(1, 22)]),
+        # boundary of the latest finger on the edges
+        UserSpec(UserEntry(0x03A002, 64, 13, 64 * 230 + 70), 100,
+                 [path(1, 70), path(2, 0), path(3, 35), path(0, 64)]),
+        # boundaries one chip after and one chip before the edges
+        UserSpec(UserEntry(0x03A003, 64, 14, 64 * 7 + 33), 100,
+                 [path(3, 32), path(0, 50), off(1), off(2)]),
+        UserSpec(UserEntry(0x03A004, 64, 15, 64 * 31 + 100 - 1 - 64), 100,
+                 [path(0, 100), path(1, 100), path(2, 130), path(3, 170)]),
+        # every symbol cut by a segment edge
+        UserSpec(UserEntry(0x03A005, 128, 40, 128 * 50 + 64 + 20), 100,
+                 [path(1, 20), path(2, 30), path(3, 45), off(0)]),
+        # frame wrap inside engine 1 of window 2
+        UserSpec(UserEntry(0x03A006, 64, 33, 38400 - 512 * 2 - 128 - 77 + 40), 100,
+                 [path(0, 40), path(2, 90), path(3, 110), off(1)]),
+        # frame wrap on the edge of window 1
+        UserSpec(UserEntry(0x03A007, 128, 99, 38400 - 512), 100,
+                 [path(1, 0), path(0, 66), off(2), off(3)]),
+        UserSpec(UserEntry(0x03A008, 256, 201, 20000), 100,
+                 [path(2, 200), path(1, 255), path(0, 185), path(3, 230)]),
+        UserSpec(UserEntry(0x03A009, 64, 50, 64 * 400 + 63), 100,
+                 [path(3, 0), path(0, 69), path(1, 1), path(2, 68)]),
+    ]
+    return users
+
+
+def edges():
+    generator = np.random.default_rng(202)
+    users = edge_users(generator)
+    # zero delay, aligned with the window, last
+    users.append(UserSpec(UserEntry(0x03A00A, 64, 0, 64 * 555), 100,
+                          [Path(True, s, 0, 12 * np.exp(1j * (0.3 + 1.1 * s))) for s in range(4)]))
+    weights = Weights(stage1=128, tanh_shift=12, out_shift=0, z_shift=1,
+                      table=[120 + 3 * i for i in range(16)])
+    return Scenario(users, 4, weights, seed=202, noise=3.0)
+
+
+def edges2():
+    generator = np.random.default_rng(303)
+    users = edge_users(generator)
+    # spread 127 aligned for five symbols in every engine, last
+    users.append(UserSpec(UserEntry(0x03A00B, 64, 1, 64 * 300 + 127 + 40), 100,
+                          [Path(True, 0, 0, 9 + 4j), Path(True, 1, 127, -6 + 8j),
+                           Path(True, 2, 64, 3 - 10j), Path(True, 3, 100, -7 - 7j)]))
+    weights = Weights(stage1=100, tanh_shift=12, out_shift=1, z_shift=1,
+                      table=[200 - 9 * i for i in range(16)])
+    return Scenario(users, 4, weights, seed=303, noise=3.0)
+
+
+def lowsf():
+    generator = np.random.default_rng(404)
+    users = random_users(32, generator, spread=127, gain_range=(2.0, 16.0))
+    weights = Weights(stage1=136, tanh_shift=11, out_shift=0, z_shift=0,
+                      table=[90 + 5 * i for i in range(16)])
+    return Scenario(users, 3, weights, seed=404, noise=4.0)
+
+
+def mixsf():
+    generator = np.random.default_rng(505)
+    users = random_users(24, generator, spreading_factors=(64, 128, 256), spread=127,
+                         paths_enabled=0.6, gain_range=(2.5, 18.0))
+    weights = Weights(stage1=120, tanh_shift=12, out_shift=2, z_shift=1,
+                      table=[150 - 4 * i for i in range(16)])
+    return Scenario(users, 3, weights, seed=505, noise=4.0)
+
+
+def small():
+    users = [
+        UserSpec(UserEntry(0x2B1D07, 64, 21, 7000), 100,
+                 [Path(True, 0, 12, 24 - 11j), Path(True, 2, 30, -9 + 17j),
+                  Path(True, 1, 47, 13 + 6j), Path(False, 3, 0, 0j)]),
+        UserSpec(UserEntry(0x0913E5, 256, 150, 21111), 100,
+                 [Path(True, 3, 80, -30 + 8j), Path(True, 1, 81, 6 + 19j),
+                  Path(True, 0, 118, 10 - 14j), Path(True, 2, 95, 15 + 15j)]),
+    ]
+    weights = Weights(stage1=128, tanh_shift=15, out_shift=1, z_shift=4,
+                      table=[128 + 2 * i for i in range(16)])
+    return Scenario(users, 3, weights, seed=606, noise=3.0)
+
+
+def check_edges(scenario, outputs, last_counts):
+    results = [output[2] for output in outputs]
+    wraps = [finger_descriptor(state.entry, state.geometry, finger, e).wrap_chip
+             for result in results for state in result.users
+             for finger in state.fingers if finger.enable for e in range(ENGINES)]
+    assert any(0 < chip < 127 for chip in wraps)
+    for result in results:
+        users = result.users
+        assert sum(users[0].geometry.end_cut(k) for k in range(users[0].geometry.symbols)) == 2
+        assert (users[1].geometry.o - users[1].geometry.dmin) % 64 == 0
+        assert users[2].geometry.o == users[2].geometry.dmax
+        cut = users[5].geometry
+        assert all(sum(first <= k <= last for first, last in zip(cut.k_first, cut.k_last)) == 2
+                   for k in range(cut.symbols) if not cut.start_cut(k) and not cut.end_cut(k))
+        assert max(users[-1].geometry.counts) == last_counts
+    assert any(result.users[7].geometry.q0 == 0 for result in results)
+
+
+def write_hex(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def generate(root, name, scenario, last_counts=None):
+    model, outputs = scenario.run()
+    if last_counts is not None:
+        check_edges(scenario, outputs, last_counts)
+    apb = [address << 32 | data for address, data in scenario.apb_writes()]
+    fe = []
+    rake = []
+    res = []
+    dec = []
+    for w, (fe_words, list_words, result, leaving, decoder) in enumerate(outputs):
+        total = sum(state.geometry.symbols for state in result.users)
+        assert total <= STORE_SLOTS
+        fe += [(w % 16) << 68 | int(chip == 0) << 64 | word for chip, word in enumerate(fe_words)]
+        rake += [first << 64 | word for first, word in list_words]
+        if leaving is not None:
+            res += [int(chip == 0) << 64 | word for chip, word in enumerate(leaving)]
+        dec += [last << 32 | word for last, word in decoder]
+    counts = [len(apb), len(fe), len(rake), len(res), len(dec), scenario.windows, model.carry_misses]
+
+    folder = root / name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "apb.hex", apb, 11)
+    write_hex(folder / "fe.hex", fe, 18)
+    write_hex(folder / "rake.hex", rake, 17)
+    write_hex(folder / "res.hex", res, 17)
+    write_hex(folder / "dec.hex", dec, 9)
+    write_hex(folder / "counts.hex", counts, 8)
+
+    results = [output[2] for output in outputs]
+    print(f"{name}: {' '.join(str(count) for count in counts)},"
+          f" gain {[result.gain for result in results]},"
+          f" weight index {[result.weight_index for result in results]}", file=sys.stderr)
+    return counts
+
+
+README = """Testbench cases
+===============
+
+These cases are generated by ``model/gen_cases.py`` from the reference model
+with fixed seeds, and must not be edited by hand. Run ``python3
+model/gen_cases.py`` from the repository root to regenerate them.
+
+Every case folder holds the files below in ``$readmemh`` format, one word a
+line in hexadecimal, without address markers. Chip and list words are laid
+out as the interface description gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - digits
+     - line
+   * - ``apb.hex``
+     - 11
+     - APB write in the order the testbench must issue it: bits 43:32 byte address, 31:0 data
+   * - ``fe.hex``
+     - 18
+     - front-end chip: bits 71:68 window number, 64 ``fe_first``, 63:0 ``fe_data``
+   * - ``rake.hex``
+     - 17
+     - RAKE list word: bit 64 ``rake_fin_first``, 63:0 ``rake_fin_data``
+   * - ``res.hex``
+     - 17
+     - expected residual chip: bit 64 ``rake_res_first``, 63:0 ``rake_res_data``
+   * - ``dec.hex``
+     - 9
+     - expected decoder word: bit 32 ``dec_last``, 31:0 ``dec_data``
+   * - ``counts.hex``
+     - 8
+     - lines of apb, fe, rake, res and dec, then windows, then the expected ``ERRORS`` bits 15:0
+
+The user entries are written into set 1, then ``CONTROL`` selects it,
+because set 0 is in use after a reset and refuses writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - apb
+     - fe
+     - rake
+     - res
+     - dec
+     - windows
+     - carry misses
+{rows}
+
+{largest}
+"""
+
+
+def write_cases(root):
+    table = {
+        "workload": generate(root, "workload", workload()),
+        "edges": generate(root, "edges", edges(), last_counts=2),
+        "edges2": generate(root, "edges2", edges2(), last_counts=5),
+        "lowsf": generate(root, "lowsf", lowsf()),
+        "mixsf": generate(root, "mixsf", mixsf()),
+        "small": generate(root, "small", small()),
+    }
+    rows = "\n".join("   * - " + name + "\n" + "\n".join(f"     - {value}" for value in counts)
+                     for name, counts in table.items())
+    largest = [max(counts[i] for counts in table.values()) for i in range(5)]
+    text = textwrap.fill(f"The largest counts over all cases are apb {largest[0]}, fe {largest[1]},"
+                         f" rake {largest[2]}, res {largest[3]} and dec {largest[4]}, so arrays of"
+                         f" these sizes hold every case.", 76)
+    (root / "README.rst").write_text(README.format(rows=rows, largest=text))
+
+
+if __name__ == "__main__":
+    write_cases(CASES)
