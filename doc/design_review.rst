@@ -19,7 +19,7 @@ requirements.
    * - R-1
      - A stream slot held the pass pipeline. The read issued just before the slot lost its data on the bank output to the stream read, and the held read register wrote last window's residual into four chips of the current window at every slot.
      - high
-     - The slot is a bubble in every engine. No pass read is issued in it, the stream reads port A in the slot and writes port B two cycles later in the bubble's write stage, and no stage holds.
+     - The slot is a bubble in every engine. No pass read is issued in it, the stream reads port A in the slot and writes port B in the bubble's write stage, three cycles after its read, and no stage holds.
      - every bench run (slots fall beside pass reads in every engine and pass) compared with the model; engine assertions on port B writers, read and write of one address, update latency
    * - R-2
      - A finger whose delay is not a multiple of SF touches 512 / SF + 1 symbols of the window, more with delay spread. 32 users at SF 64 needed up to 352 symbols against a 256-word store, and a symbol cut by the window edge was sent despread over part of its chips.

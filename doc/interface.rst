@@ -400,7 +400,7 @@ Requests on one resource
    * - requests
      - outcome
    * - stream slot and pass read in one engine
-     - never together: a slot is a bubble in every engine; the stream reads port A in the slot and writes port B two cycles later, in the bubble's write stage, in the other buffer
+     - never together: a slot is a bubble in every engine; the stream reads port A in the slot and writes port B three cycles after that read, in the bubble's write stage, in the other buffer
    * - read and write of one bank address
      - never in one cycle; a residual update lands 3 cycles after its read is launched and the next finger reads the chip at least 32 cycles later
    * - APB access and core use of the user table
@@ -463,7 +463,7 @@ engine's port cycles.
    * - ``stm_res_valid``, ``stm_res_data``
      - out
      - 1, 64
-     - old residual of the chip, 4 cycles after the slot
+     - old residual of the chip, 5 cycles after the slot
    * - ``cmd_valid``, ``cmd_data``
      - in
      - 1, 64

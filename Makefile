@@ -1,0 +1,131 @@
+LEVEL ?= pic_engine
+THREADS ?= 4
+RTL_DIR ?= rtl
+BUILD ?= build/$(LEVEL)
+
+include flow/$(LEVEL)/config.mk
+
+export LEVEL TOP BUILD THREADS RTL_FILES MACROS HARD_BLOCKS SDC_FUNC SDC_SHIFT
+# ABC hangs on a long TMPDIR where TERM is unset, as in CI
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+PICTURE := openroad -gui -no_splash -exit
+HASHES := $(BUILD)/hashes
+LOGS := $(BUILD)/logs
+
+.PHONY: synth floorplan scan pdn global_place place views ci check clean FORCE
+FORCE:
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/2_scan.odb
+pdn: $(BUILD)/3_pdn.odb
+global_place: $(BUILD)/4_1_global_place.odb
+views: $(BUILD)/views.txt
+
+# A stage reruns when the content of its inputs changes: the hash file is rewritten only then,
+# and the stage's database depends on the hash file, not on the inputs' dates.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# stage command with its log and run time
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(LEVEL) into $(BUILD)"
+	@/usr/bin/time -f '$(1) %e s %M kB' -o $(LOGS)/$(1).time $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -30 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }
+	@cat $(LOGS)/$(1).time
+endef
+
+HARD_VIEWS := $(foreach block,$(HARD_BLOCKS),build/$(block)/$(block).lef build/$(block)/$(block)_slow.lib build/$(block)/$(block)_fast.lib)
+LEVEL_SCRIPTS := $(wildcard flow/$(LEVEL)/scan_stitch.tcl)
+COMMON := flow/common/setup.tcl flow/common/dont_use.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk $(HARD_VIEWS)
+
+$(HASHES)/synth: $(RTL_FILES) $(HARD_VIEWS) flow/common/synth.tcl flow/common/abc.script flow/common/dont_use.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk FORCE
+	$(call hash_inputs,$(TOP) $(MACROS) $(HARD_BLOCKS))
+
+$(BUILD)/1_synth.v: $(HASHES)/synth
+	$(call run_stage,1_synth,yosys -c flow/common/synth.tcl)
+
+$(HASHES)/floorplan: $(BUILD)/1_synth.v $(COMMON) flow/common/floorplan.tcl flow/common/tracks.tcl flow/$(LEVEL)/floorplan.tcl $(SDC_FUNC) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/2_floorplan.odb: $(HASHES)/floorplan
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/common/floorplan.tcl)
+
+$(HASHES)/scan: $(BUILD)/2_floorplan.odb $(COMMON) flow/common/scan_replace.tcl $(SDC_FUNC) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/2_scan.odb: $(HASHES)/scan
+	$(call run_stage,2_scan,$(OPENROAD) flow/common/scan_replace.tcl)
+
+$(HASHES)/pdn: $(BUILD)/2_scan.odb $(COMMON) flow/common/pdn.tcl flow/$(LEVEL)/pdn.tcl FORCE
+	$(call hash_inputs)
+
+$(BUILD)/3_pdn.odb: $(HASHES)/pdn
+	$(call run_stage,3_pdn,$(OPENROAD) flow/common/pdn.tcl)
+
+$(HASHES)/global_place: $(BUILD)/3_pdn.odb $(COMMON) flow/common/global_place.tcl flow/common/scan_stitch.tcl $(LEVEL_SCRIPTS) $(SDC_FUNC) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/4_1_global_place.odb: $(HASHES)/global_place
+	$(call run_stage,4_1_global_place,$(OPENROAD) flow/common/global_place.tcl)
+
+$(HASHES)/place: $(BUILD)/4_1_global_place.odb $(COMMON) flow/common/place.tcl flow/common/picture.tcl $(SDC_FUNC) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/4_place.odb: $(HASHES)/place
+	$(call run_stage,4_place,$(OPENROAD) flow/common/place.tcl)
+	$(call run_stage,4_place_picture,env STAGE=4_place QT_QPA_PLATFORM=offscreen $(PICTURE) flow/common/picture.tcl)
+
+# placed by hand: the set-up and layout checks as in CI, on the legal placement
+place: $(BUILD)/4_place.odb
+	$(call run_stage,place_func,env STAGE=4_place CHECK_SDC=$(SDC_FUNC) $(OPENROAD) flow/common/check_constraints.tcl)
+	$(call run_stage,place_shift,env STAGE=4_place CHECK_SDC=$(SDC_SHIFT) $(OPENROAD) flow/common/check_constraints.tcl)
+	$(call run_stage,place_layout,env STAGE=4_place $(OPENROAD) flow/common/check_layout.tcl)
+
+# Abstract and timing views of a hardened level for the level above, one corner a session. VIEW_STAGE
+# names the database that they come from, and views.txt records it.
+VIEW_STAGE ?= 4_place
+
+$(HASHES)/views: $(BUILD)/$(VIEW_STAGE).odb flow/common/views.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk $(SDC_FUNC) FORCE
+	$(call hash_inputs,$(VIEW_STAGE))
+
+$(BUILD)/views.txt: $(HASHES)/views
+	$(call run_stage,views_lef,env VIEW=lef VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/common/views.tcl)
+	$(call run_stage,views_slow,env VIEW=slow VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/common/views.tcl)
+	$(call run_stage,views_typ,env VIEW=typ VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/common/views.tcl)
+	$(call run_stage,views_fast,env VIEW=fast VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) flow/common/views.tcl)
+	@{ echo "$(TOP).lef, $(TOP)_slow.lib, $(TOP)_typ.lib and $(TOP)_fast.lib come from $(VIEW_STAGE).odb."; \
+	  case "$(VIEW_STAGE)" in [1-4]_*) \
+	    echo "That database is placed but not routed and has no clock tree: the timing views rest on"; \
+	    echo "placement estimates of the parasitics and ideal clocks, so every figure from them is an estimate.";; \
+	  esac; } > $@
+	@cat $@
+
+$(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_slow.lib $(BUILD)/$(TOP)_typ.lib $(BUILD)/$(TOP)_fast.lib: $(BUILD)/views.txt ;
+
+# a hardened block's views come from a make of its own level
+ifneq ($(HARD_BLOCKS),)
+.PHONY: hard_views
+$(HARD_VIEWS): hard_views ;
+hard_views:
+	@$(foreach block,$(HARD_BLOCKS),$(MAKE) --no-print-directory LEVEL=$(block) BUILD=build/$(block) views &&) true
+endif
+
+# CI: through global placement, then the set-up, placement and supply checks and the floorplan targets
+ci: $(BUILD)/4_1_global_place.odb
+	$(call run_stage,ci_func,env STAGE=4_1_global_place CHECK_SDC=$(SDC_FUNC) $(OPENROAD) flow/common/check_constraints.tcl)
+	$(call run_stage,ci_shift,env STAGE=4_1_global_place CHECK_SDC=$(SDC_SHIFT) $(OPENROAD) flow/common/check_constraints.tcl)
+	$(call run_stage,ci_layout,env STAGE=4_1_global_place $(OPENROAD) flow/common/check_layout.tcl)
+	$(call run_stage,ci_floorplan,env START_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/4_1_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl)
+
+check: $(BUILD)/4_place.odb
+	$(call run_stage,check_floorplan,env START_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl)
+
+clean:
+	rm -rf $(BUILD)
