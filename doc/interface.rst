@@ -511,7 +511,8 @@ cycles, so the engines stay in lockstep. For each user and pass it sends
 ``USER``, five ``SYMBOL`` beats (local 0 to 4, those at n_e and above
 zero), then for each finger ``FINGER0``, ``FINGER1``, ``FINGER2``. A window
 begins with ``WINDOW``. The ``USER`` beat of the next user follows only
-after ``prt_started`` for finger 0 of the current user, and a finger's
+after the ``FINGER2`` beat of the current user's fourth finger, because a
+finger takes its user's amplitudes at its ``FINGER0`` beat, and a finger's
 ``FINGER0`` only after ``prt_started`` of the finger before it. A finger
 starts in the first cycle that is not a slot after its ``FINGER2`` beat
 and its user's symbols are in, and after the finger before it has issued
@@ -529,5 +530,6 @@ its last read.
 
 In D passes the partial sums of a user leave in n_e consecutive cycles,
 local index ascending, at most 12 cycles after the user's fourth finger
-issued its last read. In R1 an energy word leaves at most 12 cycles after
+issued its last read. Engines in lockstep send local index i in the same
+cycle. In R1 an energy word leaves at most 12 cycles after
 each finger marked last of its sample index issued its last read.

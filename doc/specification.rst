@@ -102,10 +102,13 @@ rounded up to whole slots.
 
 At capacity (N = 32, ``LANES`` = 4) the four passes take 4 x 128 x 32 =
 16,384 pass cycles, which the slots stretch to 16,913. The fixed costs are
-the scheduler's start of the first user (at most 24 cycles), the stage
-turnaround with the first R2 finger's descriptor (at most 20 cycles) and the
-final combine of the last D2 user (at most 16 cycles). A window then needs
-at most 16,973 cycles of the 18,432 allowed, which leaves 1,459 cycles (8%).
+the scheduler's start of the first user (27 cycles, set by filling the first
+user's 11 symbols), the gap between D1 and R2 (27 cycles: the engine's
+partial-sum latency of 9, the arrival of five sums and the 13 cycles of the
+combiner and the first R2 descriptor), and the final combine of the last
+D2 user (9 cycles). With up to 17 cycles lost where a slot falls on a
+pass change, a window needs at most 16,993 cycles of the 18,432 allowed,
+which leaves 1,439 cycles (8%).
 
 The stream needs 512 slots a window out of 576, so the load of a window
 never holds processing while the front end and the secondary RAKE keep up.
@@ -366,7 +369,7 @@ user's fingers, so the cycle count is
 
 .. code-block:: text
 
-   cycles = ceil(16 N x 128 / LANES x 32 / 31) + 60
+   cycles = ceil(16 N x 128 / LANES x 32 / 31) + 80
 
 for every accepted list. A list that breaks a rule gives undefined symbols
 for the users concerned and sets ``ERRORS``; the residual of users that keep
@@ -396,8 +399,11 @@ the core side has finished the old one.
 The APB side treats the core as out of reset 4 ``pclk`` cycles after its
 own synchronised view of ``rst_n`` rises, and shows it in ``STATUS``. A
 core-side access that starts while the core is in reset, or that is waiting
-when the core reset starts, completes with PSLVERR. ``rst_n`` must stay low
-for at least four ``pclk`` periods so that the APB side sees it.
+when the core reset starts, completes with PSLVERR. The APB side sees the
+fall of ``rst_n`` through its synchroniser, so an access answered within
+three ``pclk`` cycles after the fall may complete either way. ``rst_n``
+must stay low for at least four ``pclk`` periods so that the APB side sees
+it.
 
 Each engine synchronises ``rst_n`` itself. The top sends nothing to the
 engines for 16 cycles after its own release, so the engines are out of

@@ -1,0 +1,56 @@
+module top_carry_table
+  import pic_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic                            rotate,
+  input  logic                            commit,
+  input  logic [CARRY_ENTRIES-1:0]        commit_valid,
+  input  logic [CARRY_ENTRIES-1:0][35:0]  commit_data,
+  output logic [4:0]                      head_user,
+  output logic [CARRY_ENTRIES-1:0]        head_valid,
+  output logic [CARRY_ENTRIES-1:0][35:0]  head_data
+);
+
+  // a ring of one entry set per user, so every access is at the head and no
+  // flop needs a read or write multiplexer. position i holds user head - i, a
+  // rotation moves the head to the user below, and a commit replaces the
+  // leaving head user's set on its way to the tail.
+  localparam int USERS = MAX_USERS;
+
+  logic [USERS-1:0][CARRY_ENTRIES-1:0]       ring_valid;
+  logic [USERS-1:0][CARRY_ENTRIES-1:0][35:0] ring_data;
+  logic                                      ring_clk;
+
+  pic_clock_gate u_ring_gate (
+    .clk       (clk),
+    .enable    (rotate),
+    .scan_en   (scan_en),
+    .gated_clk (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_valid <= '0;
+    end else begin
+      ring_valid <= {commit ? commit_valid : ring_valid[0], ring_valid[USERS-1:1]};
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_data <= {commit ? commit_data : ring_data[0], ring_data[USERS-1:1]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_user <= '0;
+    end else if (rotate) begin
+      head_user <= head_user - 5'd1;
+    end
+  end
+
+  assign head_valid = ring_valid[0];
+  assign head_data = ring_data[0];
+
+endmodule

@@ -1,0 +1,67 @@
+module top_decision
+  import pic_tanh_pkg::*;
+(
+  input  logic        clk,
+  input  logic [25:0] sum_real,
+  input  logic [25:0] sum_quad,
+  input  logic [3:0]  z_shift,
+  input  logic [7:0]  gain,
+  output logic [15:0] symbol
+);
+
+  // floor(|Z| / 2^s) without a full-width negation, since for Z < 0 it is
+  // ~(Z >>> s) plus one when the bits shifted out are all zero
+  function automatic logic [11:0] magnitude(input logic [25:0] value, input logic [3:0] shift);
+    logic [25:0] shifted;
+    logic [25:0] dropped;
+    logic [12:0] level;
+    shifted = 26'($signed(value) >>> shift);
+    dropped = value & ~(26'h3FFFFFF << shift);
+    if (value[25]) begin
+      shifted = ~shifted;
+    end
+    level = 13'(shifted[11:0]) + 13'(value[25] && dropped == '0);
+    return shifted[25:12] != '0 || level[12] ? 12'hFFF : level[11:0];
+  endfunction
+
+  function automatic logic [7:0] scaled(input logic [11:0] value, input logic [7:0] factor);
+    logic [11:0] high;
+    high = 12'((20'(value) * 20'(factor)) >> 8);
+    return high[11:8] != '0 ? 8'hFF : high[7:0];
+  endfunction
+
+  function automatic logic [7:0] signed_tanh(input logic [7:0] t, input logic negative);
+    logic [7:0] value;
+    value = {1'b0, tanh_value(t)};
+    return negative ? -value : value;
+  endfunction
+
+  // z = min(|Z| / 2^ZS, 4095)
+  logic [11:0] level_real;
+  logic [11:0] level_quad;
+  logic [1:0]  sign_z;
+
+  always_ff @(posedge clk) begin
+    level_real <= magnitude(sum_real, z_shift);
+    level_quad <= magnitude(sum_quad, z_shift);
+    sign_z <= {sum_quad[25], sum_real[25]};
+  end
+
+  // t = min(255, z G / 2^8)
+  logic [7:0] index_real;
+  logic [7:0] index_quad;
+  logic [1:0] sign_t;
+
+  always_ff @(posedge clk) begin
+    index_real <= scaled(level_real, gain);
+    index_quad <= scaled(level_quad, gain);
+    sign_t <= sign_z;
+  end
+
+  // s2 = T[t] with the sign of Z
+  always_ff @(posedge clk) begin
+    symbol[7:0] <= signed_tanh(index_real, sign_t[0]);
+    symbol[15:8] <= signed_tanh(index_quad, sign_t[1]);
+  end
+
+endmodule

@@ -1,0 +1,1385 @@
+module pic_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int APB_LINES = 256;
+  localparam int FE_LINES = 4096;
+  localparam int RAKE_LINES = 4096;
+  localparam int RES_LINES = 4096;
+  localparam int DEC_LINES = 4096;
+  localparam int LANES = 4;
+  localparam real PCLK_PERIOD = 20.0;
+  localparam real PCLK_PHASE = 3.7;
+  // Inputs change a little after the clock edge, because the dut's gated and
+  // buffered clocks would see a change made at the edge in the same time step.
+  localparam real DRIVE_DELAY = 1.0;
+  localparam real APB_DRIVE_DELAY = 2.0;
+  localparam int APB_TIMEOUT = 2000;
+  localparam int PROGRESS_TIMEOUT = 80000;
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h004;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h010;
+  localparam logic [11:0] ADDRESS_STAGE1_WEIGHT = 12'h014;
+  localparam logic [11:0] ADDRESS_TANH_SHIFT = 12'h018;
+  localparam logic [11:0] ADDRESS_OUT_SHIFT = 12'h01c;
+  localparam logic [11:0] ADDRESS_Z_SHIFT = 12'h020;
+  localparam logic [11:0] ADDRESS_WEIGHT = 12'h040;
+  localparam logic [11:0] ADDRESS_WINDOWS = 12'h080;
+  localparam logic [11:0] ADDRESS_TURNAROUND = 12'h084;
+  localparam logic [11:0] ADDRESS_WINDOW_CYCLES = 12'h088;
+  localparam logic [11:0] ADDRESS_ERRORS = 12'h08c;
+  localparam logic [11:0] ADDRESS_USER = 12'h800;
+  localparam logic [31:0] ID_VALUE = 32'h5049_4301;
+
+  typedef enum int {EXPECT_OKAY, EXPECT_ERROR, EXPECT_EITHER} response_t;
+
+  // clocks
+  real clk_period = 7.2338;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // pclk starts at an odd phase to keep its edges away from clk
+  initial begin
+    #(PCLK_PHASE);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD / 2.0);
+    end
+  end
+
+  function automatic logic pclk_edge_now();
+    real cycles;
+    cycles = ($realtime - PCLK_PHASE) / PCLK_PERIOD;
+    return cycles - $floor(cycles + 0.0001) < 0.0001;
+  endfunction
+
+  // dut
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic fe_valid;
+  logic fe_first;
+  logic [3:0] fe_window;
+  logic [63:0] fe_data;
+  logic fe_ready;
+  logic rake_fin_valid;
+  logic rake_fin_first;
+  logic [63:0] rake_fin_data;
+  logic rake_fin_ready;
+  logic rake_res_valid;
+  logic rake_res_first;
+  logic [63:0] rake_res_data;
+  logic rake_res_ready;
+  logic dec_valid;
+  logic dec_last;
+  logic [31:0] dec_data;
+  logic dec_ready;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [8:0] scan_out;
+
+  // delayed input drives
+  logic fe_valid_drive = 1'b0;
+  logic fe_first_drive = 1'b0;
+  logic [3:0] fe_window_drive = '0;
+  logic [63:0] fe_data_drive = '0;
+  logic rake_fin_valid_drive = 1'b0;
+  logic rake_fin_first_drive = 1'b0;
+  logic [63:0] rake_fin_data_drive = '0;
+  logic rake_res_ready_drive = 1'b1;
+  logic dec_ready_drive = 1'b1;
+  logic apb_psel_drive = 1'b0;
+  logic apb_penable_drive = 1'b0;
+  logic apb_pwrite_drive = 1'b0;
+  logic [11:0] apb_paddr_drive = '0;
+  logic [31:0] apb_pwdata_drive = '0;
+
+  assign #(DRIVE_DELAY) fe_valid = fe_valid_drive;
+  assign #(DRIVE_DELAY) fe_window = fe_window_drive;
+  assign #(DRIVE_DELAY) fe_first = fe_first_drive;
+  assign #(DRIVE_DELAY) fe_data = fe_data_drive;
+  assign #(DRIVE_DELAY) rake_fin_valid = rake_fin_valid_drive;
+  assign #(DRIVE_DELAY) rake_fin_first = rake_fin_first_drive;
+  assign #(DRIVE_DELAY) rake_fin_data = rake_fin_data_drive;
+  assign #(DRIVE_DELAY) rake_res_ready = rake_res_ready_drive;
+  assign #(DRIVE_DELAY) dec_ready = dec_ready_drive;
+  assign #(APB_DRIVE_DELAY) apb_psel = apb_psel_drive;
+  assign #(APB_DRIVE_DELAY) apb_penable = apb_penable_drive;
+  assign #(APB_DRIVE_DELAY) apb_pwrite = apb_pwrite_drive;
+  assign #(APB_DRIVE_DELAY) apb_paddr = apb_paddr_drive;
+  assign #(APB_DRIVE_DELAY) apb_pwdata = apb_pwdata_drive;
+
+  pic_top dut (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(9'd0),
+    .scan_out(scan_out),
+    .fe_valid(fe_valid),
+    .fe_first(fe_first),
+    .fe_window(fe_window),
+    .fe_data(fe_data),
+    .fe_ready(fe_ready),
+    .rake_fin_valid(rake_fin_valid),
+    .rake_fin_first(rake_fin_first),
+    .rake_fin_data(rake_fin_data),
+    .rake_fin_ready(rake_fin_ready),
+    .rake_res_valid(rake_res_valid),
+    .rake_res_first(rake_res_first),
+    .rake_res_data(rake_res_data),
+    .rake_res_ready(rake_res_ready),
+    .dec_valid(dec_valid),
+    .dec_last(dec_last),
+    .dec_data(dec_data),
+    .dec_ready(dec_ready),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  int checker_errors;
+
+  pic_port_checker port_checker (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .fe_ready(fe_ready),
+    .rake_fin_ready(rake_fin_ready),
+    .rake_res_valid(rake_res_valid),
+    .rake_res_first(rake_res_first),
+    .rake_res_data(rake_res_data),
+    .rake_res_ready(rake_res_ready),
+    .dec_valid(dec_valid),
+    .dec_last(dec_last),
+    .dec_data(dec_data),
+    .dec_ready(dec_ready),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .errors(checker_errors)
+  );
+
+  // reporting
+  int bench_errors = 0;
+
+  task automatic finish_run();
+    int total;
+    total = bench_errors + checker_errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    bench_errors = bench_errors + 1;
+    if (bench_errors <= 30)
+      $display("BENCH FAIL: %0.3f ns: %s", $realtime, message);
+    if (bench_errors + checker_errors >= 200) begin
+      $display("BENCH FAIL: too many errors, run stopped");
+      finish_run();
+    end
+  endtask
+
+  function automatic int unsigned random_below(inout logic [31:0] state, input int unsigned limit);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state % limit;
+  endfunction
+
+  // case files
+  logic [43:0] apb_lines [APB_LINES];
+  logic [71:0] fe_lines [FE_LINES];
+  logic [64:0] rake_lines [RAKE_LINES];
+  logic [64:0] res_lines [RES_LINES];
+  logic [32:0] dec_lines [DEC_LINES];
+  logic [31:0] count_lines [8];
+
+  int apb_count = 0;
+  int fe_count = 0;
+  int rake_count = 0;
+  int res_count = 0;
+  int dec_count = 0;
+  int window_count = 0;
+  logic [15:0] expected_carry_misses = '0;
+  int expected_last_words = 0;
+  int last_window_users = 0;
+  int second_header = 0;
+
+  task automatic load_case(input string name);
+    string directory;
+    logic [3:0] last_window;
+    int headers;
+
+    directory = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 8; i++)
+      count_lines[i] = '1;
+    $readmemh({directory, "counts.hex"}, count_lines);
+    for (int i = 0; i < 7; i++) begin
+      if (count_lines[i] === '1 || $isunknown(count_lines[i])) begin
+        fail($sformatf("%scounts.hex has no line %0d", directory, i + 1));
+        finish_run();
+      end
+    end
+    apb_count = count_lines[0];
+    fe_count = count_lines[1];
+    rake_count = count_lines[2];
+    res_count = count_lines[3];
+    dec_count = count_lines[4];
+    window_count = count_lines[5];
+    expected_carry_misses = count_lines[6][15:0];
+    if (apb_count > APB_LINES || fe_count > FE_LINES || rake_count > RAKE_LINES
+        || res_count > RES_LINES || dec_count > DEC_LINES || fe_count == 0 || rake_count == 0
+        || window_count == 0) begin
+      fail($sformatf("case %s does not fit the bench: %0d %0d %0d %0d %0d lines, %0d windows", name,
+                     apb_count, fe_count, rake_count, res_count, dec_count, window_count));
+      finish_run();
+    end
+
+    // all ones is no legal line, so it marks the ends of the files
+    for (int i = 0; i < FE_LINES; i++) begin
+      apb_lines[i % APB_LINES] = '1;
+      fe_lines[i] = '1;
+      rake_lines[i] = '1;
+      res_lines[i] = '1;
+      dec_lines[i] = '1;
+    end
+    if (apb_count > 0)
+      $readmemh({directory, "apb.hex"}, apb_lines);
+    $readmemh({directory, "fe.hex"}, fe_lines);
+    $readmemh({directory, "rake.hex"}, rake_lines);
+    if (res_count > 0)
+      $readmemh({directory, "res.hex"}, res_lines);
+    if (dec_count > 0)
+      $readmemh({directory, "dec.hex"}, dec_lines);
+    if ((apb_count > 0 && apb_lines[apb_count - 1] === '1) || (apb_count < APB_LINES && apb_lines[apb_count] !== '1))
+      fail("apb.hex does not hold the counted lines");
+    if (fe_lines[fe_count - 1] === '1 || (fe_count < FE_LINES && fe_lines[fe_count] !== '1))
+      fail("fe.hex does not hold the counted lines");
+    if (rake_lines[rake_count - 1] === '1 || (rake_count < RAKE_LINES && rake_lines[rake_count] !== '1))
+      fail("rake.hex does not hold the counted lines");
+    if ((res_count > 0 && res_lines[res_count - 1] === '1) || (res_count < RES_LINES && res_lines[res_count] !== '1))
+      fail("res.hex does not hold the counted lines");
+    if ((dec_count > 0 && dec_lines[dec_count - 1] === '1) || (dec_count < DEC_LINES && dec_lines[dec_count] !== '1))
+      fail("dec.hex does not hold the counted lines");
+
+    // figures derived from the files
+    expected_last_words = 0;
+    for (int i = 0; i < dec_count; i++)
+      if (dec_lines[i][32])
+        expected_last_words = expected_last_words + 1;
+    last_window = fe_lines[fe_count - 1][71:68];
+    last_window_users = 0;
+    headers = 0;
+    second_header = rake_count;
+    for (int i = 0; i < rake_count; i++) begin
+      if (rake_lines[i][64]) begin
+        headers = headers + 1;
+        if (headers == 2)
+          second_header = i;
+        if (rake_lines[i][3:0] == last_window)
+          last_window_users = int'(rake_lines[i][9:4]);
+      end
+    end
+    $display("case %s: %0d windows, %0d chips, %0d list words, %0d residual chips, %0d decoder words",
+             name, window_count, fe_count, rake_count, res_count, dec_count);
+  endtask
+
+  // front-end source
+  logic fe_enable = 1'b0;
+  logic fe_bursty = 1'b0;
+  int fe_index = 0;
+  int fe_restart_request = 0;
+  int fe_restart_done = 0;
+  int fe_gap = 0;
+  logic [31:0] fe_random = 32'h2545_f491;
+
+  always @(posedge clk) begin
+    logic [71:0] line;
+
+    if (fe_valid && fe_ready)
+      fe_index = fe_index + 1;
+    if (fe_restart_done != fe_restart_request) begin
+      fe_index = 0;
+      fe_gap = 0;
+      fe_restart_done = fe_restart_request;
+    end
+
+    if (fe_valid && !fe_ready && fe_enable) begin
+      fe_valid_drive = 1'b1;
+    end else if (fe_gap > 0) begin
+      fe_gap = fe_gap - 1;
+      fe_valid_drive = 1'b0;
+    end else begin
+      fe_valid_drive = fe_enable && fe_index < fe_count;
+      if (fe_bursty && random_below(fe_random, 100) < 40)
+        fe_gap = 1 + random_below(fe_random, 150);
+    end
+
+    line = fe_lines[fe_index < FE_LINES ? fe_index : 0];
+    fe_window_drive = line[71:68];
+    fe_first_drive = line[64];
+    fe_data_drive = line[63:0];
+  end
+
+  // rake list source
+  logic rake_enable = 1'b0;
+  logic rake_bursty = 1'b0;
+  int rake_index = 0;
+  int rake_restart_request = 0;
+  int rake_restart_done = 0;
+  int rake_gap = 0;
+  logic [31:0] rake_random = 32'h9e37_79b9;
+
+  always @(posedge clk) begin
+    logic [64:0] line;
+
+    if (rake_fin_valid && rake_fin_ready)
+      rake_index = rake_index + 1;
+    if (rake_restart_done != rake_restart_request) begin
+      rake_index = 0;
+      rake_gap = 0;
+      rake_restart_done = rake_restart_request;
+    end
+
+    if (rake_fin_valid && !rake_fin_ready && rake_enable) begin
+      rake_fin_valid_drive = 1'b1;
+    end else if (rake_gap > 0) begin
+      rake_gap = rake_gap - 1;
+      rake_fin_valid_drive = 1'b0;
+    end else begin
+      rake_fin_valid_drive = rake_enable && rake_index < rake_count;
+      if (rake_bursty && random_below(rake_random, 100) < 30)
+        rake_gap = 1 + random_below(rake_random, 40);
+    end
+
+    line = rake_lines[rake_index < RAKE_LINES ? rake_index : 0];
+    rake_fin_first_drive = line[64];
+    rake_fin_data_drive = line[63:0];
+  end
+
+  // outputs count from the first reset on
+  logic outputs_judged = 1'b0;
+
+  // residual sink
+  logic res_stall = 1'b0;
+  int res_index = 0;
+  int res_restart_request = 0;
+  int res_restart_done = 0;
+  int res_hold = 0;
+  logic [31:0] res_random = 32'h6a09_e667;
+
+  always @(posedge clk) begin
+    if (res_restart_done != res_restart_request) begin
+      res_index = 0;
+      res_restart_done = res_restart_request;
+    end
+
+    if (outputs_judged && rake_res_valid && rake_res_ready) begin
+      if (res_index >= res_count)
+        fail($sformatf("residual chip %0d beyond the %0d expected", res_index, res_count));
+      else if ({rake_res_first, rake_res_data} !== res_lines[res_index])
+        fail($sformatf("residual chip %0d (window %0d chip %0d): got first %b data %h, expected first %b data %h",
+                       res_index, res_index / 512, res_index % 512, rake_res_first, rake_res_data,
+                       res_lines[res_index][64], res_lines[res_index][63:0]));
+      res_index = res_index + 1;
+    end
+
+    if (!res_stall) begin
+      rake_res_ready_drive = 1'b1;
+    end else if (res_hold > 0) begin
+      res_hold = res_hold - 1;
+      rake_res_ready_drive = 1'b0;
+    end else if (random_below(res_random, 5000) == 0) begin
+      res_hold = 200 + random_below(res_random, 1300);
+      rake_res_ready_drive = 1'b0;
+    end else begin
+      rake_res_ready_drive = random_below(res_random, 100) >= 25;
+    end
+  end
+
+  // decoder sink
+  logic dec_stall = 1'b0;
+  int dec_index = 0;
+  int dec_restart_request = 0;
+  int dec_restart_done = 0;
+  int dec_hold = 0;
+  logic [31:0] dec_random = 32'hbb67_ae85;
+  longint dec_cycle = 0;
+  int completions = 0;
+  longint completion_cycle [64];
+
+  always @(posedge clk) begin
+    dec_cycle = dec_cycle + 1;
+    if (dec_restart_done != dec_restart_request) begin
+      dec_index = 0;
+      completions = 0;
+      dec_restart_done = dec_restart_request;
+    end
+
+    if (outputs_judged && dec_valid && dec_ready) begin
+      if (dec_index >= dec_count)
+        fail($sformatf("decoder word %0d beyond the %0d expected", dec_index, dec_count));
+      else if ({dec_last, dec_data} !== dec_lines[dec_index])
+        fail($sformatf("decoder word %0d: got last %b user %0d symbol %0d I %0d Q %0d, expected last %b user %0d symbol %0d I %0d Q %0d",
+                       dec_index, dec_last, dec_data[20:16], dec_data[31:21],
+                       $signed(dec_data[7:0]), $signed(dec_data[15:8]),
+                       dec_lines[dec_index][32], dec_lines[dec_index][20:16], dec_lines[dec_index][31:21],
+                       $signed(dec_lines[dec_index][7:0]), $signed(dec_lines[dec_index][15:8])));
+      dec_index = dec_index + 1;
+      if (dec_last) begin
+        if (completions < 64)
+          completion_cycle[completions] = dec_cycle;
+        completions = completions + 1;
+      end
+    end
+
+    if (!dec_stall) begin
+      dec_ready_drive = 1'b1;
+    end else if (dec_hold > 0) begin
+      dec_hold = dec_hold - 1;
+      dec_ready_drive = 1'b0;
+    end else if (random_below(dec_random, 4000) == 0) begin
+      dec_hold = 100 + random_below(dec_random, 900);
+      dec_ready_drive = 1'b0;
+    end else begin
+      dec_ready_drive = random_below(dec_random, 100) >= 35;
+    end
+  end
+
+  // watchdog
+  int apb_completions = 0;
+  int apb_completions_seen = 0;
+  int idle_cycles = 0;
+  longint cycle_limit = 64'd3000000;
+  longint cycles = 0;
+
+  always @(posedge clk) begin
+    cycles = cycles + 1;
+    idle_cycles = idle_cycles + 1;
+    if ((fe_valid && fe_ready) || (rake_fin_valid && rake_fin_ready) || (rake_res_valid && rake_res_ready)
+        || (dec_valid && dec_ready))
+      idle_cycles = 0;
+
+    // apb traffic alone counts while the sources are off
+    if (!fe_enable && !rake_enable && apb_completions != apb_completions_seen)
+      idle_cycles = 0;
+    apb_completions_seen = apb_completions;
+    if (idle_cycles > PROGRESS_TIMEOUT || cycles > cycle_limit) begin
+      fail($sformatf("watchdog after %0d cycles: %0d of %0d chips, %0d of %0d list words, %0d of %0d residual chips, %0d of %0d decoder words",
+                     cycles, fe_index, fe_count, rake_index, rake_count, res_index, res_count, dec_index, dec_count));
+      finish_run();
+    end
+  end
+
+  // apb master
+  logic apb_active = 1'b0;
+  int apb_length = 0;
+  realtime apb_answered = 0.0;
+
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error, output logic aborted);
+    int waits;
+
+    if (!pclk_edge_now())
+      @(posedge pclk);
+    apb_active = 1'b1;
+    apb_psel_drive = 1'b1;
+    apb_penable_drive = 1'b0;
+    apb_pwrite_drive = write;
+    apb_paddr_drive = address;
+    apb_pwdata_drive = write ? data : 32'h0;
+    @(posedge pclk);
+    apb_penable_drive = 1'b1;
+
+    waits = 0;
+    aborted = 1'b0;
+    read_data = '0;
+    error = 1'b0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      waits = waits + 1;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("apb %s of 0x%03h not answered in %0d pclk cycles", access_name(write), address, waits));
+        aborted = 1'b1;
+        break;
+      end
+    end
+
+    if (!aborted) begin
+      read_data = apb_prdata;
+      error = apb_pslverr;
+      apb_completions = apb_completions + 1;
+      apb_answered = $realtime;
+    end
+    apb_psel_drive = 1'b0;
+    apb_penable_drive = 1'b0;
+    apb_active = 1'b0;
+    apb_length = waits + 2;
+  endtask
+
+  function automatic string answer_name(input logic error);
+    if (error)
+      return "PSLVERR";
+    return "OKAY";
+  endfunction
+
+  function automatic string access_name(input logic write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic string response_name(input response_t expected);
+    case (expected)
+      EXPECT_OKAY: return "OKAY";
+      EXPECT_ERROR: return "PSLVERR";
+      default: return "OKAY or PSLVERR";
+    endcase
+  endfunction
+
+  // register and user-table shadow
+  logic [31:0] register_shadow [64];
+  logic [31:0] user_low_shadow [64];
+  logic [31:0] user_high_shadow [64];
+  logic user_known [64];
+  logic [31:0] low_hold = '0;
+  logic control_window_known = 1'b1;
+
+  function automatic logic register_listed(input logic [11:0] address);
+    return address == ADDRESS_ID || address == ADDRESS_STATUS || address == ADDRESS_CONTROL
+           || address == ADDRESS_STAGE1_WEIGHT || address == ADDRESS_TANH_SHIFT
+           || address == ADDRESS_OUT_SHIFT || address == ADDRESS_Z_SHIFT
+           || (address >= ADDRESS_WEIGHT && address < ADDRESS_WEIGHT + 64 && address[1:0] == 0)
+           || address == ADDRESS_WINDOWS || address == ADDRESS_TURNAROUND
+           || address == ADDRESS_WINDOW_CYCLES || address == ADDRESS_ERRORS;
+  endfunction
+
+  function automatic int register_index(input logic [11:0] address);
+    return int'(address[7:2]);
+  endfunction
+
+  function automatic logic [31:0] register_mask(input logic [11:0] address);
+    if (address == ADDRESS_CONTROL)
+      return 32'h0000_0001;
+    if (address == ADDRESS_STAGE1_WEIGHT)
+      return 32'h0000_00ff;
+    if (address == ADDRESS_TANH_SHIFT || address == ADDRESS_OUT_SHIFT || address == ADDRESS_Z_SHIFT)
+      return 32'h0000_000f;
+    if (address >= ADDRESS_WEIGHT && address < ADDRESS_WEIGHT + 64)
+      return 32'h0000_00ff;
+    return 32'h0;
+  endfunction
+
+  task automatic reset_core_shadow();
+    for (int i = 0; i < 64; i++)
+      register_shadow[i] = '0;
+    register_shadow[register_index(ADDRESS_STAGE1_WEIGHT)] = 32'd128;
+    register_shadow[register_index(ADDRESS_TANH_SHIFT)] = 32'd8;
+    register_shadow[register_index(ADDRESS_OUT_SHIFT)] = 32'd6;
+    register_shadow[register_index(ADDRESS_Z_SHIFT)] = 32'd6;
+    for (int i = 0; i < 16; i++)
+      register_shadow[register_index(ADDRESS_WEIGHT) + i] = 32'd128;
+    control_window_known = 1'b1;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input response_t expected,
+                           output logic error);
+    logic [31:0] read_data;
+    logic aborted;
+
+    apb_transfer(1'b1, address, data, read_data, error, aborted);
+    if (aborted) begin
+      fail($sformatf("apb write of 0x%03h aborted", address));
+      return;
+    end
+    if ((expected == EXPECT_OKAY && error) || (expected == EXPECT_ERROR && !error))
+      fail($sformatf("apb write of 0x%08h to 0x%03h answered %s, expected %s", data, address,
+                     answer_name(error), response_name(expected)));
+    if (error)
+      return;
+
+    // an accepted write updates the shadow
+    if (address >= ADDRESS_USER) begin
+      if (address[2]) begin
+        user_low_shadow[address[8:3]] = low_hold;
+        user_high_shadow[address[8:3]] = data;
+        user_known[address[8:3]] = 1'b1;
+      end else begin
+        low_hold = data;
+      end
+    end else if (register_mask(address) != 0) begin
+      register_shadow[register_index(address)] = data & register_mask(address);
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, input response_t expected, output logic [31:0] read_data,
+                          output logic error);
+    logic aborted;
+
+    apb_transfer(1'b0, address, 32'h0, read_data, error, aborted);
+    if (aborted) begin
+      fail($sformatf("apb read of 0x%03h aborted", address));
+      return;
+    end
+    if ((expected == EXPECT_OKAY && error) || (expected == EXPECT_ERROR && !error))
+      fail($sformatf("apb read of 0x%03h answered %s, expected %s", address,
+                     answer_name(error), response_name(expected)));
+  endtask
+
+  // a read of a staged register or CONTROL against the shadow
+  task automatic check_register(input logic [11:0] address);
+    logic [31:0] read_data;
+    logic [31:0] expected;
+    logic [31:0] compared;
+    logic error;
+
+    apb_read(address, EXPECT_OKAY, read_data, error);
+    if (error)
+      return;
+    expected = register_shadow[register_index(address)];
+    compared = 32'hffff_ffff;
+    if (address == ADDRESS_CONTROL && !control_window_known)
+      compared = 32'hffff_feff;
+    if ((read_data & compared) !== (expected & compared))
+      fail($sformatf("register 0x%03h read 0x%08h, expected 0x%08h", address, read_data, expected));
+  endtask
+
+  task automatic check_constant(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] read_data;
+    logic error;
+
+    apb_read(address, EXPECT_OKAY, read_data, error);
+    if (!error && read_data !== expected)
+      fail($sformatf("register 0x%03h read 0x%08h, expected 0x%08h", address, read_data, expected));
+  endtask
+
+  task automatic read_user(input int entry, output logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic error;
+
+    apb_read(ADDRESS_USER + 12'(entry * 8), EXPECT_OKAY, low, error);
+    apb_read(ADDRESS_USER + 12'(entry * 8 + 4), EXPECT_OKAY, high, error);
+    value = {high, low};
+  endtask
+
+  task automatic check_user(input int entry);
+    logic [63:0] value;
+
+    read_user(entry, value);
+    if (user_known[entry] && value !== {user_high_shadow[entry], user_low_shadow[entry]})
+      fail($sformatf("user entry %0d read 0x%016h, expected 0x%08h%08h", entry, value,
+                     user_high_shadow[entry], user_low_shadow[entry]));
+    user_low_shadow[entry] = value[31:0];
+    user_high_shadow[entry] = value[63:32];
+    user_known[entry] = 1'b1;
+  endtask
+
+  function automatic logic [63:0] random_user_entry(inout logic [31:0] state);
+    logic [63:0] entry;
+    entry = '0;
+    entry[23:0] = 24'(random_below(state, 1 << 24));
+    entry[25:24] = 2'(random_below(state, 3));
+    entry[39:32] = 8'(random_below(state, 64 << entry[25:24]));
+    entry[55:40] = 16'(random_below(state, 38400));
+    return entry;
+  endfunction
+
+  // core readiness as seen from apb
+  task automatic wait_core_ready(input realtime released);
+    logic [31:0] status;
+    logic error;
+    logic aborted;
+
+    for (int poll = 0; poll < 100; poll++) begin
+      apb_transfer(1'b0, ADDRESS_STATUS, 32'h0, status, error, aborted);
+      if (aborted || error) begin
+        fail("STATUS read failed");
+        return;
+      end
+      if (status[31:1] != 0)
+        fail($sformatf("STATUS reserved bits set: 0x%08h", status));
+      if (status[0] && $realtime - released < 4.0 * PCLK_PERIOD)
+        fail($sformatf("STATUS shows the core ready %0.1f ns after rst_n rose", $realtime - released));
+      if (status[0])
+        return;
+    end
+    fail("STATUS never showed the core ready");
+    finish_run();
+  endtask
+
+  task automatic load_configuration();
+    logic error;
+
+    for (int i = 0; i < apb_count; i++)
+      apb_write(apb_lines[i][43:32], apb_lines[i][31:0], EXPECT_OKAY, error);
+  endtask
+
+  // traffic
+  task automatic restart_traffic();
+    fe_restart_request = fe_restart_request + 1;
+    rake_restart_request = rake_restart_request + 1;
+    res_restart_request = res_restart_request + 1;
+    dec_restart_request = dec_restart_request + 1;
+    @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic wait_traffic_done();
+    while (fe_index < fe_count || rake_index < rake_count || res_index < res_count || dec_index < dec_count)
+      @(posedge clk);
+    repeat (3000) @(posedge clk);
+  endtask
+
+  task automatic set_cycle_limit(input int factor);
+    cycle_limit = cycles + longint'(window_count + 4) * 25000 * longint'(factor);
+  endtask
+
+  // end-of-case checks and figures
+  task automatic check_case_end(input logic throughput);
+    logic [31:0] errors_value;
+    logic [31:0] windows_value;
+    logic [31:0] turnaround_value;
+    logic [31:0] window_cycles_value;
+    logic error;
+    longint longest;
+    int cycle_bound;
+
+    if (fe_index != fe_count || rake_index != rake_count || res_index != res_count || dec_index != dec_count)
+      fail($sformatf("counts: %0d of %0d chips, %0d of %0d list words, %0d of %0d residual chips, %0d of %0d decoder words",
+                     fe_index, fe_count, rake_index, rake_count, res_index, res_count, dec_index, dec_count));
+    if (completions != expected_last_words)
+      fail($sformatf("%0d dec_last words, expected %0d", completions, expected_last_words));
+
+    @(posedge pclk);
+    apb_read(ADDRESS_ERRORS, EXPECT_OKAY, errors_value, error);
+    $display("ERRORS 0x%08h", errors_value);
+    if (!error && errors_value[15:0] !== expected_carry_misses)
+      fail($sformatf("ERRORS carry misses %0d, expected %0d", errors_value[15:0], expected_carry_misses));
+
+    apb_read(ADDRESS_WINDOWS, EXPECT_OKAY, windows_value, error);
+    if (!error && windows_value !== 32'(window_count[15:0]))
+      fail($sformatf("WINDOWS reads 0x%08h, expected %0d windows", windows_value, window_count));
+
+    apb_read(ADDRESS_TURNAROUND, EXPECT_OKAY, turnaround_value, error);
+    $display("FIGURE turnaround_cycles %0d", turnaround_value[15:8]);
+    if (turnaround_value[31:16] != 0)
+      fail($sformatf("TURNAROUND reserved bits set: 0x%08h", turnaround_value));
+    if (turnaround_value[15:8] == 0 || turnaround_value[15:8] > 12)
+      fail($sformatf("largest stage turnaround %0d cycles, allowed 1 to 12", turnaround_value[15:8]));
+    if (turnaround_value[7:0] > turnaround_value[15:8])
+      fail($sformatf("last turnaround %0d above the largest %0d", turnaround_value[7:0], turnaround_value[15:8]));
+
+    apb_read(ADDRESS_WINDOW_CYCLES, EXPECT_OKAY, window_cycles_value, error);
+    cycle_bound = (16 * last_window_users * (128 / LANES) * 32 + 30) / 31 + 80;
+    $display("WINDOW_CYCLES %0d for %0d users, bound %0d", window_cycles_value[15:0], last_window_users, cycle_bound);
+    if (window_cycles_value[31:16] != 0 || window_cycles_value[15:0] == 0 || window_cycles_value[15:0] > cycle_bound)
+      fail($sformatf("WINDOW_CYCLES reads 0x%08h, expected 1 to %0d", window_cycles_value, cycle_bound));
+
+    if (throughput) begin
+      if (completions < 3) begin
+        fail($sformatf("%0d window completions, at least 3 are needed for window_cycles", completions));
+      end else begin
+        longest = 0;
+        for (int i = 2; i < completions && i < 64; i++)
+          if (completion_cycle[i] - completion_cycle[i - 1] > longest)
+            longest = completion_cycle[i] - completion_cycle[i - 1];
+        $display("FIGURE window_cycles %0d", longest);
+        if (longest > 18432)
+          fail($sformatf("window_cycles %0d over the 18432 of a window", longest));
+      end
+    end
+  endtask
+
+  // reset control
+  realtime core_released = 0;
+
+  task automatic release_resets();
+    @(posedge pclk);
+    #7.1;
+    presetn = 1'b1;
+    @(posedge clk);
+    #(clk_period * 0.45);
+    rst_n = 1'b1;
+    core_released = $realtime;
+    reset_core_shadow();
+  endtask
+
+  task automatic configure();
+    wait_core_ready(core_released);
+    load_configuration();
+  endtask
+
+  task automatic enable_traffic();
+    @(posedge clk);
+    fe_enable = 1'b1;
+    rake_enable = 1'b1;
+  endtask
+
+  // tests
+  task automatic test_case(input logic throughput, input logic stress);
+    fe_bursty = stress;
+    rake_bursty = stress;
+    res_stall = stress;
+    dec_stall = stress;
+    set_cycle_limit(stress ? 4 : 1);
+    configure();
+    enable_traffic();
+    wait_traffic_done();
+    check_case_end(throughput);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    int stop_at;
+
+    set_cycle_limit(3);
+    configure();
+    enable_traffic();
+
+    // reset in mid-window, with the residual and decoder ports busy
+    stop_at = res_count > 128 ? 64 : 0;
+    while (res_index < stop_at || dec_index < 1 || fe_index < fe_count / 2) begin
+      @(posedge clk);
+      if (fe_index >= fe_count)
+        break;
+    end
+    $display("core reset after %0d chips, %0d list words, %0d residual chips, %0d decoder words",
+             fe_index, rake_index, res_index, dec_index);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    rake_enable = 1'b0;
+    restart_traffic();
+
+    // apb side during the core reset
+    repeat (4) @(posedge pclk);
+    apb_read(ADDRESS_STATUS, EXPECT_OKAY, read_data, error);
+    if (read_data !== 32'h0)
+      fail($sformatf("STATUS reads 0x%08h during the core reset", read_data));
+    check_constant(ADDRESS_ID, ID_VALUE);
+    repeat (4) @(posedge pclk);
+    #6.3;
+    rst_n = 1'b1;
+    core_released = $realtime;
+    reset_core_shadow();
+
+    // first pclk cycle after the release
+    @(posedge pclk);
+    apb_transfer(1'b0, ADDRESS_STAGE1_WEIGHT, 32'h0, read_data, error, aborted);
+    $display("STAGE1_WEIGHT read in the first pclk cycle after rst_n rose: %s 0x%08h", answer_name(error), read_data);
+    if (aborted)
+      fail("access in the first pclk cycle after rst_n rose was not answered");
+    else if (!error && read_data !== 32'd128)
+      fail($sformatf("STAGE1_WEIGHT read 0x%08h right after the core reset, expected PSLVERR or 128", read_data));
+
+    // first access once STATUS shows the core ready
+    wait_core_ready(core_released);
+    check_register(ADDRESS_STAGE1_WEIGHT);
+    load_configuration();
+    rake_enable = 1'b1;
+    wait_traffic_done();
+    check_case_end(1'b0);
+  endtask
+
+  task automatic core_reset_trial(input int phase, input real offset, input logic table_write,
+                                  input int entry, input logic [31:0] state_seed);
+    logic [31:0] state;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] value;
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    logic fell_active;
+    logic fell_ready;
+    realtime fell_time;
+    logic [11:0] address;
+    logic [31:0] data;
+    string label;
+    string moment;
+
+    state = state_seed;
+    new_value = random_user_entry(state);
+    old_value = {user_high_shadow[entry], user_low_shadow[entry]};
+    if (table_write) begin
+      apb_write(ADDRESS_USER + 12'(entry * 8), new_value[31:0], EXPECT_OKAY, error);
+      address = ADDRESS_USER + 12'(entry * 8 + 4);
+      data = new_value[63:32];
+    end else begin
+      address = ADDRESS_STAGE1_WEIGHT;
+      data = 32'(8'(random_below(state, 256)));
+    end
+    label = $sformatf("write to 0x%03h with rst_n falling %0d cycles and %0.1f ns into it", address, phase, offset);
+
+    fell_active = 1'b0;
+    fell_ready = 1'b0;
+    fork
+      apb_transfer(1'b1, address, data, read_data, error, aborted);
+      begin
+        repeat (phase) @(posedge pclk);
+        #(offset);
+        fell_active = apb_active;
+        fell_ready = apb_pready;
+        fell_time = $realtime;
+        rst_n = 1'b0;
+        repeat (6) @(posedge pclk);
+        #5.3;
+        rst_n = 1'b1;
+        core_released = $realtime;
+      end
+    join
+    reset_core_shadow();
+
+    if (!fell_active)
+      moment = "finished";
+    else if (fell_ready)
+      moment = "completing";
+    else
+      moment = "waiting";
+    $display("%s: %s, %s when rst_n fell", label, answer_name(error), moment);
+
+    // Waiting accesses fail and finished ones stand. The fall reaches the APB side through its
+    // synchroniser, so an answer sampled within four pclk periods of the fall may go either way.
+    if (aborted)
+      fail({label, ": not answered"});
+    else if (fell_time >= apb_answered && error)
+      fail({label, ": answered PSLVERR although it finished before rst_n fell"});
+    else if (fell_time < apb_answered && apb_answered - fell_time > 4.0 * PCLK_PERIOD && !error)
+      fail({label, ": answered OKAY although rst_n fell while it waited"});
+
+    wait_core_ready(core_released);
+    if (table_write) begin
+      read_user(entry, value);
+      if (!error && value !== new_value)
+        fail($sformatf("%s: entry reads 0x%016h after OKAY, expected 0x%016h", label, value, new_value));
+      if (error && value !== new_value && value !== old_value)
+        fail($sformatf("%s: entry reads 0x%016h, expected 0x%016h or 0x%016h", label, value, old_value, new_value));
+      user_low_shadow[entry] = value[31:0];
+      user_high_shadow[entry] = value[63:32];
+    end else begin
+      check_register(ADDRESS_STAGE1_WEIGHT);
+    end
+  endtask
+
+  task automatic test_apb_core_reset();
+    logic [31:0] state;
+    logic [63:0] value;
+    logic [31:0] read_data;
+    logic error;
+    int length;
+    int trial;
+
+    set_cycle_limit(2);
+    wait_core_ready(core_released);
+
+    // known contents in the set that CONTROL does not name
+    state = 32'h5bd1_e995;
+    for (int entry = 32; entry < 64; entry++) begin
+      value = random_user_entry(state);
+      apb_write(ADDRESS_USER + 12'(entry * 8), value[31:0], EXPECT_OKAY, error);
+      apb_write(ADDRESS_USER + 12'(entry * 8 + 4), value[63:32], EXPECT_OKAY, error);
+    end
+    apb_write(ADDRESS_USER + 12'(40 * 8), user_low_shadow[40], EXPECT_OKAY, error);
+    apb_write(ADDRESS_USER + 12'(40 * 8 + 4), user_high_shadow[40], EXPECT_OKAY, error);
+    length = apb_length;
+    $display("core-side write takes %0d pclk cycles", length);
+    check_user(40);
+
+    // accesses that start in the core reset
+    @(posedge pclk);
+    #4.1;
+    rst_n = 1'b0;
+    repeat (5) @(posedge pclk);
+    apb_read(ADDRESS_STATUS, EXPECT_OKAY, read_data, error);
+    if (read_data !== 32'h0)
+      fail($sformatf("STATUS reads 0x%08h during the core reset", read_data));
+    check_constant(ADDRESS_ID, ID_VALUE);
+    apb_write(ADDRESS_USER + 12'(33 * 8), 32'h00aa_5501, EXPECT_EITHER, error);
+    apb_write(ADDRESS_USER + 12'(33 * 8 + 4), 32'h0012_0007, EXPECT_ERROR, error);
+    apb_write(ADDRESS_STAGE1_WEIGHT, 32'h0000_0040, EXPECT_ERROR, error);
+    apb_read(ADDRESS_STAGE1_WEIGHT, EXPECT_ERROR, read_data, error);
+    apb_read(ADDRESS_USER + 12'(34 * 8), EXPECT_ERROR, read_data, error);
+    @(posedge pclk);
+    #5.9;
+    rst_n = 1'b1;
+    core_released = $realtime;
+    reset_core_shadow();
+    wait_core_ready(core_released);
+    check_user(33);
+    check_register(ADDRESS_STAGE1_WEIGHT);
+
+    // rst_n at every phase of a write
+    trial = 0;
+    for (int phase = 0; phase <= length + 1; phase++) begin
+      core_reset_trial(phase, 3.1, 1'b1, 32 + trial % 32, 32'h1000_0001 + 32'(trial) * 32'h9e37_79b9);
+      trial = trial + 1;
+      core_reset_trial(phase, 12.9, 1'b1, 32 + trial % 32, 32'h1000_0001 + 32'(trial) * 32'h9e37_79b9);
+      trial = trial + 1;
+      core_reset_trial(phase, 8.3, 1'b0, 0, 32'h2000_0001 + 32'(trial) * 32'h9e37_79b9);
+      trial = trial + 1;
+    end
+
+    // the core works after all of it
+    for (int entry = 32; entry < 64; entry++)
+      check_user(entry);
+    configure();
+    enable_traffic();
+    wait_traffic_done();
+    check_case_end(1'b0);
+  endtask
+
+  logic traffic_done = 1'b0;
+  logic background_normal = 1'b0;
+  int presetn_events = 0;
+
+  task automatic check_background_read(input logic [11:0] address, input logic [31:0] read_data);
+    if (address == ADDRESS_ID && read_data !== ID_VALUE)
+      fail($sformatf("ID reads 0x%08h", read_data));
+    if (register_mask(address) != 0 && address != ADDRESS_CONTROL && read_data !== register_shadow[register_index(address)])
+      fail($sformatf("register 0x%03h read 0x%08h, expected 0x%08h", address, read_data, register_shadow[register_index(address)]));
+  endtask
+
+  task automatic apb_background();
+    logic [31:0] state;
+    logic [11:0] address;
+    logic [31:0] read_data;
+    logic write;
+    logic error;
+    logic aborted;
+    int choice;
+    int first_kind;
+
+    state = 32'h3c6e_f372;
+    first_kind = 0;
+    @(posedge pclk);
+    while (!traffic_done) begin
+      choice = random_below(state, 5);
+      write = 1'b0;
+      case (choice)
+        0: address = ADDRESS_ID;
+        1: address = ADDRESS_STAGE1_WEIGHT;
+        2: address = ADDRESS_WEIGHT + 12'(4 * random_below(state, 16));
+        3: address = ADDRESS_Z_SHIFT;
+        default: begin
+          address = ADDRESS_WEIGHT + 12'(4 * random_below(state, 16));
+          write = 1'b1;
+        end
+      endcase
+
+      // writes repeat the value in the shadow, so the results stay those of the case
+      background_normal = 1'b1;
+      apb_transfer(write, address, register_shadow[register_index(address)], read_data, error, aborted);
+      background_normal = 1'b0;
+      if (!aborted) begin
+        if (error)
+          fail($sformatf("apb %s of 0x%03h answered PSLVERR", access_name(write), address));
+        else if (!write)
+          check_background_read(address, read_data);
+        continue;
+      end
+
+      // first pclk cycle after presetn rises
+      wait (presetn);
+      @(posedge pclk);
+      case (first_kind % 3)
+        0: address = ADDRESS_ID;
+        1: address = ADDRESS_STAGE1_WEIGHT;
+        default: address = ADDRESS_TANH_SHIFT;
+      endcase
+      write = first_kind % 3 == 2;
+      apb_transfer(write, address, register_shadow[register_index(address)], read_data, error, aborted);
+      $display("%s of 0x%03h in the first pclk cycle after presetn rose: %s 0x%08h", access_name(write), address,
+               answer_name(error), read_data);
+      if (aborted)
+        fail($sformatf("access to 0x%03h in the first pclk cycle after presetn not answered", address));
+      else if (error && address == ADDRESS_ID)
+        fail("ID read in the first pclk cycle after presetn answered PSLVERR");
+      else if (!error && !write)
+        check_background_read(address, read_data);
+      first_kind = first_kind + 1;
+      wait_core_ready(core_released);
+      check_register(ADDRESS_TANH_SHIFT);
+    end
+  endtask
+
+  task automatic presetn_pulses();
+    logic [31:0] state;
+
+    state = 32'h7f4a_7c15;
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      while (fe_index < fe_count * (2 * pulse + 1) / 8)
+        @(posedge clk);
+      wait (background_normal);
+      repeat (random_below(state, 4)) @(posedge pclk);
+      #(2.0 + random_below(state, 15));
+      presetn = 1'b0;
+      repeat (3 + random_below(state, 6)) @(posedge pclk);
+      #(1.0 + random_below(state, 17));
+      presetn = 1'b1;
+      presetn_events = presetn_events + 1;
+    end
+  endtask
+
+  task automatic test_apb_reset();
+    set_cycle_limit(2);
+    configure();
+    enable_traffic();
+    fork
+      apb_background();
+      presetn_pulses();
+      begin
+        wait_traffic_done();
+        traffic_done = 1'b1;
+      end
+    join
+    if (presetn_events != 4)
+      fail($sformatf("%0d presetn pulses, expected 4", presetn_events));
+    check_register(ADDRESS_STAGE1_WEIGHT);
+    check_case_end(1'b0);
+  endtask
+
+  task automatic test_tables();
+    logic [31:0] state;
+    logic [31:0] read_data;
+    logic [63:0] value;
+    logic [63:0] entry_before;
+    logic [63:0] entry_after;
+    logic error;
+    logic active_set;
+    logic [11:0] unlisted [14];
+    logic [11:0] read_only [6];
+
+    set_cycle_limit(2);
+    wait_core_ready(core_released);
+    state = 32'h1f83_d9ab;
+
+    // reset values
+    check_constant(ADDRESS_ID, ID_VALUE);
+    check_constant(ADDRESS_STATUS, 32'h1);
+    check_register(ADDRESS_CONTROL);
+    check_register(ADDRESS_STAGE1_WEIGHT);
+    check_register(ADDRESS_TANH_SHIFT);
+    check_register(ADDRESS_OUT_SHIFT);
+    check_register(ADDRESS_Z_SHIFT);
+    for (int i = 0; i < 16; i++)
+      check_register(ADDRESS_WEIGHT + 12'(4 * i));
+    check_constant(ADDRESS_WINDOWS, 32'h0);
+    check_constant(ADDRESS_TURNAROUND, 32'h0);
+    check_constant(ADDRESS_WINDOW_CYCLES, 32'h0);
+    check_constant(ADDRESS_ERRORS, 32'h0);
+
+    // staged registers, reserved bits read as zero
+    apb_write(ADDRESS_STAGE1_WEIGHT, random_below(state, 32'hffff_ffff), EXPECT_OKAY, error);
+    apb_write(ADDRESS_TANH_SHIFT, random_below(state, 32'hffff_ffff), EXPECT_OKAY, error);
+    apb_write(ADDRESS_OUT_SHIFT, random_below(state, 32'hffff_ffff), EXPECT_OKAY, error);
+    apb_write(ADDRESS_Z_SHIFT, random_below(state, 32'hffff_ffff), EXPECT_OKAY, error);
+    for (int i = 0; i < 16; i++)
+      apb_write(ADDRESS_WEIGHT + 12'(4 * i), random_below(state, 32'hffff_ffff), EXPECT_OKAY, error);
+    check_register(ADDRESS_STAGE1_WEIGHT);
+    check_register(ADDRESS_TANH_SHIFT);
+    check_register(ADDRESS_OUT_SHIFT);
+    check_register(ADDRESS_Z_SHIFT);
+    for (int i = 0; i < 16; i++)
+      check_register(ADDRESS_WEIGHT + 12'(4 * i));
+
+    // set 1 is free while CONTROL names set 0
+    for (int entry = 32; entry < 64; entry++) begin
+      value = random_user_entry(state);
+      apb_write(ADDRESS_USER + 12'(entry * 8), value[31:0], EXPECT_OKAY, error);
+      apb_write(ADDRESS_USER + 12'(entry * 8 + 4), value[63:32], EXPECT_OKAY, error);
+    end
+    for (int entry = 0; entry < 32; entry += 9) begin
+      read_user(entry, entry_before);
+      value = random_user_entry(state);
+      apb_write(ADDRESS_USER + 12'(entry * 8), value[31:0], EXPECT_EITHER, error);
+      apb_write(ADDRESS_USER + 12'(entry * 8 + 4), value[63:32], EXPECT_ERROR, error);
+      read_user(entry, entry_after);
+      if (entry_after !== entry_before)
+        fail($sformatf("refused write changed user entry %0d from 0x%016h to 0x%016h", entry, entry_before, entry_after));
+    end
+
+    // set 0 is free while CONTROL names set 1
+    apb_write(ADDRESS_CONTROL, 32'hffff_ffff, EXPECT_OKAY, error);
+    check_register(ADDRESS_CONTROL);
+    for (int entry = 0; entry < 32; entry++) begin
+      value = random_user_entry(state);
+      apb_write(ADDRESS_USER + 12'(entry * 8), value[31:0], EXPECT_OKAY, error);
+      apb_write(ADDRESS_USER + 12'(entry * 8 + 4), value[63:32], EXPECT_OKAY, error);
+    end
+    for (int entry = 32; entry < 64; entry += 5) begin
+      value = random_user_entry(state);
+      apb_write(ADDRESS_USER + 12'(entry * 8), value[31:0], EXPECT_EITHER, error);
+      apb_write(ADDRESS_USER + 12'(entry * 8 + 4), value[63:32], EXPECT_ERROR, error);
+    end
+
+    // USER_HI takes the low word last written to any USER_LO
+    value = random_user_entry(state);
+    apb_write(ADDRESS_USER + 12'(3 * 8), value[31:0], EXPECT_OKAY, error);
+    apb_write(ADDRESS_USER + 12'(9 * 8 + 4), value[63:32], EXPECT_OKAY, error);
+    for (int entry = 0; entry < 64; entry++)
+      check_user(entry);
+
+    // read-only registers and unlisted addresses
+    read_only = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_WINDOWS, ADDRESS_TURNAROUND, ADDRESS_WINDOW_CYCLES, ADDRESS_ERRORS};
+    foreach (read_only[i])
+      apb_write(read_only[i], 32'hffff_ffff, EXPECT_ERROR, error);
+    unlisted = '{12'h008, 12'h00c, 12'h024, 12'h028, 12'h03c, 12'h090, 12'h0c0, 12'h0fc, 12'h100, 12'h400,
+                 12'h7fc, 12'hc00, 12'hd04, 12'hffc};
+    foreach (unlisted[i]) begin
+      apb_write(unlisted[i], 32'h5a5a_5a5a, EXPECT_ERROR, error);
+      apb_read(unlisted[i], EXPECT_ERROR, read_data, error);
+    end
+    check_constant(ADDRESS_ID, ID_VALUE);
+    check_constant(ADDRESS_STATUS, 32'h1);
+    check_constant(ADDRESS_WINDOWS, 32'h0);
+    check_constant(ADDRESS_TURNAROUND, 32'h0);
+    check_constant(ADDRESS_WINDOW_CYCLES, 32'h0);
+    check_constant(ADDRESS_ERRORS, 32'h0);
+    check_register(ADDRESS_CONTROL);
+    check_register(ADDRESS_STAGE1_WEIGHT);
+    check_register(ADDRESS_TANH_SHIFT);
+    check_register(ADDRESS_OUT_SHIFT);
+    check_register(ADDRESS_Z_SHIFT);
+    for (int i = 0; i < 16; i++)
+      check_register(ADDRESS_WEIGHT + 12'(4 * i));
+    for (int entry = 0; entry < 64; entry++)
+      check_user(entry);
+
+    // back to set 0
+    apb_write(ADDRESS_CONTROL, 32'h0, EXPECT_OKAY, error);
+    check_register(ADDRESS_CONTROL);
+    apb_write(ADDRESS_USER + 12'(5 * 8), 32'h0, EXPECT_EITHER, error);
+    apb_write(ADDRESS_USER + 12'(5 * 8 + 4), 32'h0, EXPECT_ERROR, error);
+    check_user(5);
+
+    // a set stays in use until the window whose list took it is finished
+    @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b0;
+    repeat (6) @(posedge pclk);
+    #3.3;
+    rst_n = 1'b1;
+    core_released = $realtime;
+    reset_core_shadow();
+    configure();
+    check_register(ADDRESS_CONTROL);
+    active_set = register_shadow[register_index(ADDRESS_CONTROL)][0];
+    for (int user = 0; user < 32; user++) begin
+      read_user(32 * int'(active_set) + user, value);
+      apb_write(ADDRESS_USER + 12'((32 * int'(!active_set) + user) * 8), value[31:0], EXPECT_OKAY, error);
+      apb_write(ADDRESS_USER + 12'((32 * int'(!active_set) + user) * 8 + 4), value[63:32], EXPECT_OKAY, error);
+    end
+    enable_traffic();
+    while (rake_index < second_header)
+      @(posedge clk);
+    @(posedge pclk);
+    apb_write(ADDRESS_CONTROL, 32'(!active_set), EXPECT_OKAY, error);
+    control_window_known = 1'b0;
+    check_register(ADDRESS_CONTROL);
+    value = {user_high_shadow[32 * int'(!active_set)], user_low_shadow[32 * int'(!active_set)]};
+    apb_write(ADDRESS_USER + 12'(32 * int'(active_set) * 8), value[31:0], EXPECT_EITHER, error);
+    apb_write(ADDRESS_USER + 12'(32 * int'(active_set) * 8 + 4), value[63:32], EXPECT_ERROR, error);
+    if (expected_last_words < 2) begin
+      fail("case has too few windows with decoder words for the set test");
+    end else begin
+      while (completions < 1)
+        @(posedge clk);
+      @(posedge pclk);
+      apb_write(ADDRESS_USER + 12'(32 * int'(active_set) * 8), value[31:0], EXPECT_OKAY, error);
+      apb_write(ADDRESS_USER + 12'(32 * int'(active_set) * 8 + 4), value[63:32], EXPECT_OKAY, error);
+    end
+    wait_traffic_done();
+    check_case_end(1'b0);
+  endtask
+
+  // main sequence
+  string test_name = "workload";
+  string default_case;
+
+  initial begin
+    int seed;
+
+    for (int i = 0; i < 64; i++) begin
+      user_known[i] = 1'b0;
+      user_low_shadow[i] = '0;
+      user_high_shadow[i] = '0;
+      completion_cycle[i] = 0;
+    end
+    reset_core_shadow();
+
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "backpressure": default_case = "mixsf";
+      "core_reset", "apb_core_reset", "apb_reset", "tables": default_case = "small";
+      default: default_case = test_name;
+    endcase
+    void'($value$plusargs("case=%s", default_case));
+    if ($value$plusargs("seed=%d", seed)) begin
+      fe_random = fe_random ^ 32'(seed);
+      rake_random = rake_random ^ 32'(seed);
+      res_random = res_random ^ 32'(seed);
+      dec_random = dec_random ^ 32'(seed);
+    end
+    $display("test %s, case %s, clk period %0.4f ns", test_name, default_case, clk_period);
+    load_case(default_case);
+
+    // Both resets fall after a few clock edges and not at time zero, because a
+    // reset synchroniser that starts at zero never gives its flops a reset edge.
+    #61.3;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    outputs_judged = 1'b1;
+    repeat (10) @(posedge pclk);
+    release_resets();
+
+    case (test_name)
+      "workload": test_case(1'b1, 1'b0);
+      "backpressure": test_case(1'b0, 1'b1);
+      "core_reset": test_core_reset();
+      "apb_core_reset": test_apb_core_reset();
+      "apb_reset": test_apb_reset();
+      "tables": test_tables();
+      "edges", "edges2", "lowsf", "mixsf", "small": test_case(1'b0, 1'b0);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
