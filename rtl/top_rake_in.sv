@@ -306,9 +306,15 @@ module top_rake_in
               if (!any_enabled || finger_delay < delay_min) delay_min <= finger_delay;
               if (!any_enabled || finger_delay > delay_max) delay_max <= finger_delay;
             end
-            if (finger_enable) begin
-              list_last_valid[parity][finger_sample] <= 1'b1;
-              list_last_finger[parity][7 * finger_sample +: 7] <= {user[4:0], finger_index};
+            // Constant indices only: synthesis read the variable part-select of this two-level
+            // packed array differently from simulation.
+            for (int buffer = 0; buffer < 2; buffer++) begin
+              for (int sample = 0; sample < 4; sample++) begin
+                if (finger_enable && parity == 1'(buffer) && finger_sample == 2'(sample)) begin
+                  list_last_valid[buffer][sample] <= 1'b1;
+                  list_last_finger[buffer][7 * sample +: 7] <= {user[4:0], finger_index};
+                end
+              end
             end
           end
         end
