@@ -791,6 +791,8 @@ module pic_tb;
     $display("ERRORS 0x%08h", errors_value);
     if (!error && errors_value[15:0] !== expected_carry_misses)
       fail($sformatf("ERRORS carry misses %0d, expected %0d", errors_value[15:0], expected_carry_misses));
+    if (!error && errors_value[31:16] !== 16'h0)
+      fail($sformatf("ERRORS counts %0d dropped lists and %0d dropped chips, expected none", errors_value[23:16], errors_value[31:24]));
 
     apb_read(ADDRESS_WINDOWS, EXPECT_OKAY, windows_value, error);
     if (!error && windows_value !== 32'(window_count[15:0]))
@@ -874,9 +876,11 @@ module pic_tb;
     configure();
     enable_traffic();
 
-    // reset in mid-window, with the residual and decoder ports busy
+    // Reset in mid-window once window 1 has sent its symbols, with the residual port busy. Its
+    // carries then hold the frame symbols that window 0 starts with after the restart, 16
+    // symbols later at SF 64, so a carry that survived the reset would be added.
     stop_at = res_count > 128 ? 64 : 0;
-    while (res_index < stop_at || dec_index < 1 || fe_index < fe_count / 2) begin
+    while (res_index < stop_at || completions < 2 || fe_index < fe_count / 2) begin
       @(posedge clk);
       if (fe_index >= fe_count)
         break;
