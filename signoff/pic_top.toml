@@ -33,6 +33,54 @@ sdc = ["constraints/pic_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/pic_top.shift.sdc"]
 
+# the return directions of the front-end and decoder ports, budgeted like their data
+[[timing.port]]
+name = "fe_*"
+modes = ["func"]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+# scan shift keeps the functional budgets on the functional ports, since the same wires carry them
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "rake_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
 [[timing.port]]
 name = "rake_*"
 driver = "sg13g2_buf_4"
