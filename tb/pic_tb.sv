@@ -1364,9 +1364,17 @@ module pic_tb;
     $display("test %s, case %s, clk period %0.4f ns", test_name, default_case, clk_period);
     load_case(default_case);
 
-    // Both resets fall after a few clock edges and not at time zero, because a
-    // reset synchroniser that starts at zero never gives its flops a reset edge.
-    #61.3;
+    // Both resets fall just after time zero, ahead of the first clock edge, so that no
+    // register runs from its random start state. They fall a second time once the
+    // synchronisers have released, because a register behind a closed clock gate
+    // takes its reset only from a falling edge of its synchronised reset.
+    #0.5;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
     rst_n = 1'b0;
     presetn = 1'b0;
     outputs_judged = 1'b1;
