@@ -88,6 +88,62 @@ place: $(BUILD)/4_place.odb
 	$(call run_stage,place_shift,env STAGE=4_place CHECK_SDC=$(SDC_SHIFT) $(OPENROAD) flow/common/check_constraints.tcl)
 	$(call run_stage,place_layout,env STAGE=4_place $(OPENROAD) flow/common/check_layout.tcl)
 
+# Clock tree, global and detailed routing, and the final database, DEF, netlist and GDS
+.PHONY: cts global_route route finish gds
+
+cts: $(BUILD)/5_cts.odb
+global_route: $(BUILD)/5_groute.odb
+route: $(BUILD)/6_route.odb
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+gds: $(BUILD)/6_final.gds
+
+LEVEL_CLOCK := $(wildcard flow/$(LEVEL)/clock.tcl)
+
+$(HASHES)/cts: $(BUILD)/4_place.odb $(COMMON) flow/common/cts.tcl $(LEVEL_CLOCK) $(SDC_FUNC) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/5_cts.odb: $(HASHES)/cts
+	$(call run_stage,5_cts,$(OPENROAD) flow/common/cts.tcl)
+
+$(HASHES)/global_route: $(BUILD)/5_cts.odb $(COMMON) flow/common/global_route.tcl $(SDC_FUNC) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/5_groute.odb: $(HASHES)/global_route
+	$(call run_stage,5_groute,$(OPENROAD) flow/common/global_route.tcl)
+
+$(HASHES)/route: $(BUILD)/5_groute.odb $(COMMON) flow/common/route.tcl $(SDC_FUNC) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/6_route.odb: $(HASHES)/route
+	$(call run_stage,6_route,$(OPENROAD) flow/common/route.tcl)
+
+$(HASHES)/finish: $(BUILD)/6_route.odb $(COMMON) flow/common/finish.tcl $(SDC_FUNC) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/6_final.odb: $(HASHES)/finish
+	$(call run_stage,6_final,$(OPENROAD) flow/common/finish.tcl)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
+
+# The GDS is the DEF streamed by KLayout with the kit's layer map, and the cells' own layouts merged in.
+# KLayout finds the LEFs relative to the DEF, so the technology file is a run-time copy written beside it.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(foreach block,$(HARD_BLOCKS),build/$(block)/$(block).lef)
+STREAM_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
+  $(wildcard $(foreach block,$(HARD_BLOCKS),build/$(block)/6_final.gds))
+# the banks' layouts hold a few empty leaf cells
+STREAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(STREAM_LAYOUTS)
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	$(call run_stage,6_gds,env GDS_ALLOW_EMPTY='$(STREAM_EMPTY)' klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=$(BUILD)/6_final.def -rd in_files="$(STREAM_LAYOUTS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
 # Abstract and timing views of a hardened level for the level above, one corner a session. VIEW_STAGE
 # names the database that they come from, and views.txt records it.
 VIEW_STAGE ?= 4_place
@@ -129,3 +185,17 @@ check: $(BUILD)/4_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# CI's test command: model tests, the sign-off groups that need no layout, the engine through global
+# placement with its checks, and the early constraint checks of both levels. The top's early check runs
+# on its synthesized netlist, whose engine views come from the placed engine.
+.PHONY: test
+SIGNOFF_CORES ?= 8
+test:
+	python3 -m pytest -q model
+	signoff run signoff/pic_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test_pic_top
+	signoff run signoff/pic_engine.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test_pic_engine
+	$(MAKE) ci LEVEL=pic_engine
+	signoff run signoff/pic_engine.toml --early build/pic_engine/4_1_global_place.odb -j $(SIGNOFF_CORES)
+	$(MAKE) synth LEVEL=pic_top VIEW_STAGE=4_place
+	signoff run signoff/pic_top.toml --early build/pic_top/1_synth.v -j $(SIGNOFF_CORES)

@@ -10,8 +10,10 @@ specification.
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/`` from the
-signed-off databases. Nothing under ``build/`` is kept in the repository.
+The flow writes the views below into ``build/LEVEL/``: ``make gds`` the
+layout, netlist, DEF and parasitics (``6_final.*``), and ``make views`` the
+abstract and the timing models. The constraints are the files in
+``constraints/``. Nothing under ``build/`` is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +34,8 @@ signed-off databases. Nothing under ``build/`` is kept in the repository.
      - Verilog, with scan
      - Verilog, with scan
    * - parasitics
-     - SPEF, slow and fast
-     - SPEF, slow and fast
+     - SPEF
+     - SPEF
    * - constraints
      - SDC for ``func`` and ``shift``
      - SDC for ``func`` and ``shift``

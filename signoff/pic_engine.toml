@@ -10,6 +10,16 @@ gds = "build/pic_engine/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# the engine is tested where it stands, in the top's testbench, which builds the top's own SRAMs too
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pic_engine.func.sdc"]
@@ -43,3 +53,20 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released by the engine's own synchroniser"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]",
+         "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "bits 59:50 of a command beat carry no field in any operation; the widest field, Y(q_s) of FINGER1, ends at bit 49 and the operation takes bits 63:60"
+
+[[allow]]
+what = "unread_input"
+names = ["engine_id"]
+reason = "the top computes every engine-dependent value (n_e, psi, q_s) and sends it in the command beats, so the engine reads no bit of its tied engine number"
+
+[[allow]]
+what = "constant_output"
+names = ["prt_data[48]", "prt_data[49]", "prt_data[50]", "prt_data[51]", "prt_data[52]", "prt_data[53]",
+         "prt_data[54]", "prt_data[55]", "prt_data[56]", "prt_data[57]", "prt_data[58]"]
+reason = "bits 58:48 of the partial-sum word are reserved and read as zero; the kind takes bits 63:62, the local index 61:59 and Z 47:0, and an energy word only bits 22:0"

@@ -45,6 +45,11 @@ module pic_port_checker (
   logic window_open = 1'b0;
   logic [4:0] last_user = '0;
 
+  // A register whose synchronised reset starts low at time zero takes its reset
+  // only at its first clock edge in simulation, so the ports are judged from the
+  // second edge after power-on.
+  int power_on_edges = 0;
+
   always @(posedge clk) begin
     // the synchroniser holds the core two edges past the release
     if (!rst_n) begin
@@ -53,7 +58,9 @@ module pic_port_checker (
     end else if (core_edges < 3) begin
       core_edges = core_edges + 1;
     end
-    if (core_reset_seen)
+    if (power_on_edges < 2)
+      power_on_edges = power_on_edges + 1;
+    else if (core_reset_seen)
       check_core_ports(core_edges <= 2);
   end
 
@@ -133,9 +140,14 @@ module pic_port_checker (
   logic apb_reset_seen = 1'b0;
   int apb_edges = 0;
 
+  int apb_power_on_edges = 0;
+
   always @(posedge pclk) begin
-    if (!presetn) begin
+    if (apb_power_on_edges < 2)
+      apb_power_on_edges = apb_power_on_edges + 1;
+    else if (!presetn)
       assert (apb_pready !== 1'b1) else report("apb_pready high while presetn is low");
+    if (!presetn) begin
       apb_reset_seen = 1'b1;
       apb_edges = 0;
     end else if (apb_edges < 3) begin

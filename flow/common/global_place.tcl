@@ -5,7 +5,12 @@ read_flow_constraints
 set mode [expr {$timing_driven_placement ? "-timing_driven" : "-disable_timing_driven"}]
 global_placement -density $place_density -routability_driven $mode
 
-source flow/common/scan_stitch.tcl
+# a level with chains of its own order, through hardened blocks for instance, brings its own stitch
+if {[file exists flow/$level/scan_stitch.tcl]} {
+  source flow/$level/scan_stitch.tcl
+} else {
+  source flow/common/scan_stitch.tcl
+}
 
 # a buffer at every port that switches
 buffer_ports -inputs -outputs

@@ -5,7 +5,8 @@ estimate_parasitics -placement
 
 # electrical repair, then setup
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+set sequence [expr {[info exists repair_sequence] ? $repair_sequence : "unbuffer,sizeup,swap,buffer,clone"}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $sequence
 
 detailed_placement
 optimize_mirroring
@@ -22,9 +23,16 @@ report_checks -path_delay max -digits 3 >> $build/4_place_setup.rpt
 report_checks -path_delay min -scenes fast -digits 3 > $build/4_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_place_electrical.rpt
 
-# global route for the congestion estimate only; the report file is written only where demand exceeds capacity
+# slack from the placement estimate, taken before the global route replaces it
+set setup_wns [sta::worst_slack_scene $slow max]
+set setup_tns [sta::total_negative_slack_scene_cmd $slow max]
+set hold_wns [sta::worst_slack_scene $fast min]
+
+# Global route for the congestion estimate only; the report file is written only where demand exceeds capacity.
+# A level may cap the rip-up rounds, which otherwise run to 50 on a congested die.
 file delete $build/4_place_congestion.rpt
-global_route -congestion_report_file $build/4_place_congestion.rpt -allow_congestion -verbose
+set rounds [expr {[info exists congestion_iterations] ? $congestion_iterations : 50}]
+global_route -congestion_report_file $build/4_place_congestion.rpt -allow_congestion -congestion_iterations $rounds -verbose
 set overflow 0
 if {[file exists $build/4_place_congestion.rpt]} {
   set congestion [open $build/4_place_congestion.rpt]
@@ -34,9 +42,9 @@ if {[file exists $build/4_place_congestion.rpt]} {
 
 set block [ord::get_db_block]
 set report [open $build/4_place.rpt w]
-puts $report [format "setup_wns_slow_ns %.3f" [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
-puts $report [format "setup_tns_slow_ns %.3f" [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}]]
-puts $report [format "hold_wns_fast_ns %.3f" [expr {1e9 * [sta::worst_slack_scene $fast min]}]]
+puts $report [format "setup_wns_slow_ns %.3f" [expr {1e9 * $setup_wns}]]
+puts $report [format "setup_tns_slow_ns %.3f" [expr {1e9 * $setup_tns}]]
+puts $report [format "hold_wns_fast_ns %.3f" [expr {1e9 * $hold_wns}]]
 puts $report [format "utilization_pct %.1f" [expr {100 * [rsz::utilization]}]]
 puts $report "instances [llength [$block getInsts]]"
 puts $report "congested_gcells $overflow"

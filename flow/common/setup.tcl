@@ -45,8 +45,9 @@ proc read_flow_constraints {} {
   set test_controls [get_ports {scan_en test_mode}]
   unset_case_analysis $test_controls
   lassign $::test_input_delay least most
-  set_input_delay -clock clk -max $most $test_controls
-  set_input_delay -clock clk -min $least $test_controls
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max $most $test_controls
+  set_input_delay {*}$outside -min $least $test_controls
 }
 
 proc save_stage {name} {

@@ -48,9 +48,15 @@ lassign $test_input_delay least most
 set_input_delay -clock clk -max $most $test_controls
 set_input_delay -clock clk -min $least $test_controls
 
-estimate_parasitics -placement
+# A routed level is extracted. Clocks are propagated first, since the estimate leaves ideal clock nets out.
 if {![string match {[1-4]_*} $::env(VIEW_STAGE)]} {
   set_propagated_clock [all_clocks]
+}
+if {[string match 6_* $::env(VIEW_STAGE)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
 set lib $build/${top}_$view.lib

@@ -22,7 +22,20 @@ set place_density 0.62
 set timing_driven_placement 1
 set setup_margin 0.05
 
+# clock tree and its repair
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set bank_clock_lead 0.4
+set hold_margin 0.08
+set slew_margin 20
+
 # routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 set supply_pin_layer TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

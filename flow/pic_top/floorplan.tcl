@@ -42,9 +42,9 @@ set notch_y [expr {$core_bottom + round(($notch_x - $core_bottom) / $row_height)
 puts [format "outline: side %.2f um, strip %.2f um, notch from (%.2f, %.2f), %.2f x %.2f um" \
   $side $strip $notch_x $notch_y [expr {$side - $notch_x}] [expr {$side - $notch_y}]]
 
-# The core is the L, kept the margins clear of the notch edges as of the die edges, so rows stop short of the
-# notch. The placer, the grid generator and the router still work on the core's bounding box: the notch gets
-# a hard placement blockage and obstructions on every routing and cut layer below.
+# The core is the L, inset from the notch edges by the same margins as from the die edges, so no row enters
+# the notch. The placer, the grid generator and the router still work on the core's bounding box, so the notch
+# also gets a hard placement blockage and an obstruction on every routing and cut layer.
 set inner_x [expr {$notch_x - $core_margin_x}]
 set inner_y [expr {$notch_y - $core_margin_y}]
 initialize_floorplan -site CoreSite \
