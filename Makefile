@@ -145,8 +145,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(STREAM_LAYOUTS)
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # Abstract and timing views of a hardened level for the level above, one corner a session. VIEW_STAGE
-# names the database that they come from, and views.txt records it.
-VIEW_STAGE ?= 4_place
+# names the database that they come from, the routed one unless a placed stand-in is asked for, and
+# views.txt records it.
+VIEW_STAGE ?= 6_final
 
 $(HASHES)/views: $(BUILD)/$(VIEW_STAGE).odb flow/common/views.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk $(SDC_FUNC) FORCE
 	$(call hash_inputs,$(VIEW_STAGE))
@@ -195,7 +196,7 @@ test:
 	python3 -m pytest -q model
 	signoff run signoff/pic_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test_pic_top
 	signoff run signoff/pic_engine.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test_pic_engine
-	$(MAKE) ci LEVEL=pic_engine
+	$(MAKE) ci LEVEL=pic_engine BUILD=build/pic_engine
 	signoff run signoff/pic_engine.toml --early build/pic_engine/4_1_global_place.odb -j $(SIGNOFF_CORES)
-	$(MAKE) synth LEVEL=pic_top VIEW_STAGE=4_place
+	$(MAKE) synth LEVEL=pic_top BUILD=build/pic_top VIEW_STAGE=4_place
 	signoff run signoff/pic_top.toml --early build/pic_top/1_synth.v -j $(SIGNOFF_CORES)
