@@ -1,0 +1,76 @@
+Runs
+====
+
+Every run that decided something, with the stage it reached. Slack is at
+the slow corner (setup) and the fast corner (hold) with 5% derates and the
+specification's uncertainty. Figures marked "est." rest on placement
+estimates of the parasitics; the others come from extracted parasitics.
+The pictures in this folder are made by ``flow/common/picture.tcl`` and
+reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - r01
+     - ``pic_engine``, e327e66
+     - placement
+     - +0.507 est.
+     - 0
+     - -0.191 est., ideal clocks
+     - 0 (estimate)
+     - not run
+     - core 1,049,661 um2, 59.7%
+   * - r02
+     - ``pic_top``, 325680b
+     - mutants, unmutated run failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r03
+     - ``pic_top``, 5cac031 and 3b92047
+     - mutants, 25 then 26 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r04 run 1
+     - ``pic_engine``, flow before f305d2d
+     - sign-off, FAIL
+     - +0.347
+     - 0
+     - -0.0096
+     - 0
+     - 0
+     - 61.4%
+   * - r04 run 2
+     - ``pic_engine``, f305d2d
+     - sign-off, FAIL (gatesim, record)
+     - +0.276
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 61.5%, cells 415,612 um2
+   * - r05
+     - ``pic_top``, f305d2d
+     - placement
+     - -2.027 est.
+     - -67.1 est.
+     - -0.288 est.
+     - 4,474 congested gcells
+     - not run
+     - 65.4% in the hub
