@@ -35,21 +35,33 @@ hub, at 65.4% utilization there.
      - -73.3
      - -0.288
      - 4,523
-   * - latest
+   * - third
      - -2.027
      - -67.1
      - -0.288
      - 4,474
+   * - final, density 0.75, no buffering in setup repair
+     - -1.469
+     - -50.8
+     - -0.272
+     - 4,229
 
-The worst paths end at the store write-data register of the core:
+At a placement density of 0.60 the logic spread over the whole L and
+global routing overflowed (49,287 after a 74-minute route); at 0.75 it
+stays in the hub. Setup repair had strung about 30 buffers in series on
+single paths, so it now only resizes. The worst paths of the final run end
+at the core's store write-data register and carry-miss status, 30 to 35
+gate levels from engine outputs, some detouring about 2 mm towards engine 2:
 
 .. code-block:: text
 
    ss_write_data[9]$_SDFF_PP0_/D (sg13g2_sdfrbpq_1)    6.65    8.12   -1.47 (VIOLATED)
    ss_write_data[8]$_SDFF_PP0_/D (sg13g2_sdfrbpq_1)    6.66    8.10   -1.44 (VIOLATED)
 
-That path forms a store word from the combiner's decision in one cycle and
-needs another register stage in the RTL. The hub is also too full for the
-corridor it has. Neither was fixed in this run: the next step is the RTL
+Those paths need another register stage in the combiner RTL. Of the 4,229
+congested gcells, 1,357 are routes cut through the notch and 564 detours
+over the engines, which the router must keep out of, and 2,308 lie in the
+hub and the corridor. One bank input slew (symbol store 0 A_DIN[3], 0.62 ns
+against 0.60 ns) is over at placement. Neither was fixed in this run: the next step is the RTL
 stage on the store write path and a hub area that follows the top's real
 cell count. Not run: clock tree, routing, IR drop and sign-off of the top.

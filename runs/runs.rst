@@ -68,9 +68,9 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
    * - r05
      - ``pic_top``, f305d2d
      - placement
-     - -2.027 est.
-     - -67.1 est.
-     - -0.288 est.
-     - 4,474 congested gcells
+     - -1.469 est.
+     - -50.8 est.
+     - -0.272 est.
+     - 4,229 congested gcells
      - not run
      - 65.4% in the hub

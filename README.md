@@ -19,10 +19,10 @@ the east edge.*
 
 The design is **not signed off**. The engine `pic_engine` has been taken to GDS and through a
 whole `signoff run` (run r04); the top `pic_top` is synthesized and placed on
-its designed floorplan but misses placed timing by about 2 ns and is not yet
+its designed floorplan but misses placed timing by about 1.5 ns and is not yet
 routed (run r05). The RTL is not frozen. What is open:
 
-- `pic_top`: placed setup slack about -2 ns at the slow corner against the
+- `pic_top`: placed setup slack -1.47 ns at the slow corner against the
   -0.36 ns aimed at, congestion in the hub; no clock tree, routing, GDS or
   sign-off run yet.
 - The kit-update ECO has not started.
@@ -52,7 +52,7 @@ Figures come from the runs named, on commit f305d2d or later (see
 | engine outline | 1:1.3 | 1,191.84 x 918.54 um (1.298) | r01 |
 | engine static IR drop | at most 1.5% (half of 3%) | 0.063% | r04 run 2 |
 | engine DRC, LVS | clean | 0 markers, LVS pass | r04 run 2 |
-| top setup at placement | about -0.36 ns or better | about -2.0 ns | r05 |
+| top setup at placement | -0.36 ns or better | -1.469 ns | r05 |
 | top static IR drop | at most 1.5% | not run | |
 | channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | r05 |
 | ECO: banned cells, changed instances | 0, at most 10% | not run; the banned cells are kept out from synthesis on | |
