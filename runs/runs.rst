@@ -74,3 +74,12 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 4,229 congested gcells
      - not run
      - 65.4% in the hub
+   * - r06
+     - ``pic_engine``, 075da38
+     - sign-off, PASS
+     - +0.276
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 61.5%, cells 415,612 um2

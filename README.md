@@ -17,8 +17,9 @@ the east edge.*
 
 ## Status
 
-The design is **not signed off**. The engine `pic_engine` has been taken to GDS and through a
-whole `signoff run` (run r04); the top `pic_top` is synthesized and placed on
+The design is **not signed off**. The engine `pic_engine` is taken to GDS and gives
+`SIGNOFF PASS pic_engine` in a whole `signoff run` (run r06, figures recorded in
+`runs/signoff.csv`); the top `pic_top` is synthesized and placed on
 its designed floorplan but misses placed timing by about 1.5 ns and is not yet
 routed (run r05). The RTL is not frozen. What is open:
 
