@@ -75,7 +75,7 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - not run
      - 65.4% in the hub
    * - r06
-     - ``pic_engine``, 075da38
+     - ``pic_engine``, 5368dda
      - sign-off, PASS
      - +0.276
      - 0
