@@ -525,6 +525,7 @@ module pic_tb;
   logic apb_active = 1'b0;
   int apb_length = 0;
   realtime apb_answered = 0.0;
+  logic [31:0] apb_idle_random = 32'h1b87_3593;
 
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error, output logic aborted);
@@ -571,7 +572,21 @@ module pic_tb;
     apb_penable_drive = 1'b0;
     apb_active = 1'b0;
     apb_length = waits + 2;
+
+    // the other signals are free between accesses
+    apb_pwrite_drive = 1'(random_below(apb_idle_random, 2));
+    apb_paddr_drive = 12'(random_below(apb_idle_random, 4096));
+    apb_pwdata_drive = random_below(apb_idle_random, 32'hffff_ffff);
   endtask
+
+  // the master is reset with the slave, so its outputs leave the access when presetn falls
+  always @(negedge presetn) begin
+    apb_psel_drive = 1'b0;
+    apb_penable_drive = 1'b0;
+    apb_pwrite_drive = 1'b0;
+    apb_paddr_drive = '0;
+    apb_pwdata_drive = '0;
+  end
 
   function automatic string answer_name(input logic error);
     if (error)
@@ -1286,7 +1301,76 @@ module pic_tb;
     end
   endtask
 
+  // clk edges as simulated, since the half period is rounded to the time precision
+  realtime clk_rise = 0.0;
+  real clk_measured = 0.0;
+
+  always @(posedge clk) begin
+    clk_measured = $realtime - clk_rise;
+    clk_rise = $realtime;
+  end
+
+  // waits for a pclk edge after which, ahead ns later, the next clk edge is a given part of a clk period away
+  task automatic wait_clock_phase(input real ahead, input real low, input real high);
+    real since_edge;
+    real until_edge;
+
+    for (int edge_count = 0; edge_count < 200; edge_count++) begin
+      @(posedge pclk);
+      since_edge = $realtime + ahead - clk_rise;
+      since_edge = since_edge - clk_measured * $floor(since_edge / clk_measured);
+      until_edge = clk_measured - since_edge;
+      if (until_edge / clk_measured >= low && until_edge / clk_measured < high)
+        return;
+    end
+    fail($sformatf("no pclk edge with the next clk edge %0.2f to %0.2f periods away", low, high));
+  endtask
+
+  // A staged write cut by presetn once the slave has seen its access phase. The core completes or
+  // drops it, so the register must hold either the old or the written value afterwards.
+  task automatic presetn_write_trial(input real offset, input real clock_phase, inout logic [31:0] state);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    string label;
+
+    old_value = register_shadow[register_index(ADDRESS_STAGE1_WEIGHT)];
+    new_value = 32'(1 + random_below(state, 255));
+    if (new_value == old_value)
+      new_value = new_value ^ 32'h0000_00a5;
+    label = $sformatf("write of 0x%02h to 0x%03h with presetn falling %0.1f ns after PENABLE is sampled (clk phase %0.3f)",
+                      new_value, ADDRESS_STAGE1_WEIGHT, offset, clock_phase);
+
+    // the slave first samples penable two pclk edges after the start
+    repeat (10) @(posedge pclk);
+    wait_clock_phase(2.0 * PCLK_PERIOD, clock_phase, clock_phase + 0.0625);
+    fork
+      apb_transfer(1'b1, ADDRESS_STAGE1_WEIGHT, new_value, read_data, error, aborted);
+      begin
+        repeat (2) @(posedge pclk);
+        #(offset);
+        presetn = 1'b0;
+        repeat (3) @(posedge pclk);
+        #(4.3);
+        presetn = 1'b1;
+      end
+    join
+
+    wait_core_ready(core_released);
+    apb_read(ADDRESS_STAGE1_WEIGHT, EXPECT_OKAY, read_data, error);
+    $display("%s: %s, reads 0x%08h", label, aborted ? "cut" : "answered", read_data);
+    if (error)
+      return;
+    if (read_data !== old_value && read_data !== new_value)
+      fail($sformatf("%s: register reads 0x%08h, expected 0x%08h or 0x%08h", label, read_data, old_value, new_value));
+    register_shadow[register_index(ADDRESS_STAGE1_WEIGHT)] = read_data;
+  endtask
+
   task automatic test_apb_reset();
+    logic [31:0] state;
+
     set_cycle_limit(2);
     configure();
     enable_traffic();
@@ -1300,6 +1384,13 @@ module pic_tb;
     join
     if (presetn_events != 4)
       fail($sformatf("%0d presetn pulses, expected 4", presetn_events));
+    check_register(ADDRESS_STAGE1_WEIGHT);
+
+    // presetn at every phase of a write's access phase against clk
+    state = 32'h510e_527f;
+    for (int phase = 0; phase < 16; phase++)
+      for (int offset = 0; offset < 4; offset++)
+        presetn_write_trial(1.5 + 5.0 * offset, real'((5 * phase) % 16) / 16.0, state);
     check_register(ADDRESS_STAGE1_WEIGHT);
     check_case_end(1'b0);
   endtask
