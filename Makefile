@@ -12,7 +12,8 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 # detailed routing takes most of a level's run time, so a level may give it more threads
 ROUTE_THREADS ?= $(THREADS)
-ROUTER := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+# setup.tcl sets the thread count from THREADS, so the router's count goes there too
+ROUTER := env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 PICTURE := openroad -gui -no_splash -exit
 HASHES := $(BUILD)/hashes
 LOGS := $(BUILD)/logs

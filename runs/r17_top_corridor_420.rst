@@ -67,7 +67,8 @@ the whole 3.5 ns of both, and clock reconvergence pessimism gives nothing
 back. Setup is repaired on extracted parasitics after routing
 (``make eco``).
 
-Detailed routing (``make route LEVEL=pic_top``, 8 threads, commit f0ce902)
+Detailed routing (``make route LEVEL=pic_top``, commit f0ce902; 8 threads were
+set, but the router ran on 4, see r18)
 was started on this database. Its pin access took 14.5 minutes and its
 first pass 46.7 minutes, which left 30,443 violations, nearly half of them
 on Metal2:
