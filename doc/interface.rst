@@ -264,7 +264,10 @@ APB is the AMBA 3 protocol with wait states and PSLVERR. Addresses are byte
 addresses of 32-bit registers. ``ID`` and ``STATUS`` are answered in the
 ``pclk`` domain. Every other register is in the core domain and reached
 through a request and acknowledge handshake, so an access takes several
-``pclk`` cycles.
+``pclk`` cycles. The slave takes the access from ``apb_psel`` in its setup
+phase and raises ``apb_pready`` from a register, at the earliest in the
+access phase, so ``apb_penable`` is not needed by the logic and is only
+checked by an assertion in simulation.
 
 .. list-table::
    :header-rows: 1

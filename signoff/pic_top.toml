@@ -92,10 +92,38 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_engine*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and chains are inserted by the flow after synthesis"
+reason = "scan flip-flops and chains are inserted by the flow after synthesis, and the top's chains run through the engines' own"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave starts an access from PSEL in its setup phase and answers with a registered PREADY, which is never earlier than the access phase"
+
+# APB and core handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["cross_req", "cross_ack"]
+reason = "request and acknowledge of the handshake between the APB and core domains, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_address", "cross_write", "cross_write_data", "cross_low_word"]
+reason = "held by the APB side from the request until the acknowledge, and taken by the core through a clock gate that the synchronised request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_read_data", "cross_error"]
+reason = "held by the core from the acknowledge until the request falls, and taken by the APB side once the synchronised acknowledge is seen"
+
+# each engine releases its reset through its own synchroniser, which the engine's sign-off checks
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_engine*.rst_n"]
+reason = "the engines are hardened blocks whose reset input feeds their own reset synchroniser"
 
 [[crossing]]
 scheme = "reset"
