@@ -173,3 +173,12 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0
      - 30,443 router violations after the first pass
      - 61.2%
+   * - r18
+     - ``pic_top``, f0ce902 (flow), 65d86dd (bench)
+     - GDS and sign-off in both modes, before the repair on extracted parasitics
+     - -2.095 (-1.581 at the flow's extraction)
+     - -181
+     - -0.133 slow, -0.088 fast
+     - 0
+     - 0 router violations; KLayout DRC still running when recorded
+     - 183,481 instances with fill

@@ -9,13 +9,11 @@ to the secondary RAKE and the final soft symbols to the decoder. It is built
 on IHP SG13G2 (the `ihp-sg13g2` kit) at 138.24 MHz as a top level `pic_top`
 with four copies of the hardened engine `pic_engine` and 20 SRAMs.
 
-![pic_top after placement](runs/pic_top_place.png)
+![pic_top after routing](runs/pic_top_route.png)
 
-*pic_top after placement (run r17): engines 0 to 2 on the west leg, engine 3
+*pic_top after routing (run r18): engines 0 to 2 on the west leg, engine 3
 mirrored in the southeast corner, the four top SRAMs under the notch, and
-the hub logic around the inside corner and up the corridor to about 1.9 mm
-from the south edge, above which the corridor carries only the engine
-buses.*
+the hub logic around the inside corner and up the corridor.*
 
 ## Status
 
@@ -23,45 +21,51 @@ The design is **not signed off**. The engine `pic_engine` gives
 `SIGNOFF PASS pic_engine` in a whole `signoff run` with the bench of 12
 runs, rebuilt by `make signoff` from a clean checkout of commit e5a73ab with
 the figures of run r06 to the last digit (run r09, figures in
-`runs/signoff.csv`). The top `pic_top` is placed on the last RTL with a
-clock tree that meets hold at both corners, and with the corridor widened
-to 420 um its global route has no overflow (run r17). Detailed routing of
-the top left 30,443 violations after its first pass (47 minutes on 8
-threads) and was still running when these records were written, so the
-top has no GDS and no sign-off run yet. What is open:
+`runs/signoff.csv`). The top `pic_top` is routed with no router or antenna
+violation, streamed to GDS and run through a whole `signoff run` in both
+modes (run r18). Placement, grid, routing, antennas, power, static IR drop,
+gate-level simulation of the final netlist, LVS and the bench pass there.
+What is open at the top (see `signoff/pending` and run r18):
 
-- `pic_top`: routing, the timing repair on its extracted parasitics
-  (`make eco`), GDS, sign-off in both modes, and the own checks that need
-  its final netlist (scan shift, four-state, flat timing, IR-drop share, pin
-  order). At the global-route estimate setup is -1.455 ns (TNS -177 ns),
-  led by the scheduler's code-state wrap, whose launch and capture
-  registers hang on two clock trees that share only the clock port, so the
-  5% derates act on the whole 3.5 ns insertion delay of both (run r17).
-  See `signoff/pending`.
+- Timing. The routed top has not had its repair on extracted parasitics
+  (`make eco`). Setup is -2.095 ns at the slow corner (349 endpoints), led
+  by the engines' partial sums into the combiner, whose gated registers are
+  clocked up to 1 ns ahead of the engine registers, and by the scheduler's
+  code-state wrap, which needs 7.6 ns of logic. Hold misses by 0.133 ns
+  slow and 0.088 ns fast on scan inputs of the combiner's carry table.
+- Electrical limits (6 slew, 22 capacitance, 3 fanout) and clock slew at
+  the typical corner (38 pins of the pclk tree over 150 ps).
+- The check of the final netlist against the RTL finds 111 registers of the
+  APB slave and its handshake with another next state, while the same
+  netlist is equal to the synthesized one. The cause is not found yet.
+- DRC of the top's GDS had not finished when this was written.
+- Flat timing across both levels fails with the same paths (-2.129 ns).
 - The kit-update ECO has not started.
 - The top's logic is 39,264 cells (run r12) against the plan's 15,000 (the
   specification's sign-off size is 30,000, with 1.5 times allowed); the
   engine's is 21,130 against 17,000. Neither was padded or cut.
-- Mutant survivors on the default draw (`make test` on 5b0fec2, 28 of 30
-  and 18 of 20 caught): two APB start conditions that only re-capture
-  inputs which the APB protocol keeps stable during an access, engine 3's
-  reset synchroniser stage, whose effect does not reach the top's ports,
-  and a coefficient-write condition in `engine_symbol` that differs only
-  for an index that is always written first. No test catches them yet.
+- Mutant survivors on the default draw (`make test`, 28 of 30 and 19 of 20
+  caught): an APB start condition that only re-captures inputs which the
+  APB protocol keeps stable during an access, engine 3's reset
+  synchroniser stage, whose effect does not reach the top's ports, and a
+  coefficient-write condition in `engine_symbol` that differs only for an
+  index that is always written first. No test catches them yet.
 - No bench run puts a stream access next to an R1 read in engines 2 and 3
   (the stream loads the next window from chip 0 as R1 starts); the update
   latency there is measured in R2 only.
 - `make signoff` has not completed on a clean checkout: its engine part
   took 80 minutes (49 to GDS and views, 31 for sign-off) and it was stopped
-  at the top (run r09).
+  at the top (run r09). The top's detailed routing alone took 4 h 38 min on
+  4 threads (run r18).
 
 ## RTL freeze
 
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
 (the scheduler's amplitude saturation, run r11). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. The top's routed timing is not known yet, so such a report may
-still come from its routing.
+its commit. The top's routed timing (run r18) gives such a reason for the
+scheduler's code-state wrap, whose logic is longer than the period; the
+RTL is not changed yet.
 
 ## Targets and results
 
@@ -81,7 +85,10 @@ Figures come from the runs named (see `runs/runs.rst`).
 | top setup at placement | -0.36 ns or better | -0.328 ns (estimate) | r17 |
 | top setup and hold after the clock tree | slack at least 0 | setup -0.620 ns, hold +0.094 ns slow, +0.069 ns fast (estimates) | r17 |
 | top global route | no overflow | 0 overflowing resources | r17 |
-| top static IR drop | at most 1.5% | not run | |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | -2.095 ns, before the repair on extracted parasitics | r18 |
+| top hold, slow and fast, 50 ps | slack at least 0 | -0.133 ns slow, -0.088 ns fast | r18 |
+| top routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS pass | r18 |
+| top static IR drop | at most 1.5% | passed in `signoff`; share not yet read by `make check_ir` | r18 |
 | channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | r17 |
 | ECO: banned cells, changed instances | 0, at most 10% | not run; the banned cells are kept out from synthesis on | |
 | coverage | 90% lines and branches | engine 100% lines, 98.8% branches; top 99.1% lines, 96.5% branches | r04 run 2; `make test` on 6b460e6 |
