@@ -142,7 +142,10 @@ each in its own folder) pass.
 The register mismatch against the RTL is not understood. Of the 354
 registers, 243 have no partner (merged or duplicated by synthesis, for
 example ``u_core.u_combiner.exit_symbol`` and ``engine_cmd_data``), and 111
-differ, all of them in the APB slave and its handshake fields. The same
+differ, all of them in the APB slave and its handshake fields. With the
+engines' scan inputs held, 196 macro inputs are still not matched, the
+bit-mask and data pins of both symbol stores and 12 command pins of
+engines 1 to 3. The same
 final netlist is equal to the synthesized one, so the difference lies
 between the RTL as the check reads it and as the flow synthesizes it.
 

@@ -132,5 +132,5 @@ NumPy for the model and pytest for its tests.
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order` | the targets that `signoff` does not measure, and the RAKE-edge pin order |
 
 `.ci/run` installs what the tests need and runs `make test`. On commit
-6b460e6 it passed in a fresh clone with an empty `HOME` in 14 minutes
-55 seconds.
+e7dae58 it passed in a fresh clone with an empty `HOME` in 14 minutes
+7 seconds.
