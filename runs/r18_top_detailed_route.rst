@@ -120,6 +120,23 @@ database, in both modes. The lines as printed (long ones cut):
    FAIL  rtl          4 of 6 items passed: 354 of 8489 registers' next states differ
    FAIL  routing, antenna, power, ir, gatesim, lvs: only "nothing fails under the
          pending row ...: remove the row"
+   PASS  mutants      2 of 2 items passed (28 of 30, 19 of 20)
+   OPEN  drc          3 of 4 items passed, 4518 s: rule/TM2.bR 1 at (1725.14, 1544.27)
+   FAIL  levels       0 of 1 items passed: the engine's report is older than the RTL
+   figures: ... power_mw=137.9 setup_slack_ns=-2.0946 hold_slack_ns=-0.13303 ...
+   SIGNOFF FAIL pic_top (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure,
+         crossings, routing, antenna, power, ir, lvs, electrical, levels; open: drc, slack, clocks
+
+The whole run took 75 minutes, most of it in DRC. KLayout finds one
+violation of the kit's deck in the top's own layout: TopMetal2 lines closer
+than 5.0 um where one is wider than 2.5 um over more than 50 um of parallel
+run (TM2.bR), at (1725.14, 1544.27). The marker lies on the south edge of
+the grid's 6 um VSS stripe at y = 1545.54 um; no other special net has a
+TopMetal2 shape within 30 um, so the other shape is probably a routed wire, not yet
+identified. The router reported no violation there.
+Density was not checked. The levels check refuses the engine's sign-off
+report of r09, because top RTL files changed after it (the RTL freeze
+commit); the engine is unchanged and its sign-off is run again.
 
 Routing, antennas, power, static IR drop, gate-level simulation of the
 final netlist and LVS pass on their own items, and failed only because the
@@ -168,6 +185,8 @@ The own checks on the final netlist of the top:
      - passed: turnaround at most 12 cycles, update latency at most 3
    * - ``make pin_order LEVEL=pic_top``
      - written to the RAKE pin order document
+   * - ``make check_ir``
+     - passed: top 0.238% on VDD and 0.245% on VSS against 1.5%, engine and top together 0.301% and 0.296% against 3%
 
 Flat timing shows a clock cause for the engine output paths: on the worst
 path to every combiner endpoint, the capturing register's clock arrives up

@@ -180,5 +180,5 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - -181
      - -0.133 slow, -0.088 fast
      - 0
-     - 0 router violations; KLayout DRC still running when recorded
+     - 0 router violations, 1 KLayout marker (TM2.bR)
      - 183,481 instances with fill

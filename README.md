@@ -24,7 +24,8 @@ the figures of run r06 to the last digit (run r09, figures in
 `runs/signoff.csv`). The top `pic_top` is routed with no router or antenna
 violation, streamed to GDS and run through a whole `signoff run` in both
 modes (run r18). Placement, grid, routing, antennas, power, static IR drop,
-gate-level simulation of the final netlist, LVS and the bench pass there.
+gate-level simulation of the final netlist, LVS, the bench, coverage and
+mutants pass there.
 What is open at the top (see `signoff/pending` and run r18):
 
 - Timing. The routed top has not had its repair on extracted parasitics
@@ -38,7 +39,8 @@ What is open at the top (see `signoff/pending` and run r18):
 - The check of the final netlist against the RTL finds 111 registers of the
   APB slave and its handshake with another next state, while the same
   netlist is equal to the synthesized one. The cause is not found yet.
-- DRC of the top's GDS had not finished when this was written.
+- DRC of the top's GDS finds one TopMetal2 spacing violation (TM2.bR)
+  beside a VSS stripe of the grid, south of the notch's inside corner.
 - Flat timing across both levels fails with the same paths (-2.129 ns).
 - The kit-update ECO has not started.
 - The top's logic is 39,264 cells (run r12) against the plan's 15,000 (the
@@ -88,7 +90,9 @@ Figures come from the runs named (see `runs/runs.rst`).
 | top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | -2.095 ns, before the repair on extracted parasitics | r18 |
 | top hold, slow and fast, 50 ps | slack at least 0 | -0.133 ns slow, -0.088 ns fast | r18 |
 | top routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS pass | r18 |
-| top static IR drop | at most 1.5% | passed in `signoff`; share not yet read by `make check_ir` | r18 |
+| top DRC | clean | 1 TM2.bR marker | r18 |
+| top static IR drop | at most 1.5% (half of 3%) | 0.238% VDD, 0.245% VSS; with the engine 0.301% and 0.296% | r18 |
+| top power | | 137.9 mW, the engines' own runs included | r18 |
 | channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | r17 |
 | ECO: banned cells, changed instances | 0, at most 10% | not run; the banned cells are kept out from synthesis on | |
 | coverage | 90% lines and branches | engine 100% lines, 98.8% branches; top 99.1% lines, 96.5% branches | r04 run 2; `make test` on 6b460e6 |
