@@ -196,3 +196,13 @@ hang on the tree that is balanced for the engines' clock pins, which must
 be early by the engines' own insertion delay, and the trees behind the
 gates are short, so the gated registers of the combiner are early. The
 clock tree was not changed in this run.
+
+Engine sign-off again
+---------------------
+
+``signoff run signoff/pic_engine.toml -j 8 --record`` on the unchanged
+engine database gave ``SIGNOFF PASS pic_engine`` (28 passed) in 24
+minutes. Every figure equals r09's except power, 29.0758 mW against
+29.0764 mW, since the bench's APB master now drives free fields between
+accesses. With this report the top's levels check passes
+(``--only levels`` in its own folder).

@@ -9,7 +9,7 @@ pic_engine,exceptions,8
 pic_engine,hold_slack_ns,0.020668
 pic_engine,max_delays_ns,3.6
 pic_engine,period_ns,7.2338
-pic_engine,power_mw,29.0764
+pic_engine,power_mw,29.0758
 pic_engine,setup_slack_ns,0.275707
 pic_engine,synth_cells,23053
 pic_engine,timed_endpoints,11669

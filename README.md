@@ -21,7 +21,8 @@ The design is **not signed off**. The engine `pic_engine` gives
 `SIGNOFF PASS pic_engine` in a whole `signoff run` with the bench of 12
 runs, rebuilt by `make signoff` from a clean checkout of commit e5a73ab with
 the figures of run r06 to the last digit (run r09, figures in
-`runs/signoff.csv`). The top `pic_top` is routed with no router or antenna
+`runs/signoff.csv`), and again after the RTL freeze on the same database
+(run r18). The top `pic_top` is routed with no router or antenna
 violation, streamed to GDS and run through a whole `signoff run` in both
 modes (run r18). Placement, grid, routing, antennas, power, static IR drop,
 gate-level simulation of the final netlist, LVS, the bench, coverage and
