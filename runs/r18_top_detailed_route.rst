@@ -165,6 +165,11 @@ bit-mask and data pins of both symbol stores and 12 command pins of
 engines 1 to 3. The same
 final netlist is equal to the synthesized one, so the difference lies
 between the RTL as the check reads it and as the flow synthesizes it.
+The synthesis log shows the likely cause: Yosys extracts the slave's
+state register and recodes it from 2 to 3 bits (``Recoding FSM
+`$fsm$\u_apb.state$4076' ... using `auto' encoding``), and every one of the
+111 registers takes its next state from that register. Synthesis was not
+changed in this run.
 
 The own checks on the final netlist of the top:
 

@@ -39,7 +39,8 @@ What is open at the top (see `signoff/pending` and run r18):
   the typical corner (38 pins of the pclk tree over 150 ps).
 - The check of the final netlist against the RTL finds 111 registers of the
   APB slave and its handshake with another next state, while the same
-  netlist is equal to the synthesized one. The cause is not found yet.
+  netlist is equal to the synthesized one. Synthesis recodes the slave's
+  state register from 2 to 3 bits, which is the likely cause.
 - DRC of the top's GDS finds one TopMetal2 spacing violation (TM2.bR)
   beside a VSS stripe of the grid, south of the notch's inside corner.
 - Flat timing across both levels fails with the same paths (-2.129 ns).
