@@ -182,3 +182,12 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0
      - 0 router violations, 1 KLayout marker (TM2.bR)
      - 183,481 instances with fill
+   * - r19
+     - ``pic_top``, r18's routed database, ``make eco``'s scripts by hand in a copy
+     - repair on extracted parasitics; reroute unfinished
+     - -0.382 est. (new nets without wire)
+     - -13.2 est.
+     - +0.080 est. slow
+     -
+     - not run
+     - +0.1% (431 buffers)
