@@ -128,8 +128,8 @@ database, in both modes. The lines as printed (long ones cut):
          crossings, routing, antenna, power, ir, lvs, electrical, levels; open: drc, slack, clocks
 
 The whole run took 75 minutes, most of it in DRC. Its setup slack is
-0.51 ns worse than the flow's own report on the same database, because
-sign-off times the slow corner with the extraction's capacitance times
+0.51 ns worse than the flow's own report on the same database, mainly
+because sign-off times the slow corner with the extraction's capacitance times
 1.12, where the flow uses the nominal figure. KLayout finds one
 violation of the kit's deck in the top's own layout: TopMetal2 lines closer
 than 5.0 um where one is wider than 2.5 um over more than 50 um of parallel
