@@ -184,7 +184,7 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 183,481 instances with fill
    * - r19
      - ``pic_top``, r18's routed database, ``make eco``'s scripts by hand in a copy
-     - repair on extracted parasitics; reroute unfinished
+     - repair on extracted parasitics; reroute unfinished (31,057 violations after its first pass)
      - -0.382 est. (new nets without wire)
      - -13.2 est.
      - +0.080 est. slow
