@@ -48,8 +48,8 @@ on one thread. The reroute of every net on a new, moved or
 resized cell then left 31,057 violations after its first pass, as many as
 the first routing of the whole top (30,443 in r18), so the small moves of
 detailed placement strip the wires of nearly every net and the reroute is
-a full one of about 4.5 hours. It was in its second pass when the session
-ended, and no timing after the reroute, GDS or sign-off exists for this
+a full one of about 4.5 hours. It was stopped in its second pass, and
+no timing after the reroute, GDS or sign-off exists for this
 database. Before ``make eco`` runs on the top, detailed placement after the
 repair must leave the existing cells where they are (fillers out, new
 buffers only into free sites), or the stage costs as much as routing. The result says that the repair on extracted parasitics is worth
