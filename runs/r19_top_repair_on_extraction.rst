@@ -46,8 +46,8 @@ in all) to make room for the 431 new buffers. The incremental global
 route, with the collection of the touched nets, ran for about 70 minutes
 on one thread. The reroute of every net on a new, moved or resized cell
 then left 31,057 violations after its first pass, as many as the first
-routing of the whole top (30,443 in r18), so the small moves of detailed
-placement strip the wires of nearly every net and the reroute is a full
+routing of the whole top (30,443 in r18), which suggests that the small
+moves of detailed placement strip the wires of nearly every net and the reroute is a full
 one of about 4.5 hours. It was stopped in its second pass, and no timing
 after the reroute, GDS or sign-off exists for this database. Before ``make
 eco`` runs on the top, detailed placement after the repair must leave the
