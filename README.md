@@ -138,5 +138,5 @@ NumPy for the model and pytest for its tests.
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order` | the targets that `signoff` does not measure, and the RAKE-edge pin order |
 
 `.ci/run` installs what the tests need and runs `make test`. On commit
-e7dae58 it passed in a fresh clone with an empty `HOME` in 14 minutes
-7 seconds.
+2b0f8c7 it passed in a fresh clone with an empty `HOME` in 13 minutes
+9 seconds.
