@@ -129,14 +129,14 @@ ROUTED_STAGE ?= 6_route
 eco1: $(BUILD)/6_eco1.odb
 eco: $(BUILD)/6_eco.odb
 
-$(HASHES)/eco1: $(BUILD)/6_route.odb $(COMMON) flow/common/extract.tcl flow/common/eco_steps.tcl flow/common/eco.tcl $(SDC_FUNC) FORCE
+$(HASHES)/eco1: $(BUILD)/6_route.odb $(COMMON) flow/common/extract.tcl flow/common/spef.tcl flow/common/eco_steps.tcl flow/common/eco.tcl $(SDC_FUNC) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/6_eco1.odb: $(HASHES)/eco1
 	$(call run_stage,6_route_extract,env EXTRACT_STAGE=6_route $(OPENROAD) flow/common/extract.tcl)
 	$(call run_stage,6_eco1,$(ROUTER) flow/common/eco.tcl)
 
-$(HASHES)/eco: $(BUILD)/6_eco1.odb $(COMMON) flow/common/extract.tcl flow/common/eco_steps.tcl flow/common/eco2.tcl $(SDC_FUNC) FORCE
+$(HASHES)/eco: $(BUILD)/6_eco1.odb $(COMMON) flow/common/extract.tcl flow/common/spef.tcl flow/common/eco_steps.tcl flow/common/eco2.tcl $(SDC_FUNC) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/6_eco.odb: $(HASHES)/eco
@@ -175,7 +175,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(STREAM_LAYOUTS)
 # views.txt records it.
 VIEW_STAGE ?= 6_final
 
-$(HASHES)/views: $(BUILD)/$(VIEW_STAGE).odb flow/common/views.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk $(SDC_FUNC) FORCE
+$(HASHES)/views: $(BUILD)/$(VIEW_STAGE).odb flow/common/views.tcl flow/common/spef.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk $(SDC_FUNC) FORCE
 	$(call hash_inputs,$(VIEW_STAGE))
 
 $(BUILD)/views.txt: $(HASHES)/views

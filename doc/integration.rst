@@ -29,7 +29,7 @@ abstract and the timing models. The constraints are the files in
      - LEF
    * - timing
      - Liberty, slow, typical and fast
-     - Liberty, slow, typical and fast, each written in a session of its own
+     - Liberty, slow, typical and fast, each written in a session of its own from the routed block's extracted parasitics, with 12% more wire capacitance at slow and 12% less at fast
    * - netlist
      - Verilog, with scan
      - Verilog, with scan

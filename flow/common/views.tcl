@@ -48,13 +48,19 @@ lassign $test_input_delay least most
 set_input_delay -clock clk -max $most $test_controls
 set_input_delay -clock clk -min $least $test_controls
 
-# A routed level is extracted. Clocks are propagated first, since the estimate leaves ideal clock nets out.
+# A routed level is extracted, and the extraction reaches the timer only through a SPEF: without one the
+# model had no wire load, and its clock-to-output was 0.46 ns short of the engine's own timing. Clocks
+# are propagated first, since the estimate leaves ideal clock nets out.
 if {![string match {[1-4]_*} $::env(VIEW_STAGE)]} {
   set_propagated_clock [all_clocks]
 }
 if {[string match 6_* $::env(VIEW_STAGE)]} {
+  source flow/common/spef.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/views.spef
+  write_corner_spef $build/views.spef $build/views_$view.spef $view
+  read_spef $build/views_$view.spef
 } else {
   estimate_parasitics -placement
 }
