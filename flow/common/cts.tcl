@@ -24,7 +24,8 @@ puts [format "after the tree: setup %.3f ns, hold %.3f ns" \
 
 # electrical repair, setup, then hold at both corners
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+set sequence [expr {[info exists repair_sequence] ? $repair_sequence : "unbuffer,sizeup,swap,buffer,clone"}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $sequence
 repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists hold_options] ? $hold_options : {}}]
 
 detailed_placement

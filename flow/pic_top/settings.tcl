@@ -34,7 +34,8 @@ set congestion_iterations 10
 set place_routability_by_route 1
 
 # Rebuffering put chains of thirty buffers in series on the hub's longest paths and lost 0.6 ns, so setup
-# repair here only sizes, swaps pins, removes buffers and clones.
+# repair at placement and after the tree only sizes, swaps pins, removes buffers and clones. After the tree
+# it had strung 48 buffers on one combiner path (r25).
 set repair_sequence unbuffer,sizeup,swap,clone
 
 # clock tree and its repair; the tree builder takes the engines' insertion delay from their timing model
