@@ -462,12 +462,17 @@ module top_scheduler
     return 9'((product + 17'sd64) >>> 7);
   endfunction
 
+  // both symbols of the word are scaled and the slot picks one after the
+  // multiply, so that the select, which fans out to every bit, does not
+  // delay the multiplier inputs
+  logic [1:0][17:0] word_amplitude;
+
   always_comb begin
-    logic [31:0] slot_bits;
-    slot_bits = fill_odd[2] ? fill_word[63:32] : fill_word[31:0];
-    inserted = {slot_bits[31:16],
-                stage1_amplitude(slot_bits[15:8], weight_stage1),
-                stage1_amplitude(slot_bits[7:0], weight_stage1)};
+    for (int half = 0; half < 2; half++) begin
+      word_amplitude[half] = {stage1_amplitude(fill_word[32 * half + 8 +: 8], weight_stage1),
+                              stage1_amplitude(fill_word[32 * half +: 8], weight_stage1)};
+    end
+    inserted = fill_odd[2] ? {fill_word[63:48], word_amplitude[1]} : {fill_word[31:16], word_amplitude[0]};
   end
 
   assign array_insert = fill_flight[2];
