@@ -500,8 +500,9 @@ module top_scheduler
   logic [2:0]       describe_collected;
   logic             describe_armed;
   logic             describe_wait;
+  logic             describe_load;
   logic [16:0]      code_base;
-  logic [16:0]      code_position;
+  logic [16:0]      code_next;
   logic [15:0]      code_start;
   logic [ENGINES-1:0]       wraps;
   logic [ENGINES-1:0][6:0]  wrap_chip;
@@ -512,10 +513,6 @@ module top_scheduler
   logic             finger_next;
 
   assign describe_issue = describe_issued != 3'd4 && describe_armed && jump_ready;
-  assign code_position = code_base + 17'(SEGMENT_CHIPS) * 17'(describe_issued[1:0]);
-  assign code_start = $signed(code_position) < 0 ? 16'(code_position + FRAME)
-                    : code_position >= FRAME ? 16'(code_position - FRAME)
-                    : 16'(code_position);
   assign fields_ready = describe_issued == 3'd4;
   assign states_ready = describe_collected == 3'd4;
 
@@ -527,17 +524,19 @@ module top_scheduler
     if (!rst_n) begin
       describe_armed <= 1'b0;
       describe_wait <= 1'b0;
+      describe_load <= 1'b0;
       describe_finger <= '0;
       describe_issued <= 3'd4;
       describe_collected <= 3'd4;
     end else begin
       describe_wait <= describe_start;
+      describe_load <= describe_wait;
       if (describe_start) begin
         describe_issued <= '0;
         describe_collected <= '0;
         describe_finger <= finger_next ? describe_finger + 2'd1 : 2'd0;
       end else begin
-        if (describe_wait) begin
+        if (describe_load) begin
           describe_armed <= 1'b1;
         end
         if (describe_issue) begin
@@ -551,11 +550,24 @@ module top_scheduler
     end
   end
 
-  // The code base is registered in the cycle after describe_start, and the first issue waits for it,
-  // because the window start minus the delay and the frame wrap after it do not fit one period.
+  // The code base is registered in the cycle after describe_start and the first engine's start state
+  // in the cycle after that, and the first issue waits for both. Each issue then steps the start by one
+  // segment, so that the frame wrap and the wrap fields take one adder each a cycle; the window start
+  // minus the delay, the segment offset, the frame wrap and the wrap fields took 7.7 ns after the tree in
+  // run r26.
   always_ff @(posedge clk) begin
     if (describe_wait) begin
       code_base <= 17'(window_start) - 17'(word_delay[describe_finger]);
+    end
+  end
+
+  assign code_next = describe_load ? code_base : 17'(code_start) + 17'(SEGMENT_CHIPS);
+
+  always_ff @(posedge clk) begin
+    if (describe_load || describe_issue) begin
+      code_start <= $signed(code_next) < 0 ? 16'(code_next + FRAME)
+                  : code_next >= FRAME ? 16'(code_next - FRAME)
+                  : 16'(code_next);
     end
   end
 
