@@ -27,8 +27,9 @@ through 48 ``sg13g2_buf_2`` cells in series, all named ``rebuffer*``:
 Setup repair at placement already leaves rebuffering out at the top, for
 this reason, but the repair after the tree still used the full move list.
 ``cts.tcl`` now takes the level's ``repair_sequence`` as ``place.tcl``
-does. The run was stopped during its global route and started again from
-the tree (run r26).
+does. The run was stopped during its global route and started again (run
+r26). The comment that this added to the top's settings made synthesis and
+placement run again too, and they came out the same.
 
 The change to ``cts.tcl`` also reran the engine's tree step, whose
 database came out byte for byte the same, so nothing after it was rebuilt.
