@@ -66,9 +66,16 @@ coverage and mutants pass there. What is open at the top (see `signoff/pending` 
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
 (the scheduler's amplitude saturation, run r11). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. One change has been made since: the scheduler registers the
-code base a cycle ahead of the first descriptor issue (fdbed88), because
-the code-state wrap needed 7.6 ns of logic in the routed top (run r18).
+its commit. Three changes have been made since, all in the scheduler:
+
+| commit | change | reason |
+|---|---|---|
+| fdbed88 | the code base is registered a cycle ahead of the first descriptor issue | the code-state wrap needed 7.6 ns of logic in the routed top (run r18) |
+| 8ea8448 | the slot select of the stage-1 amplitude follows the multiply | worst setup path of run r23 (-0.662 ns), through the select's fan-out into the multipliers |
+| 26d5bfa | the engines' code starts are registered and stepped by one segment an issue | the code-state wrap again, 7.7 ns after the tree in run r26 |
+
+Each was checked by the bench against the model; the last adds one cycle
+to a window (16,989 cycles).
 
 ## Targets and results
 
