@@ -611,8 +611,10 @@ proc loads {net} {
   }
   return $found
 }
+# The bound only stops a loop: the top's tree, with the delay buffers that balance the engines and the repair's
+# useful-skew buffers, puts 37 cells between the clock port and a register.
 proc clock_port {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
