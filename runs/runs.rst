@@ -227,3 +227,48 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      -
      - 0 markers, LVS pass
      - 19 buffers beside heavy loads
+   * - r24
+     - ``pic_engine``, eca1f77
+     - timing views written on the extracted parasitics, one corner a session
+     - ``prt_valid`` clock-to-output at no load 2.389 ns slow (was 1.882)
+     -
+     -
+     -
+     - database and GDS unchanged
+     -
+   * - r25
+     - ``pic_top``, 8ad238e
+     - global route, stopped: 48 rebuffer cells in series after the tree
+     - -1.671 after the tree
+     -
+     -
+     -
+     - not run
+     -
+   * - r26
+     - ``pic_top``, 8ad238e
+     - detailed route, stopped: the code-state wrap, 7.7 ns of logic
+     - -1.027 after the tree; -1.998 at global route
+     - -49.1; -214.1
+     -
+     -
+     - not run
+     -
+   * - r27
+     - ``pic_top``, 1cf8f1e
+     - both repair rounds, GDS and sign-off in both modes, on a machine replaced before it landed
+     - -0.474 (36 endpoints)
+     - -5.1
+     - +0.023
+     - 9 gcells in the congestion report
+     - 0 markers, LVS pass
+     - 184,704 instances with fill
+   * - r28
+     - ``pic_engine`` and ``pic_top``, f40bfc1, the steps of ``make signoff`` from an empty build folder on a new machine
+     - both levels to GDS and sign-off in both modes, own checks; engine SIGNOFF PASS, top SIGNOFF OPEN (slack and clocks open); r27's figures
+     - +0.276 engine; -0.474 top (36 endpoints)
+     - 0 engine; -5.1 top
+     - +0.021 engine; +0.023 top
+     - 0 (9 gcells in the congestion report)
+     - 0 markers at both levels, LVS pass
+     - top 184,704 instances with fill

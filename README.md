@@ -11,48 +11,65 @@ with four copies of the hardened engine `pic_engine` and 20 SRAMs.
 
 ![pic_top after routing](runs/pic_top_route.png)
 
-*pic_top after routing and repair (run r22): engines 0 to 2 on the west
-leg, engine 3 mirrored in the southeast corner, the four top SRAMs under
-the notch, and the hub logic around the inside corner and up the corridor.*
+*pic_top after routing and both repair rounds (run r28): engines 0 to 2
+on the west leg, engine 3 mirrored in the southeast corner, the top SRAMs
+under the notch, and the hub logic around the inside corner and up the
+corridor.*
 
 ## Status
 
-The design is **not signed off**. The engine `pic_engine` gives
-`SIGNOFF PASS pic_engine` in a whole `signoff run`, with the same slack,
-area and wire length since run r06. It was last rebuilt from a clean
-checkout of commit a014046 by `make signoff` (run r21), which also built
-the top to GDS, ran `signoff` on both levels and ran the project's own
-checks. That run took 2 h 53 min on a 15-core machine, with 4 to 8
-threads a step, and is the first whole `make signoff` from a clean
-checkout that completed.
+The design is **not signed off**: the top's `signoff run` ends
+`SIGNOFF OPEN pic_top` (28 checks passed; slack and clocks open), with the
+setup and port-skew misses below on its open list. The engine
+`pic_engine` gives `SIGNOFF PASS pic_engine` in a whole `signoff run`, with the same slack, area and wire length since run r06.
 
-The top `pic_top` is routed, repaired on its extracted parasitics in two
-rounds (`make eco`), streamed to GDS and run through a whole
-`signoff run` in both modes (run r23). Placement, grid, routing, antennas,
-power, static IR drop, clocks, crossings, equivalence with the RTL and with
-the synthesized netlist, gate-level simulation, DRC, LVS, the bench,
-coverage and mutants pass there. What is open at the top (see `signoff/pending` and runs r22 and r23):
+Run r28 rebuilt both levels from an empty build folder on commit f40bfc1
+with the steps of `make signoff`, the engine's sign-off and the own checks
+run beside the top's build and sign-off rather than after them: the
+engine to GDS and its views in 20 minutes, the top to GDS in 2 h 8 min,
+the top's `signoff run` in 35 minutes, 3 h 2 min in all on a 15-core
+machine with 4 to 8 threads a step. The top's figures equal those of run
+r27, the same sources built on an earlier machine. The last whole
+`make signoff` in series was run r21 (2 h 53 min, commit a014046, before
+the second repair round).
 
-- Setup misses by 0.662 ns at the slow corner on 80 of 17,809 endpoints
-  (TNS -12.4 ns). The worst paths are the scheduler's stage-1 amplitude
-  product, a slot select, a 32-bit multiplexer and an 8 x 8 multiply
-  between the symbol store's read register and the symbol entries, and
-  the engines' `prt_valid` outputs into the combiner's sums (-0.572 ns).
-  The repair cannot rebuffer on a routed database (RSZ-0075 under the
-  incremental global route), so it sizes, swaps pins and buffers only the
-  drivers of over 150 fF there. The amplitude product needs a pipeline
-  stage in the RTL. Hold and recovery pass.
-- One SRAM read-data pin of the finger table drives 67.5 fF against its
-  limit of 64 fF at the slow corner.
-- Flat timing across both levels fails with the engines' partial-sum paths
-  (-1.019 ns, engine 2), 0.35 to 0.45 ns worse than sign-off reads the same
-  paths through the engine's timing view. The difference was not analysed.
+The top `pic_top` is placed, clocked, routed, repaired on its extracted
+parasitics in two rounds (`make eco`), streamed to GDS and run through a
+whole `signoff run` in both modes. Placement, grid, routing, antennas,
+power, static IR drop, crossings, electrical limits, equivalence with the
+RTL and with the synthesized netlist, gate-level simulation, DRC, LVS, the
+bench, coverage and mutants pass there. What is open (see
+`signoff/pending` and runs r27 and r28):
+
+- Setup misses by 0.474 ns at the slow corner on 36 of 17,843 endpoints
+  (TNS -5.1 ns). Of the five worst paths in the report, two run from the
+  combiner's `route[1]` into its sums `sum_real[155]` and `[154]`
+  (-0.474 and -0.412 ns) and three from the scheduler's `word[6]` into
+  `delay_max[7:5]` (-0.370 to -0.275 ns); the other endpoints were not
+  listed. The repair cannot rebuffer on a routed database (RSZ-0075 under
+  the incremental global route), so it sizes, swaps pins and buffers only
+  heavily loaded drivers, slow edges and SRAM outputs. Hold and recovery
+  pass.
+- Port skew: the register `amplitude_change_real[15]`, which drives an
+  engine's amplitude input, is clocked 1.206 ns after the mean at the
+  slow corner (limit 0.5 ns with macros), because the first repair round
+  delays the amplitude gate's clock by eight buffers for useful skew. The
+  repair does not yet leave out gates whose registers drive ports or
+  engine pins.
+- Flat timing across both levels reads setup -0.221 ns (the same
+  combiner sums; engine 3's outputs -0.066 ns) and hold -0.015 ns at the
+  input register `u_rake_in.word[36]`. The engine views written on the
+  extracted parasitics (run r24) closed the 0.35 to 0.45 ns gap between
+  flat timing and sign-off. The hold miss is on an input port, whose delay
+  counts from the register nearest the mean clock arrival; flat timing
+  takes that mean over the engines' leaf registers too, so its reference
+  differs from sign-off's, which times the engines by their views.
 - The kit-update ECO has not started.
 - The top's logic is 39,264 cells (run r12) against the plan's 15,000 (the
   specification's sign-off size is 30,000, with 1.5 times allowed); the
   engine's is 21,130 against 17,000. Neither was padded or cut.
-- Mutant survivors on the default draw (`make test`, 28 of 30 and 19 of 20
-  caught): an APB start condition that only re-captures inputs which the
+- Mutant survivors on the default draw (`signoff run`, 28 of 30 and 19 of
+  20 caught): an APB start condition that only re-captures inputs which the
   APB protocol keeps stable during an access, engine 3's reset
   synchroniser stage, whose effect does not reach the top's ports, and a
   coefficient-write condition in `engine_symbol` that differs only for an
@@ -83,29 +100,30 @@ Figures come from the runs named (see `runs/runs.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| window throughput | 18,432 cycles a window | 16,988 cycles at 32 users, SF 64 | bench workload, r21 |
-| stage turnaround | at most 12 cycles | 12 | bench, all runs |
-| residual update, read to write-back | at most 4 cycles | 3 in every bank, 3 next to a stream access | `make update_latency`, r21 |
-| engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.276 ns | r21 |
-| engine hold, fast, 50 ps | slack at least 0 | +0.021 ns | r21 |
-| engine start utilization | 54% | 53.9% | r21 |
-| engine outline | 1:1.3 | 1,191.84 x 918.54 um (1.298) | r21 |
-| engine static IR drop | at most 1.5% (half of 3%) | 0.063% | r21 |
-| engine DRC, LVS | clean | 0 markers, LVS pass | r21 |
-| top setup at placement | -0.36 ns or better | -0.541 ns (estimate) | r21 |
-| top setup and hold after the clock tree | slack at least 0 | setup -0.471 ns, hold +0.087 ns slow, +0.032 ns fast (estimates) | r21 |
-| top global route | no overflow | 0 overflowing resources at the end (2 gcells in its congestion report) | r21 |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | -0.662 ns, 80 endpoints, after two repair rounds | r23 |
-| top hold, every corner, 50 ps | slack at least 0 | +0.033 ns | r23 |
-| top slew, capacitance, fanout | within the cells' limits | 1 SRAM pin at 67.5 fF against 64 fF | r23 |
-| top routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS pass | r23 |
-| top DRC | clean | 0 markers | r23 |
-| top static IR drop | at most 1.5% (half of 3%) | 0.238% VDD, 0.235% VSS; with the engine 0.300% and 0.286% | r23 |
-| top power | | 138.7 mW, the engines' own runs included | r23 |
-| channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | r21 |
+| window throughput | 18,432 cycles a window | 16,989 cycles at 32 users, SF 64 | bench workload, r28 |
+| stage turnaround | at most 12 cycles | 12 | bench, all runs; `make check_latency`, r28 |
+| residual update, read to write-back | at most 4 cycles | 3 in every bank, 3 next to a stream access | `make update_latency`, r28 |
+| engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.276 ns | r28 |
+| engine hold, fast, 50 ps | slack at least 0 | +0.021 ns | r28 |
+| engine start utilization | 54% | 53.9% | r28 |
+| engine outline | 1:1.3 | 1,191.84 x 918.54 um (1.298) | r28 |
+| engine static IR drop | at most 1.5% (half of 3%) | 0.063% VDD, 0.051% VSS | r28 |
+| engine DRC, LVS | clean | 0 markers, LVS pass | r28 |
+| top setup at placement | -0.36 ns or better | -0.321 ns (estimate) | r28 |
+| top setup and hold after the clock tree | slack at least 0 | setup -0.565 ns, hold -0.193 ns slow, -0.291 ns fast (estimates, before the repair rounds) | r28 |
+| top global route | no overflow | 0 overflowing resources (9 gcells in its congestion report) | r28 |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | -0.474 ns, 36 endpoints, after two repair rounds | r28 |
+| top hold, every corner, 50 ps | slack at least 0 | +0.023 ns | r28 |
+| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 1.206 ns at one register, slow | r28 |
+| top slew, capacitance, fanout | within the cells' limits | met | r28 |
+| top routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS pass | r28 |
+| top DRC | clean | 0 markers | r28 |
+| top static IR drop | at most 1.5% (half of 3%) | 0.267% VDD, 0.276% VSS; with the engine 0.330% and 0.327% | r28 |
+| top power | | 139.3 mW, the engines' own runs included | r28 |
+| channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | r28 |
 | ECO: banned cells, changed instances | 0, at most 10% | not run; the banned cells are kept out from synthesis on | |
-| coverage | 90% lines and branches | engine 100% lines, 98.8% branches; top 99.1% lines, 96.5% branches | r04 run 2; `make test` on 6b460e6 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% (top) | `make test` on 6b460e6, unchanged in r21 |
+| coverage | 90% lines and branches | engine 100% lines, 98.8% branches; top 99.1% lines, 96.6% branches | engine r04 run 2; top r28 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% (top) | r28 |
 
 ## Layout of the repository
 
@@ -145,5 +163,5 @@ NumPy for the model and pytest for its tests.
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order` | the targets that `signoff` does not measure, and the RAKE-edge pin order |
 
 `.ci/run` installs what the tests need and runs `make test`. On commit
-d56b3a0 it passed in a fresh clone with an empty `HOME` in 9 minutes
-53 seconds.
+f40bfc1 it passed in a fresh clone with an empty `HOME` in 7 minutes
+56 seconds.
