@@ -475,10 +475,10 @@ gate by a chain of ``sg13g2_buf_2`` where the gate's registers capture
 failing paths and launch paths with more slack than the capture lacks.
 In runs r21 and r22 that is the scheduler's amplitude gate (5 buffers)
 and command gate (2 buffers), and in runs r27 and r28 the same gates with
-8 and 3 buffers. The delay also moves the amplitude registers, which drive
-the engines' amplitude inputs, away from the mean clock arrival that the
-port budgets count from: in run r28 one of them is 1.206 ns late at the
-slow corner, against the 0.5 ns that sign-off allows, an open miss.
+8 and 3 buffers. The delay also moves the amplitude gate's registers away
+from the mean clock arrival, and one of them, the head of scan chain 5, is
+on a port path: in run r28 it is 1.206 ns late at the slow corner, against
+the 0.5 ns that sign-off allows, an open miss.
 
 Clock gates (``pic_clock_gate`` on ``sg13g2_slgcp_1``, test enable from
 ``scan_en``) stop every register group that idles: idle lanes, the tables,

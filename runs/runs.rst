@@ -272,3 +272,12 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0 (9 gcells in the congestion report)
      - 0 markers at both levels, LVS pass
      - top 184,704 instances with fill
+   * - r29
+     - ``pic_top``, 484148c with the useful skew bounded at port registers (not kept)
+     - both repair rounds and GDS again from r28's routed database; sign-off stopped in DRC
+     - -0.749 (61 endpoints)
+     - -17.9
+     - +0.037 (final report)
+     -
+     - not run
+     - port skew 0.517 ns against 0.5

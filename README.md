@@ -39,7 +39,7 @@ whole `signoff run` in both modes. Placement, grid, routing, antennas,
 power, static IR drop, crossings, electrical limits, equivalence with the
 RTL and with the synthesized netlist, gate-level simulation, DRC, LVS, the
 bench, coverage and mutants pass there. What is open (see
-`signoff/pending` and runs r27 and r28):
+`signoff/pending` and runs r27 to r29):
 
 - Setup misses by 0.474 ns at the slow corner on 36 of 17,843 endpoints
   (TNS -5.1 ns). Of the five worst paths in the report, two run from the
@@ -50,12 +50,15 @@ bench, coverage and mutants pass there. What is open (see
   the incremental global route), so it sizes, swaps pins and buffers only
   heavily loaded drivers, slow edges and SRAM outputs. Hold and recovery
   pass.
-- Port skew: the register `amplitude_change_real[15]`, which drives an
-  engine's amplitude input, is clocked 1.206 ns after the mean at the
-  slow corner (limit 0.5 ns with macros), because the first repair round
-  delays the amplitude gate's clock by eight buffers for useful skew. The
-  repair does not yet leave out gates whose registers drive ports or
-  engine pins.
+- Port skew: the register `amplitude_change_real[15]`, the head of scan
+  chain 5, is clocked 1.206 ns after the mean at the slow corner (limit
+  0.5 ns with macros), because the first repair round delays the
+  amplitude gate's clock by eight buffers for useful skew. Run r29 bounded
+  that chain to two buffers: the register was still 0.517 ns late, since
+  its branch of the gated tree is about 0.28 ns late without any skew
+  buffer, and setup fell to -0.749 ns on the amplitude product, so the
+  change was not kept. The amplitude product needs its own pipeline
+  stage, or the chain head a register off this gate.
 - Flat timing across both levels reads setup -0.221 ns (the same
   combiner sums; engine 3's outputs -0.066 ns) and hold -0.015 ns at the
   input register `u_rake_in.word[36]`. The engine views written on the
