@@ -166,5 +166,5 @@ NumPy for the model and pytest for its tests.
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order` | the targets that `signoff` does not measure, and the RAKE-edge pin order |
 
 `.ci/run` installs what the tests need and runs `make test`. On commit
-82b5103 it passed in a fresh clone with an empty `HOME` in 7 minutes
-23 seconds.
+8d42b7e it passed in a fresh clone with an empty `HOME` in 7 minutes
+39 seconds.
