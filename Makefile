@@ -47,7 +47,7 @@ endef
 
 HARD_VIEWS := $(foreach block,$(HARD_BLOCKS),build/$(block)/$(block).lef build/$(block)/$(block)_slow.lib build/$(block)/$(block)_fast.lib)
 LEVEL_SCRIPTS := $(wildcard flow/$(LEVEL)/scan_stitch.tcl)
-COMMON := flow/common/setup.tcl flow/common/dont_use.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk $(HARD_VIEWS)
+COMMON := flow/common/setup.tcl flow/common/layer_rc.tcl flow/common/dont_use.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk $(HARD_VIEWS)
 
 $(HASHES)/synth: $(RTL_FILES) $(HARD_VIEWS) flow/common/synth.tcl flow/common/abc.script flow/common/dont_use.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk FORCE
 	$(call hash_inputs,$(TOP) $(MACROS) $(HARD_BLOCKS))
@@ -98,7 +98,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 global_route: $(BUILD)/5_groute.odb
 route: $(BUILD)/6_route.odb
-finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final_timing.txt
 gds: $(BUILD)/6_final.gds
 
 LEVEL_CLOCK := $(wildcard flow/$(LEVEL)/clock.tcl)
@@ -123,25 +123,25 @@ $(BUILD)/6_route.odb: $(HASHES)/route
 
 # A level whose routed database still misses timing is repaired on its extracted parasitics and routed
 # again where the repair changed it, in two rounds: the second works on the first's own extraction, for
-# what the first round's estimates of its new nets missed. Its config.mk then sets ROUTED_STAGE to 6_eco.
+# what the first round's estimates of its new nets missed. Its config.mk then sets ROUTED_STAGE to 6_repair.
 ROUTED_STAGE ?= 6_route
-.PHONY: eco eco1
-eco1: $(BUILD)/6_eco1.odb
-eco: $(BUILD)/6_eco.odb
+.PHONY: repair repair1
+repair1: $(BUILD)/6_repair1.odb
+repair: $(BUILD)/6_repair.odb
 
-$(HASHES)/eco1: $(BUILD)/6_route.odb $(COMMON) flow/common/extract.tcl flow/common/spef.tcl flow/common/eco_steps.tcl flow/common/eco.tcl $(SDC_FUNC) FORCE
+$(HASHES)/repair1: $(BUILD)/6_route.odb $(COMMON) flow/common/extract.tcl flow/common/spef.tcl flow/common/repair_steps.tcl flow/common/repair.tcl $(SDC_FUNC) FORCE
 	$(call hash_inputs)
 
-$(BUILD)/6_eco1.odb: $(HASHES)/eco1
+$(BUILD)/6_repair1.odb: $(HASHES)/repair1
 	$(call run_stage,6_route_extract,env EXTRACT_STAGE=6_route $(OPENROAD) flow/common/extract.tcl)
-	$(call run_stage,6_eco1,$(ROUTER) flow/common/eco.tcl)
+	$(call run_stage,6_repair1,$(ROUTER) flow/common/repair.tcl)
 
-$(HASHES)/eco: $(BUILD)/6_eco1.odb $(COMMON) flow/common/extract.tcl flow/common/spef.tcl flow/common/eco_steps.tcl flow/common/eco2.tcl $(SDC_FUNC) FORCE
+$(HASHES)/repair: $(BUILD)/6_repair1.odb $(COMMON) flow/common/extract.tcl flow/common/spef.tcl flow/common/repair_steps.tcl flow/common/repair2.tcl $(SDC_FUNC) FORCE
 	$(call hash_inputs)
 
-$(BUILD)/6_eco.odb: $(HASHES)/eco
-	$(call run_stage,6_eco1_extract,env EXTRACT_STAGE=6_eco1 $(OPENROAD) flow/common/extract.tcl)
-	$(call run_stage,6_eco,$(ROUTER) flow/common/eco2.tcl)
+$(BUILD)/6_repair.odb: $(HASHES)/repair
+	$(call run_stage,6_repair1_extract,env EXTRACT_STAGE=6_repair1 $(OPENROAD) flow/common/extract.tcl)
+	$(call run_stage,6_repair,$(ROUTER) flow/common/repair2.tcl)
 
 $(HASHES)/finish: $(BUILD)/$(ROUTED_STAGE).odb $(COMMON) flow/common/finish.tcl $(SDC_FUNC) FORCE
 	$(call hash_inputs,$(ROUTED_STAGE))
@@ -150,6 +150,18 @@ $(BUILD)/6_final.odb: $(HASHES)/finish
 	$(call run_stage,6_final,env ROUTED_STAGE=$(ROUTED_STAGE) $(OPENROAD) flow/common/finish.tcl)
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
+
+# the final timing of every mode and corner, one session each as sign-off runs them
+FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(BUILD)/6_final_$(mode)_$(corner).txt))
+.PHONY: final_timing
+final_timing: $(BUILD)/6_final_timing.txt
+
+$(BUILD)/6_final_%.txt: $(BUILD)/6_final.odb flow/common/final_timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(HARD_VIEWS)
+	$(call run_stage,6_final_$*,env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/common/final_timing.tcl)
+
+$(BUILD)/6_final_timing.txt: $(FINAL_TIMING)
+	@cat $^ > $@
+	@cat $@
 
 # The GDS is the DEF streamed by KLayout with the kit's layer map, and the cells' own layouts merged in.
 # KLayout finds the LEFs relative to the DEF, so the technology file is a run-time copy written beside it.
@@ -239,9 +251,9 @@ include mk/latency.mk
 signoff:
 	@status=0; \
 	for step in \
-	  "$(MAKE) gds views LEVEL=pic_engine BUILD=build/pic_engine" \
+	  "$(MAKE) finish views LEVEL=pic_engine BUILD=build/pic_engine" \
 	  "signoff run signoff/pic_engine.toml -j $(SIGNOFF_CORES)" \
-	  "$(MAKE) gds LEVEL=pic_top BUILD=build/pic_top" \
+	  "$(MAKE) finish LEVEL=pic_top BUILD=build/pic_top" \
 	  "signoff run signoff/pic_top.toml -j $(SIGNOFF_CORES)" \
 	  "$(MAKE) check_final LEVEL=pic_engine BUILD=build/pic_engine" \
 	  "$(MAKE) check_final LEVEL=pic_top BUILD=build/pic_top" \

@@ -1,9 +1,9 @@
-# flat timing across the levels, one STA session a mode and corner
+# flat timing across the levels, one STA session a mode and corner; CORNER in a SPEF path is the session's
 FLAT_TOP_NETLIST ?= build/pic_top/6_final.v
 # none serves development on an unrouted top only, with ideal clocks and no sign-off figure
-FLAT_TOP_SPEF ?= build/pic_top/6_final.spef
+FLAT_TOP_SPEF ?= build/pic_top/6_final_CORNER.spef
 FLAT_ENGINE_NETLIST ?= build/pic_engine/6_final.v
-FLAT_ENGINE_SPEF ?= build/pic_engine/6_final.spef
+FLAT_ENGINE_SPEF ?= build/pic_engine/6_final_CORNER.spef
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_OUT ?= build/flat_timing

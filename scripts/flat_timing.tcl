@@ -2,9 +2,10 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set top_netlist $::env(FLAT_TOP_NETLIST)
-set top_spef $::env(FLAT_TOP_SPEF)
+# CORNER in a SPEF path stands for the session's corner
+set top_spef [string map [list CORNER $corner] $::env(FLAT_TOP_SPEF)]
 set engine_netlist $::env(FLAT_ENGINE_NETLIST)
-set engine_spef $::env(FLAT_ENGINE_SPEF)
+set engine_spef [string map [list CORNER $corner] $::env(FLAT_ENGINE_SPEF)]
 set unannotated_limit $::env(FLAT_UNANNOTATED_LIMIT)
 set period_scale $::env(FLAT_PERIOD_SCALE)
 set engines {u_engine0 u_engine1 u_engine2 u_engine3}
@@ -227,7 +228,41 @@ if {$period_scale != 1} {
 if {!$development} {
   set ::clock_tree_built 1
 }
+
+# The port budgets count from the mean clock arrival at the top's own registers, as the top's sign-off
+# takes it with the engines and SRAMs as macros. The flat netlist shows the engines' leaf registers and
+# the SRAMs too, so the register list that the constraints' helper reads leaves them out.
+proc top_registers {pins} {
+  lmap pin $pins {
+    set instance [$pin instance]
+    expr {[regexp {^u_engine\d+/} [get_full_name $instance]] || [get_name [$instance cell]] in $::env(FLAT_MACROS)
+      ? [continue] : $pin}
+  }
+}
+rename ::source ::flat_source
+proc ::source {args} {
+  uplevel 1 [list ::flat_source {*}$args]
+  if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+    catch {rename ::clock_arrival::all_latencies {}}
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+      rename ::sta::all_registers ::sta::flat_all_registers
+      proc ::sta::all_registers {args} {
+        ::top_registers [::sta::flat_all_registers {*}$args]
+      }
+      set failed [catch {::clock_arrival::all_latencies $skip} result]
+      rename ::sta::all_registers {}
+      rename ::sta::flat_all_registers ::sta::all_registers
+      if {$failed} {
+        error $result
+      }
+      return $result
+    }
+  }
+}
 read_sdc $sdc
+rename ::source {}
+rename ::flat_source ::source
 if {!$development} {
   set_propagated_clock [all_clocks]
 

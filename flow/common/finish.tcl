@@ -12,12 +12,16 @@ set physical [lmap master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
 }]
 write_verilog -remove_cells $physical $build/6_final.v
 
-# extracted timing at both corners
+# extracted timing at both corners, with the corners' wire capacitance as sign-off scales it
+source flow/common/spef.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+foreach corner {slow typ fast} {
+  write_corner_spef $build/6_final.spef $build/6_final_$corner.spef $corner
+}
+read_spef -corner slow $build/6_final_slow.spef
+read_spef -corner fast $build/6_final_fast.spef
 
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]

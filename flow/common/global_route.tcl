@@ -38,7 +38,7 @@ puts $report [slack_line "global route"]
 if {![info exists groute_repair] || $groute_repair} {
   repair_design -slew_margin $slew_margin
   if {![info exists groute_timing_repair] || $groute_timing_repair} {
-    repair_timing -setup -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
     repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists hold_options] ? $hold_options : {}}]
   }
   global_route -start_incremental

@@ -32,7 +32,7 @@ source flow/common/dont_use.tcl
 
 proc read_design_db {file} {
   read_db $file
-  source $::platform/setRC.tcl
+  source flow/common/layer_rc.tcl
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_global_routing_layer_adjustment $::signal_layers 0.3

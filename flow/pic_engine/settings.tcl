@@ -20,7 +20,9 @@ set test_input_delay {0.10 1.17}
 # placement
 set place_density 0.62
 set timing_driven_placement 1
-set setup_margin 0.05
+# The kit update's 8% on Metal1 to Metal5 cost the routed databases of run r28 0.16 ns (engine) and
+# 0.19 ns (top) of setup at the slow corner, so every setup repair keeps 0.2 ns for it.
+set setup_margin 0.2
 
 # clock tree and its repair
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}

@@ -18,4 +18,4 @@ SDC_SHIFT := constraints/pic_top.shift.sdc
 ROUTE_THREADS := 8
 
 # timing repair after routing, on extracted parasitics
-ROUTED_STAGE := 6_eco
+ROUTED_STAGE := 6_repair

@@ -58,13 +58,41 @@ if {![llength [dict get $flops clk]]} {
   error "no scan flops: scan_replace has not run"
 }
 
-# a chain's last flop may not be a shift stage: move the last such one back
-proc safe_end {order} {
-  for {set k [expr {[llength $order] - 1}]} {$k > 0 && [dict exists $::avoid [lindex $order $k]]} {incr k -1} {}
-  if {$k < [llength $order] - 1} {
-    set order [concat [lreplace $order $k $k] [list [lindex $order $k]]]
+# Clock branch of a flop before the tree: the clock gate that drives it, or the root. A scan hop between
+# branches needs hold buffers for their skew, so a chain keeps the flops of one branch together.
+proc branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {[llength [$net getBTerms]] || $driver eq "NULL"} {
+    return root
   }
-  return $order
+  return [[$driver getInst] getName]
+}
+
+# Flops in the order of travel, branch by branch: each branch's flops in the order of travel, branches in the
+# order of their first flop. The scan ports hold the chain's first and last flops to the port-skew limit, so
+# both ends are flops of the root branch where it has two, and the routed repair delays no root flop for
+# useful skew. The pclk flops are all gated.
+proc branch_order {entries axis decreasing} {
+  set sorted [lsort -integer {*}[expr {$decreasing ? "-decreasing" : ""}] -index $axis $entries]
+  set groups {}
+  foreach entry $sorted {
+    dict lappend groups [branch [lindex $entry 0]] [lindex $entry 0]
+  }
+  return [concat {*}[dict values $groups]]
+}
+proc root_ends {order} {
+  set roots [lmap inst $order {expr {[branch $inst] eq "root" && ![dict exists $::avoid $inst] ? $inst : [continue]}}]
+  if {[llength $roots] < 2} {
+    set roots [lmap inst $order {expr {[dict exists $::avoid $inst] ? [continue] : $inst}}]
+  }
+  if {[llength $roots] < 2} {
+    set roots $order
+  }
+  set first [lindex $roots 0]
+  set last [lindex $roots end]
+  set middle [lmap inst $order {expr {$inst eq $first || $inst eq $last ? [continue] : $inst}}]
+  return [list $first $middle $last]
 }
 
 # Chains 0 to 7 run on clk: each takes a band of the top's clk flops, bands of equal count from south to north.
@@ -79,11 +107,15 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set band [lrange $by_height [expr {$chain * $total / $clk_chains}] [expr {($chain + 1) * $total / $clk_chains - 1}]]
   set by_x [lsort -integer -index 1 $band]
   set half [expr {[llength $by_x] / 2}]
-  set head [lmap entry [lreverse [lrange $by_x 0 [expr {$half - 1}]]] {lindex $entry 0}]
-  set tail [lmap entry [lrange $by_x $half end] {lindex $entry 0}]
-  lappend chains [concat $head [lmap engine $engines {list $engine $chain}] [safe_end $tail]]
+  set head [branch_order [lrange $by_x 0 [expr {$half - 1}]] 1 1]
+  set tail [branch_order [lrange $by_x $half end] 1 0]
+  lassign [root_ends [concat $head $tail]] first middle last
+  set split [expr {[llength $head] - ([lsearch -exact $head $first] >= 0) - ([lsearch -exact $head $last] >= 0)}]
+  lappend chains [concat [list $first] [lrange $middle 0 [expr {$split - 1}]] [lmap engine $engines {list $engine $chain}] \
+    [lrange $middle $split end] [list $last]]
 }
-lappend chains [safe_end [lmap entry [lsort -integer -index 2 [dict get $flops pclk]] {lindex $entry 0}]]
+lassign [root_ends [branch_order [dict get $flops pclk] 2 0]] first middle last
+lappend chains [concat [list $first] $middle [list $last]]
 
 # Stitch: scan_in[i] to the first element, each flop's Q or engine's scan_out to the next SCD or scan_in, the
 # last to scan_out[i]. The engines' scan inputs and the top's scan outputs lose their tie cells.

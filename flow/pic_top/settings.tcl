@@ -27,7 +27,9 @@ set test_input_delay {0.0 0.0}
 # leaves the north corridor and the strip to the engine buses (0.60 spread the hub over the whole L).
 set place_density 0.75
 set timing_driven_placement 1
-set setup_margin 0.05
+# The kit update's 8% on Metal1 to Metal5 cost the routed databases of run r28 0.16 ns (engine) and
+# 0.19 ns (top) of setup at the slow corner, so every setup repair keeps 0.2 ns for it.
+set setup_margin 0.2
 set congestion_iterations 10
 # The hub's cells crowded the corridor by the inside corner, where the engine buses and the residual pins
 # need the vertical tracks; the wire-density estimate did not see it, a global route does.
@@ -64,7 +66,7 @@ set route_congestion_iterations 20
 # Setup repair on the global-route estimate read 1 ns worse than after the tree and had not finished a pass
 # after ten minutes, and the incremental global routes after electrical and antenna repair ran for over an
 # hour on the congested corridor, so the top repairs antennas after detailed routing and the rest on
-# extracted parasitics after routing (make eco).
+# extracted parasitics after routing (make repair).
 set groute_repair 0
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,10 +1,10 @@
 source flow/common/setup.tcl
-source flow/common/eco_steps.tcl
+source flow/common/repair_steps.tcl
 
 # Parasitics extracted in a session of their own, because extraction rewrites the router's wires, which
 # the router then cannot read (DRT-1010). Repair works on them for the nets that it does not touch.
 read_routed 6_route
-set report [open $build/6_eco1.rpt w]
+set report [open $build/6_repair1.rpt w]
 puts $report [slack_line "routed"]
 
 set block [ord::get_db_block]
@@ -76,7 +76,7 @@ foreach entry $split_nets {
 puts $report "clock nets split [llength $split_nets], clock buffers $clock_buffers"
 
 repair_design -slew_margin $slew_margin
-repair_timing -setup -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
 
 # Useful skew at the clock gates, for what sizing left. A gate whose registers still capture late paths, and
 # launch paths with more slack than they lack, gets a chain of buffers ahead of its clock pin worth the
@@ -117,6 +117,15 @@ proc worst_pin_slack {insts names} {
   }
   return $worst
 }
+# The port-skew limit holds registers on port paths near the mean clock arrival, so their gates get no skew.
+set port_registers {}
+set data_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in {clk pclk scan_en test_mode} ? [continue] : $port}}]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  set inst [$pin instance]
+  if {$inst ne "NULL" && $inst ne [sta::top_instance]} {
+    dict set port_registers [sta::sta_to_db_inst $inst] 1
+  }
+}
 set skew_buffers 0
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
@@ -126,6 +135,11 @@ foreach gate [$block getInsts] {
   set capture [worst_pin_slack $registers {D}]
   set launch [worst_pin_slack $registers {Q}]
   if {$capture >= 0 || $launch < $skew_margin - $capture} {
+    continue
+  }
+  set on_port [lmap register $registers {expr {[dict exists $port_registers $register] ? $register : [continue]}}]
+  if {[llength $on_port]} {
+    puts $report "no skew: [$gate getName] clocks [llength $on_port] port-path registers"
     continue
   }
   set stages [expr {int(ceil((-$capture + $skew_margin) / $skew_buffer_delay))}]
@@ -154,7 +168,7 @@ puts $report "skew buffers $skew_buffers"
 # moved, so the constraints are read again. The parasitics are not: the repair has swapped pins since, and
 # a second reading leaves those nets without parasitics.
 read_flow_constraints
-repair_timing -setup -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
 repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists hold_options] ? $hold_options : {}}]
 puts $report [slack_line "repaired, new nets without wire"]
 
@@ -235,6 +249,6 @@ foreach net [$block getNets] {
 puts $report "TopMetal2 bands [llength $bands], nets in them $banded"
 
 puts $report "nets rerouted [dict size $touched]"
-reroute_nets $touched 6_eco1
+reroute_nets $touched 6_repair1
 close $report
-save_stage 6_eco1
+save_stage 6_repair1

@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
-source flow/common/eco_steps.tcl
-read_routed 6_eco1
-set report [open $build/6_eco.rpt w]
+source flow/common/repair_steps.tcl
+read_routed 6_repair1
+set report [open $build/6_repair.rpt w]
 puts $report [slack_line "rerouted"]
 
 set block [ord::get_db_block]
@@ -77,14 +77,14 @@ puts $report "heavy load buffers $heavy_buffers"
 # Sizing and pin swaps only, then hold without giving up setup: the first round's hold repair was allowed
 # to break setup, and its buffers loaded the paths that are now the worst.
 repair_design -slew_margin $slew_margin
-repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
-set eco_hold_margin 0.05
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap"
+set routed_hold_margin 0.05
+repair_timing -hold -hold_margin $routed_hold_margin
 puts $report [slack_line "repaired, new nets without wire"]
 
 legalize_changed $before
 set touched [changed_nets $before]
 puts $report "nets rerouted [dict size $touched]"
-reroute_nets $touched 6_eco
+reroute_nets $touched 6_repair
 close $report
-save_stage 6_eco
+save_stage 6_repair

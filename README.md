@@ -34,7 +34,7 @@ r27, the same sources built on an earlier machine. The last whole
 the second repair round).
 
 The top `pic_top` is placed, clocked, routed, repaired on its extracted
-parasitics in two rounds (`make eco`), streamed to GDS and run through a
+parasitics in two rounds (`make repair`), streamed to GDS and run through a
 whole `signoff run` in both modes. Placement, grid, routing, antennas,
 power, static IR drop, crossings, electrical limits, equivalence with the
 RTL and with the synthesized netlist, gate-level simulation, DRC, LVS, the
