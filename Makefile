@@ -232,6 +232,7 @@ include mk/sim_checks.mk
 include mk/target_checks.mk
 include mk/flat_timing.mk
 include mk/latency.mk
+include mk/kit_update.mk
 
 # Sign-off of every level from its sources: the engine to GDS and its views, the top on them, then the
 # sign-off command and the project's own checks. Every step runs, and the target fails if any of them failed.

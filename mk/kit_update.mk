@@ -1,0 +1,25 @@
+# Kit update: run-time copies of the kit's extraction rules, technology LEF and layer RC, with the
+# wire capacitance of Metal1 to Metal5 raised. The withdrawn cells are in the flow's don't-use list.
+.PHONY: kit_update check_kit_update check_eco
+
+KIT_UPDATE := build/kit_update
+KIT_UPDATE_FILES := $(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/sg13g2_tech.lef $(KIT_UPDATE)/setRC.tcl
+KIT_SOURCES := $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/setRC.tcl
+
+kit_update: $(KIT_UPDATE_FILES)
+
+$(KIT_UPDATE_FILES) &: eco/make_kit_update.tcl eco/kit_update.tcl $(KIT_SOURCES)
+	@rm -rf $(KIT_UPDATE).new
+	tclsh eco/make_kit_update.tcl $(KIT_UPDATE).new
+	@rm -rf $(KIT_UPDATE) && mv $(KIT_UPDATE).new $(KIT_UPDATE)
+
+check_kit_update: $(KIT_UPDATE_FILES)
+	tclsh scripts/check_kit_update.tcl $(KIT_UPDATE)
+
+# an ECO's database against the frozen start of its level
+ECO_BUILD ?= build/$(LEVEL)_eco
+START_DB ?= $(BUILD)/6_final.odb
+FINAL_DB ?= $(ECO_BUILD)/6_final.odb
+
+check_eco:
+	env START_DB=$(START_DB) FINAL_DB=$(FINAL_DB) $(OPENROAD) scripts/check_eco.tcl
