@@ -119,7 +119,7 @@ proc compare {name kit copy classify} {
       }
       set expected [expr {$kit_word * $::wire_cap_scale}]
       if {![string is double -strict $copy_word] || abs($copy_word - $expected) > 1e-9 * abs($expected)} {
-        fail "$name line $number: $layer capacitance $kit_word became $copy_word, expected $expected"
+        fail "$name line $number: $layer capacitance $kit_word became $copy_word, expected [format %.10g $expected]"
       } elseif {$kit_word != 0} {
         dict incr scaled $layer
       }
