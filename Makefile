@@ -5,7 +5,9 @@ BUILD ?= build/$(LEVEL)
 
 include flow/$(LEVEL)/config.mk
 
-export LEVEL TOP BUILD THREADS RTL_FILES MACROS HARD_BLOCKS SDC_FUNC SDC_SHIFT
+# the kit update's ECO: hardened blocks from build/BLOCK_eco, scaled extraction rules and wire RC
+HARD_SUFFIX ?=
+export LEVEL TOP BUILD THREADS RTL_FILES MACROS HARD_BLOCKS SDC_FUNC SDC_SHIFT HARD_SUFFIX RCX_RULES KIT_UPDATE
 # ABC hangs on a long TMPDIR where TERM is unset, as in CI
 export TMPDIR := /tmp
 
@@ -45,7 +47,7 @@ define run_stage
 	@cat $(LOGS)/$(1).time
 endef
 
-HARD_VIEWS := $(foreach block,$(HARD_BLOCKS),build/$(block)/$(block).lef build/$(block)/$(block)_slow.lib build/$(block)/$(block)_fast.lib)
+HARD_VIEWS := $(foreach block,$(HARD_BLOCKS),$(foreach dir,build/$(block)$(HARD_SUFFIX),$(dir)/$(block).lef $(dir)/$(block)_slow.lib $(dir)/$(block)_fast.lib))
 LEVEL_SCRIPTS := $(wildcard flow/$(LEVEL)/scan_stitch.tcl)
 COMMON := flow/common/setup.tcl flow/common/layer_rc.tcl flow/common/dont_use.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk $(HARD_VIEWS)
 
@@ -168,9 +170,9 @@ $(BUILD)/6_final_timing.txt: $(FINAL_TIMING)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(foreach block,$(HARD_BLOCKS),build/$(block)/$(block).lef)
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(foreach block,$(HARD_BLOCKS),build/$(block)$(HARD_SUFFIX)/$(block).lef)
 STREAM_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
-  $(wildcard $(foreach block,$(HARD_BLOCKS),build/$(block)/6_final.gds))
+  $(wildcard $(foreach block,$(HARD_BLOCKS),build/$(block)$(HARD_SUFFIX)/6_final.gds))
 # the banks' layouts hold a few empty leaf cells
 STREAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
@@ -209,7 +211,8 @@ ifneq ($(HARD_BLOCKS),)
 .PHONY: hard_views
 $(HARD_VIEWS): hard_views ;
 hard_views:
-	@$(foreach block,$(HARD_BLOCKS),$(MAKE) --no-print-directory LEVEL=$(block) BUILD=build/$(block) views &&) true
+	@$(foreach block,$(HARD_BLOCKS),$(MAKE) --no-print-directory LEVEL=$(block) BUILD=build/$(block)$(HARD_SUFFIX) \
+	  $(if $(HARD_SUFFIX),ROUTED_STAGE=6_eco) views &&) true
 endif
 
 # CI: through global placement, then the set-up, placement and supply checks and the floorplan targets
@@ -259,6 +262,9 @@ signoff:
 	  "$(MAKE) check_final LEVEL=pic_engine BUILD=build/pic_engine" \
 	  "$(MAKE) check_final LEVEL=pic_top BUILD=build/pic_top" \
 	  "$(MAKE) pin_order LEVEL=pic_top BUILD=build/pic_top" \
+	  "$(MAKE) check_skew_buffers LEVEL=pic_engine BUILD=build/pic_engine" \
+	  "$(MAKE) check_skew_buffers LEVEL=pic_top BUILD=build/pic_top" \
+	  "$(MAKE) hold_buffers LEVEL=pic_top BUILD=build/pic_top" \
 	  "$(MAKE) check_ir" \
 	  "$(MAKE) update_latency LEVEL=pic_top" \
 	  "$(MAKE) check_latency LEVEL=pic_top" \

@@ -1,5 +1,5 @@
 # These read what is there and build nothing, so a missing database or sign-off folder fails the check.
-.PHONY: check_final check_ir check_latency pin_order
+.PHONY: check_final check_ir check_latency pin_order check_skew_buffers hold_buffers
 
 SIGNOFF_OUT ?= build/signoff
 
@@ -23,3 +23,12 @@ PIN_ORDER_DOC ?= doc/rake_pin_order.rst
 pin_order:
 	$(call run_stage,pin_order,env START_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(PIN_ORDER_DB) \
 	  PIN_ORDER=$(PIN_ORDER_FILE) PIN_ORDER_DOC=$(PIN_ORDER_DOC) $(OPENROAD) scripts/check_floorplan.tcl)
+
+# no useful-skew buffer ahead of a register on a port path, which the port-skew limit holds to the mean
+check_skew_buffers:
+	$(call run_stage,check_skew_buffers,env CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_skew_buffers.tcl)
+
+# hold buffers by what they feed, a report without a limit
+hold_buffers:
+	$(call run_stage,hold_buffers,env CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/hold_buffers.tcl)
+	@grep -A6 '^hold buffers' $(LOGS)/hold_buffers.log

@@ -9,8 +9,9 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $::env(MACROS) {
   read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
 }
+set hard_suffix [expr {[info exists ::env(HARD_SUFFIX)] ? $::env(HARD_SUFFIX) : ""}]
 foreach block $::env(HARD_BLOCKS) {
-  read_liberty build/$block/${block}_slow.lib
+  read_liberty build/$block$hard_suffix/${block}_slow.lib
 }
 read_db $db_file
 set block [ord::get_db_block]

@@ -20,8 +20,9 @@ read_liberty $platform/lib/$cell_lib.lib
 foreach macro $::env(MACROS) {
   read_liberty $sram/lib/${macro}_$macro_corner.lib
 }
+set hard_suffix [expr {[info exists ::env(HARD_SUFFIX)] ? $::env(HARD_SUFFIX) : ""}]
 foreach block $::env(HARD_BLOCKS) {
-  read_liberty build/$block/${block}_$corner.lib
+  read_liberty build/$block$hard_suffix/${block}_$corner.lib
 }
 read_db $build/6_final.odb
 read_spef $build/6_final_$corner.spef

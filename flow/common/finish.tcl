@@ -15,7 +15,7 @@ write_verilog -remove_cells $physical $build/6_final.v
 # extracted timing at both corners, with the corners' wire capacitance as sign-off scales it
 source flow/common/spef.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_final.spef
 foreach corner {slow typ fast} {
   write_corner_spef $build/6_final.spef $build/6_final_$corner.spef $corner

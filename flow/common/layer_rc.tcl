@@ -20,14 +20,25 @@ set wire_rc_nominal {
 }
 set corner_wire_capacitance {slow 1.23 fast 0.76}
 
+# the kit update raises the capacitance of Metal1 to Metal5 wires
+set update_scale {}
+if {[info exists ::env(KIT_UPDATE)] && [string is true -strict $::env(KIT_UPDATE)]} {
+  source eco/kit_update.tcl
+  foreach layer $wire_cap_layers {
+    dict set update_scale $layer $wire_cap_scale
+  }
+}
+
 dict for {corner scale} $corner_wire_capacitance {
   dict for {layer rc} $layer_rc_nominal {
     lassign $rc resistance capacitance
-    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    set update [expr {[dict exists $update_scale $layer] ? [dict get $update_scale $layer] : 1.0}]
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale * $update}]
   }
   dict for {kind rc} $wire_rc_nominal {
     lassign $rc resistance capacitance
-    set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    set update [expr {[dict size $update_scale] ? $wire_cap_scale : 1.0}]
+    set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale * $update}]
   }
   foreach {via resistance} {Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3} {
     set_layer_rc -corner $corner -via $via -resistance $resistance

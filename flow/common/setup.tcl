@@ -6,6 +6,10 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 source flow/$level/settings.tcl
 set_thread_count $::env(THREADS)
 
+# the kit update's ECO reads its hardened blocks from build/BLOCK_eco and extracts with the scaled rules
+set hard_suffix [expr {[info exists ::env(HARD_SUFFIX)] ? $::env(HARD_SUFFIX) : ""}]
+set rcx_rules [expr {[info exists ::env(RCX_RULES)] && $::env(RCX_RULES) ne "" ? $::env(RCX_RULES) : "$platform/rcx_patterns.rules"}]
+
 # kit views
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -13,7 +17,7 @@ foreach macro $::env(MACROS) {
   read_lef $sram/lef/$macro.lef
 }
 foreach block $::env(HARD_BLOCKS) {
-  read_lef build/$block/$block.lef
+  read_lef build/$block$hard_suffix/$block.lef
 }
 
 define_corners slow fast
@@ -24,8 +28,8 @@ foreach macro $::env(MACROS) {
   read_liberty -corner fast $sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 foreach block $::env(HARD_BLOCKS) {
-  read_liberty -corner slow build/$block/${block}_slow.lib
-  read_liberty -corner fast build/$block/${block}_fast.lib
+  read_liberty -corner slow build/$block$hard_suffix/${block}_slow.lib
+  read_liberty -corner fast build/$block$hard_suffix/${block}_fast.lib
 }
 
 source flow/common/dont_use.tcl

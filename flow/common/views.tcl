@@ -6,6 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 source flow/$level/settings.tcl
 set_thread_count $::env(THREADS)
+set rcx_rules [expr {[info exists ::env(RCX_RULES)] && $::env(RCX_RULES) ne "" ? $::env(RCX_RULES) : "$platform/rcx_patterns.rules"}]
 
 read_db $build/$::env(VIEW_STAGE).odb
 
@@ -57,7 +58,7 @@ if {![string match {[1-4]_*} $::env(VIEW_STAGE)]} {
 if {[string match 6_* $::env(VIEW_STAGE)]} {
   source flow/common/spef.tcl
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rcx_rules
   write_spef $build/views.spef
   write_corner_spef $build/views.spef $build/views_$view.spef $view
   read_spef $build/views_$view.spef
