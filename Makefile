@@ -7,7 +7,7 @@ include flow/$(LEVEL)/config.mk
 
 # the kit update's ECO: hardened blocks from build/BLOCK_eco, scaled extraction rules and wire RC
 HARD_SUFFIX ?=
-export LEVEL TOP BUILD THREADS RTL_FILES MACROS HARD_BLOCKS SDC_FUNC SDC_SHIFT HARD_SUFFIX RCX_RULES KIT_UPDATE
+export LEVEL TOP BUILD THREADS RTL_FILES MACROS HARD_BLOCKS SDC_FUNC SDC_SHIFT HARD_SUFFIX RCX_RULES KIT_UPDATED
 # ABC hangs on a long TMPDIR where TERM is unset, as in CI
 export TMPDIR := /tmp
 
@@ -277,3 +277,4 @@ signoff:
 	  $$step || { status=1; echo "== failed: $$step"; }; \
 	done; \
 	exit $$status
+include mk/eco.mk

@@ -22,7 +22,7 @@ set corner_wire_capacitance {slow 1.23 fast 0.76}
 
 # the kit update raises the capacitance of Metal1 to Metal5 wires
 set update_scale {}
-if {[info exists ::env(KIT_UPDATE)] && [string is true -strict $::env(KIT_UPDATE)]} {
+if {[info exists ::env(KIT_UPDATED)] && [string is true -strict $::env(KIT_UPDATED)]} {
   source eco/kit_update.tcl
   foreach layer $wire_cap_layers {
     dict set update_scale $layer $wire_cap_scale
