@@ -69,8 +69,9 @@ module top_combiner
   logic [9:0]              frame_base;
   logic [2:0]              reach_load;
   logic [ENGINES-1:0][2:0] first_load;
-  logic [9:0]              route_load;
-  logic [9:0]              route;
+  logic [10:0]             route_load;
+  logic [10:0][1:0]        route_real;
+  logic [10:0][1:0]        route_quad;
   logic [ENGINES-1:0][10:0] select_load;
   logic [ENGINES-1:0][10:0] select;
 
@@ -85,14 +86,15 @@ module top_combiner
     first_load = {user_first, 3'd0};
     route_load[0] = first_load[1] == 3'd0;
     route_load[1] = first_load[1] == 3'd1;
-    route_load[2] = first_load[2] == 3'd1;
-    route_load[3] = first_load[3] == 3'd1;
-    route_load[4] = first_load[1] == 3'd2;
-    route_load[5] = first_load[2] == 3'd2;
-    route_load[6] = first_load[3] == 3'd2;
-    route_load[7] = first_load[3] == 3'd3;
-    route_load[8] = first_load[2] == 3'd4;
-    route_load[9] = first_load[3] == 3'd6;
+    route_load[2] = first_load[2] == 3'd1 && first_load[1] != 3'd1;
+    route_load[3] = first_load[2] == 3'd1 && first_load[1] == 3'd1;
+    route_load[4] = first_load[3] == 3'd1;
+    route_load[5] = first_load[1] == 3'd2;
+    route_load[6] = first_load[2] == 3'd2;
+    route_load[7] = first_load[3] == 3'd2;
+    route_load[8] = first_load[3] == 3'd3;
+    route_load[9] = first_load[2] == 3'd4;
+    route_load[10] = first_load[3] == 3'd6;
     for (int e = 0; e < ENGINES; e++) begin
       select_load[e] = 11'd1 << (4'(first_load[e]) + 4'd5 - 4'(reach_load));
     end
@@ -119,7 +121,6 @@ module top_combiner
     user <= user_index;
     spreading <= user_spreading;
     first <= first_load;
-    route <= route_load;
     select <= select_load;
     counts <= user_counts;
     reach <= reach_load;
@@ -128,6 +129,19 @@ module top_combiner
     start_cut <= user_start_cut;
     end_cut <= user_end_cut;
     frame_base <= user_frame_symbol;
+  end
+
+  // The column selects are decoded before their registers and kept as one copy for each half of each
+  // sum, so that no select drives more than 13 gates in front of the adders. Synthesis must not merge
+  // the copies.
+  for (genvar half = 0; half < 2; half++) begin : g_route
+    (* keep *)
+    always_ff @(posedge user_clk) begin
+      for (int column = 0; column < 11; column++) begin
+        route_real[column][half] <= route_load[column];
+        route_quad[column][half] <= route_load[column];
+      end
+    end
   end
 
   // window
@@ -209,25 +223,31 @@ module top_combiner
     return enable ? value : '0;
   endfunction
 
+  function automatic logic [25:0] gate_halves(input logic [1:0] enable, input logic [25:0] value);
+    return {enable[1] ? value[25:13] : 13'd0, enable[0] ? value[12:0] : 13'd0};
+  endfunction
+
   always_comb begin
     first_real = '0;
     first_quad = '0;
     first_real[0] = part_real[0];
     first_quad[0] = part_quad[0];
-    second_real[0] = gate(route[0], part_real[1]);
-    second_quad[0] = gate(route[0], part_quad[1]);
-    first_real[1] = gate(route[1], part_real[1]) | gate(route[2] && !route[1], part_real[2]);
-    first_quad[1] = gate(route[1], part_quad[1]) | gate(route[2] && !route[1], part_quad[2]);
-    second_real[1] = gate(route[1] && route[2], part_real[2]) | gate(route[3], part_real[3]);
-    second_quad[1] = gate(route[1] && route[2], part_quad[2]) | gate(route[3], part_quad[3]);
-    first_real[2] = gate(route[4], part_real[1]) | gate(route[5], part_real[2]) | gate(route[6], part_real[3]);
-    first_quad[2] = gate(route[4], part_quad[1]) | gate(route[5], part_quad[2]) | gate(route[6], part_quad[3]);
-    first_real[3] = gate(route[7], part_real[3]);
-    first_quad[3] = gate(route[7], part_quad[3]);
-    first_real[4] = gate(route[8], part_real[2]);
-    first_quad[4] = gate(route[8], part_quad[2]);
-    first_real[6] = gate(route[9], part_real[3]);
-    first_quad[6] = gate(route[9], part_quad[3]);
+    second_real[0] = gate_halves(route_real[0], part_real[1]);
+    second_quad[0] = gate_halves(route_quad[0], part_quad[1]);
+    first_real[1] = gate_halves(route_real[1], part_real[1]) | gate_halves(route_real[2], part_real[2]);
+    first_quad[1] = gate_halves(route_quad[1], part_quad[1]) | gate_halves(route_quad[2], part_quad[2]);
+    second_real[1] = gate_halves(route_real[3], part_real[2]) | gate_halves(route_real[4], part_real[3]);
+    second_quad[1] = gate_halves(route_quad[3], part_quad[2]) | gate_halves(route_quad[4], part_quad[3]);
+    first_real[2] = gate_halves(route_real[5], part_real[1]) | gate_halves(route_real[6], part_real[2])
+                  | gate_halves(route_real[7], part_real[3]);
+    first_quad[2] = gate_halves(route_quad[5], part_quad[1]) | gate_halves(route_quad[6], part_quad[2])
+                  | gate_halves(route_quad[7], part_quad[3]);
+    first_real[3] = gate_halves(route_real[8], part_real[3]);
+    first_quad[3] = gate_halves(route_quad[8], part_quad[3]);
+    first_real[4] = gate_halves(route_real[9], part_real[2]);
+    first_quad[4] = gate_halves(route_quad[9], part_quad[2]);
+    first_real[6] = gate_halves(route_real[10], part_real[3]);
+    first_quad[6] = gate_halves(route_quad[10], part_quad[3]);
   end
 
   // three-input sum as one carry-save level and one adder
