@@ -328,22 +328,20 @@ module top_scheduler
   end
 
   logic [16:0]             start_sum;
-  logic [7:0]              low;
-  logic [7:0]              high;
+  logic                    arriving_enable;
+  logic [7:0]              arriving_delay;
   logic [ENGINES-1:0][2:0] first_next;
   logic [ENGINES-1:0][2:0] counts_next;
   logic [ENGINES-1:0][6:0] entry_select;
 
   always_comb begin
     start_sum = {window_frame, 9'd0} + 17'(frame_offset);
-    low = word_delay[0];
-    high = word_delay[0];
+    arriving_enable = 1'b0;
+    arriving_delay = word_delay[0];
     for (int f = 1; f < FINGERS_PER_USER; f++) begin
-      if (word_enable[f] && word_delay[f] < low) begin
-        low = word_delay[f];
-      end
-      if (word_enable[f] && word_delay[f] > high) begin
-        high = word_delay[f];
+      if (prep_step == 4'(f + 2)) begin
+        arriving_enable = word_enable[f];
+        arriving_delay = word_delay[f];
       end
     end
     start_minus = 17'(window_start) - 17'(delay_max);
@@ -363,10 +361,18 @@ module top_scheduler
       window_start <= start_sum >= FRAME ? 16'(start_sum - FRAME) : 16'(start_sum);
     end
 
-    // dmin and dmax of the enabled fingers
-    if (prep_step == 4'd5) begin
-      delay_min <= low;
-      delay_max <= high;
+    // dmin and dmax of the enabled fingers, one finger a step from its own word register, final
+    // after step 5
+    if (prep_step == 4'd2) begin
+      delay_min <= word_delay[0];
+      delay_max <= word_delay[0];
+    end else if (arriving_enable) begin
+      if (arriving_delay < delay_min) begin
+        delay_min <= arriving_delay;
+      end
+      if (arriving_delay > delay_max) begin
+        delay_max <= arriving_delay;
+      end
     end
 
     // a = q0 - dmax, b = floor(a / SF), o - dmax = a mod SF
