@@ -125,6 +125,7 @@ module top_scheduler
   assign first_r2 = pass == PASS_R2 && user == top_user;
 
   // registered copy for the symbol path; it settles long before the user's symbol beats
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turnaround_user <= 1'b0;
@@ -332,7 +333,7 @@ module top_scheduler
   logic [7:0]              arriving_delay;
   logic [ENGINES-1:0][2:0] first_next;
   logic [ENGINES-1:0][2:0] counts_next;
-  logic [ENGINES-1:0][6:0] entry_select;
+  logic [ENGINES-1:1][6:0] entry_select;
 
   always_comb begin
     start_sum = {window_frame, 9'd0} + 17'(frame_offset);
@@ -386,7 +387,7 @@ module top_scheduler
     if (prep_step == 4'd7) begin
       first <= first_next[ENGINES-1:1];
       counts <= counts_next;
-      for (int e = 0; e < ENGINES; e++) begin
+      for (int e = 1; e < ENGINES; e++) begin
         entry_select[e] <= 7'd1 << first_next[e];
       end
       start_cut <= 2'((10'(offset) + 10'(spread) + 10'(spread_mask)) >> spread_shift);
@@ -411,6 +412,7 @@ module top_scheduler
   logic                          array_insert;
   logic                          array_shift;
   logic [SYMBOL_ENTRIES-1:0][33:0] symbol_entry;
+  logic [SYMBOL_ENTRIES-1:0][33:0] array_next;
   logic [33:0]                   inserted;
 
   // the fill starts in the cycle that the first finger word is in
@@ -490,12 +492,18 @@ module top_scheduler
     .gated_clk (array_clk)
   );
 
-  always_ff @(posedge array_clk) begin
+  always_comb begin
     if (array_insert) begin
-      symbol_entry <= {symbol_entry[SYMBOL_ENTRIES-2:0], inserted};
+      array_next = {symbol_entry[SYMBOL_ENTRIES-2:0], inserted};
+    end else if (array_shift) begin
+      array_next = {34'd0, symbol_entry[SYMBOL_ENTRIES-1:1]};
     end else begin
-      symbol_entry <= {34'd0, symbol_entry[SYMBOL_ENTRIES-1:1]};
+      array_next = symbol_entry;
     end
+  end
+
+  always_ff @(posedge array_clk) begin
+    symbol_entry <= array_next;
   end
 
   // finger descriptors with the code states of the four engines
@@ -753,23 +761,137 @@ module top_scheduler
   logic [6:0]                     finger_id;
   logic [1:0]                     finger_sample;
 
-  // entries an engine can start from: k_first is 2e, e, or 0 to 2 at SF 256
-  localparam logic [4 * 7 - 1:0] ENTRY_CANDIDATES = {7'b1001110, 7'b0010110, 7'b0000111, 7'b0000001};
+  // entries that engines 1 to 3 can start from: k_first is 2e, e, or 0 to 2 at SF 256
+  localparam logic [3 * 7 - 1:0] ENTRY_CANDIDATES = {7'b1001110, 7'b0010110, 7'b0000111};
 
-  // sat(rnd(w2 s2, 7) - a1, 9) of R2 is sat(floor((w2 s2 + 64 - 128 a1) / 128), 9),
-  // so one multiply takes the rounding and a1 in its addend. D2 takes a1 as zero.
+  // The entries of engines 1 to 3 are loaded from the array's next state, so that the select
+  // settles a cycle ahead of the beat. After a new entry_select the copy is stale for one cycle, in
+  // which no beat can fall, because send_user waits for geometry_valid. Engine 0 always starts at
+  // entry 0.
+  logic                          select_fresh;
+  logic                          selected_clk;
+  logic [ENGINES-1:1][33:0]      selected_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_fresh <= 1'b0;
+    end else begin
+      select_fresh <= prep_step == 4'd7;
+      assert (!(symbol_send && select_fresh))
+        else $error("symbol beat in the cycle after the entry select");
+    end
+  end
+
+  pic_clock_gate u_selected_gate (
+    .clk       (clk),
+    .enable    (array_insert || array_shift || select_fresh),
+    .scan_en   (scan_en),
+    .gated_clk (selected_clk)
+  );
+
+  function automatic logic [33:0] pick_entry(input logic [6:0] candidates, input logic [6:0] select,
+                                             input logic [SYMBOL_ENTRIES-1:0][33:0] array);
+    logic [33:0] entry;
+    entry = '0;
+    for (int i = 0; i < 7; i++) begin
+      if (candidates[i]) begin
+        entry = entry | (select[i] ? array[i] : 34'd0);
+      end
+    end
+    return entry;
+  endfunction
+
+  always_ff @(posedge selected_clk) begin
+    for (int e = 1; e < ENGINES; e++) begin
+      selected_entry[e] <= pick_entry(ENTRY_CANDIDATES[7 * (e - 1) +: 7], entry_select[e], array_next);
+    end
+  end
+
+  // one copy of the turnaround flag an engine, each steering 16 multiplier inputs and kept apart
+  // from turnaround_user by synthesis
+  logic [ENGINES-1:0] turnaround_engine;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_turnaround
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        turnaround_engine[e] <= 1'b0;
+      end else begin
+        turnaround_engine[e] <= first_r2;
+      end
+    end
+  end
+
+  // Multiples of the stage-2 weight, loaded the cycle after it changes. The weight changes with
+  // the first D1 user, and R2 and D2, which alone use it, begin at least a prep sequence later.
+  logic             weight_clk;
+  logic [7:0]       weight_one;
+  logic [9:0]       weight_three;
+  logic [10:0]      weight_five;
+  logic [10:0]      weight_seven;
+  logic [8:0][10:0] weight_multiple;
+
+  pic_clock_gate u_weight_gate (
+    .clk       (clk),
+    .enable    (stage2_weight != weight_one),
+    .scan_en   (scan_en),
+    .gated_clk (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_one <= '0;
+      weight_three <= '0;
+      weight_five <= '0;
+      weight_seven <= '0;
+    end else begin
+      weight_one <= stage2_weight;
+      weight_three <= 10'(stage2_weight) + 10'({stage2_weight, 1'b0});
+      weight_five <= 11'(stage2_weight) + 11'({stage2_weight, 2'd0});
+      weight_seven <= 11'({stage2_weight, 3'd0}) - 11'(stage2_weight);
+    end
+  end
+
+  assign weight_multiple = {11'({weight_one, 3'd0}), weight_seven, 11'({weight_three, 1'b0}), weight_five,
+                            11'({weight_one, 2'd0}), 11'(weight_three), 11'({weight_one, 1'b0}), 11'(weight_one),
+                            11'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert (!(symbol_send && pass[1] && stage2_weight != weight_one))
+        else $error("R2 or D2 beat before the weight multiples are loaded");
+    end
+  end
+
+  // a radix-16 digit of s2 (-8 to 8) times the weight, in ones' complement when negative
+  function automatic logic [17:0] digit_product(input logic [4:0] group, input logic [8:0][10:0] multiple);
+    logic [3:0] level;
+    level = group[4] ? ~group[3:0] : group[3:0];
+    return 18'(multiple[4'(level[3:1]) + 4'(level[0])]) ^ {18{group[4]}};
+  endfunction
+
+  // sat(rnd(w2 s2, 7) - a1, 9) of R2 is sat(floor((w2 s2 + 64 - 128 a1) / 128), 9), so the
+  // two digit products, the rounding, a1 and the digits' two's-complement ones go into one
+  // carry-save level and one adder. D2 takes a1 as zero.
   function automatic logic [10:0] beat_change(input logic [1:0] p, input logic [8:0] a1, input logic [7:0] s2,
-                                          input logic [7:0] weight);
-    logic signed [17:0] addend;
-    logic signed [17:0] total;
-    logic signed [10:0] change;
-    addend = p == PASS_R2 ? 18'sd64 - 18'($signed({a1, 7'd0})) : 18'sd64;
-    total = 18'($signed({1'b0, weight}) * $signed(s2)) + addend;
-    change = 11'(total >>> 7);
+                                              input logic [8:0][10:0] multiple);
+    logic [17:0] low;
+    logic [17:0] high;
+    logic [17:0] addend;
+    logic [17:0] sum;
+    logic [17:0] carry;
+    logic [17:0] total;
+    low = digit_product({s2[3:0], 1'b0}, multiple);
+    high = digit_product(s2[7:3], multiple) << 4;
+    addend = {p == PASS_R2 ? 11'd0 - 11'($signed(a1)) : 11'd0, 2'b10, s2[7], 3'd0, s2[3]};
+    sum = low ^ high ^ addend;
+    carry = ((low & high) | (low & addend) | (high & addend)) << 1;
+    total = sum + carry;
     if (p == PASS_R1 || p == PASS_D1) begin
       return 11'($signed(a1));
     end
-    return change;
+    return total[17:7];
   endfunction
 
   function automatic logic [8:0] saturate9(input logic [10:0] change);
@@ -788,19 +910,15 @@ module top_scheduler
     logic [9:0]  position;
     logic [8:0]  psi;
 
-    always_comb begin
-      entry = '0;
-      for (int i = 0; i < 7; i++) begin
-        if (ENTRY_CANDIDATES[7 * e + i]) begin
-          entry = entry | (entry_select[e][i] ? symbol_entry[i] : 34'd0);
-        end
-      end
+    if (e == 0) begin : g_first
+      assign entry = symbol_entry[0];
+    end else begin : g_selected
+      assign entry = selected_entry[e];
     end
-
-    assign s2_real = turnaround_user ? decision_symbol[e][7:0] : entry[25:18];
-    assign s2_quad = turnaround_user ? decision_symbol[e][15:8] : entry[33:26];
-    assign change_real[e] = beat_change(pass, entry[8:0], s2_real, stage2_weight);
-    assign change_quad[e] = beat_change(pass, entry[17:9], s2_quad, stage2_weight);
+    assign s2_real = turnaround_engine[e] ? decision_symbol[e][7:0] : entry[25:18];
+    assign s2_quad = turnaround_engine[e] ? decision_symbol[e][15:8] : entry[33:26];
+    assign change_real[e] = beat_change(pass, entry[8:0], s2_real, weight_multiple);
+    assign change_quad[e] = beat_change(pass, entry[17:9], s2_quad, weight_multiple);
     assign amplitude[e] = amplitude_live[e] ? {saturate9(amplitude_change_quad[e]), saturate9(amplitude_change_real[e])} : '0;
     assign position = 10'(offset) + 10'(SEGMENT_CHIPS * e);
     assign psi = 9'(position & 10'(spread_mask)) + 9'(delay_max - word_delay[finger]);
