@@ -12,12 +12,17 @@ from cell_models import CheckError, kit_paths, require_tools, run, sram_models, 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 PROBE = os.path.join(ROOT, "tb", "update_latency_probe.sv")
 
-# The stream loads the next window's chips 0 to 511 in order from the start of R1, so a stream access
-# falls next to R1 reads in engines 0 and 1 only. Workload and edges reach every other engine and R
-# pass, and mixsf and backpressure shift the slots against the passes.
-TESTS = ["workload", "edges", "mixsf", "backpressure"]
+# Unthrottled, the stream loads the next window from chip 0 as R1 starts, so it meets R1 in engines 0
+# and 1 only. The testbench holds lists and front-end chips in edges, edges2 and small so that the stream
+# meets every pass in every engine, and mixsf and backpressure shift the slots against the passes.
+TESTS = ["workload", "edges", "edges2", "small", "mixsf", "backpressure"]
+PASSES = ["R1", "D1", "R2", "D2"]
 
-BANK = re.compile(r"^update_latency bank (\S+) updates (\d+) worst (\d+) slot_r1 (\d+) slot_r2 (\d+) ")
+# the specification's limit, bank read to write-back
+LIMIT = 4
+
+BANK = re.compile(r"^update_latency bank (\S+) updates (\d+) worst (\d+) slot_reads (\d+) (\d+) (\d+) (\d+) (\d+) "
+                  r"slot_updates (\d+) (\d+) worst_slot (\d+) (\d+) ")
 FIGURE = re.compile(r"^FIGURE (update_latency_\w+) (\d+)$", re.M)
 VERILATOR_FLAGS = [
     "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
@@ -149,8 +154,9 @@ def main():
     except CheckError as error:
         failures.append(str(error))
 
-    # reads just before a slot, per engine and R pass
+    # reads just before a stream access, per engine and pass, with the worst latency of those updates
     slots = {}
+    slot_tests = {}
     worst = {}
     with open(log_path, "w") as log:
         log.write(f"update latency of {design['bench']['top']} with {args.rtl_dir}/, clk period {period} ns\n")
@@ -164,28 +170,49 @@ def main():
                 if match:
                     engine = re.search(r"u_engine(\d+)", match.group(1))
                     key = f"engine {engine.group(1)}" if engine else match.group(1)
-                    counts = slots.setdefault(key, [0, 0])
-                    counts[0] += int(match.group(4))
-                    counts[1] += int(match.group(5))
+                    entry = slots.setdefault(key, {"reads": [0] * 4, "updates": [0] * 4, "worst": [0] * 4})
+                    reads = [int(match.group(index)) for index in range(4, 8)]
+                    entry["reads"] = [total + count for total, count in zip(entry["reads"], reads)]
+                    for index, group in ((0, 9), (2, 10)):
+                        entry["updates"][index] += int(match.group(group))
+                        entry["worst"][index] = max(entry["worst"][index], int(match.group(group + 2)))
+                    for index, count in enumerate(reads):
+                        if count:
+                            slot_tests.setdefault((key, index), set()).add(test)
             log.write(f"run test={test}\n{text.rstrip()}\n")
             log.write(f"exit status {code if code is not None else 'none, time limit'}, {elapsed:.1f} s\n")
             shown = ", ".join(f"{name} {value}" for name, value in sorted(figures.items()))
             print(f"{test}: {elapsed:.1f} s, {shown}")
 
-        if results and not slots:
-            failures.append("no bank reported")
-        for key, counts in sorted(slots.items()):
-            line = f"{key}: {counts[0]} R1 and {counts[1]} R2 updates read just before a stream slot"
+        if results and len(slots) != 4:
+            failures.append(f"{len(slots)} engines reported, expected 4")
+        table = ["pass reads just before a stream access (worst update latency, cycles)",
+                 "engine    " + "".join(f"{name:>14}" for name in PASSES)]
+        for key, entry in sorted(slots.items()):
+            cells = []
+            for index, name in enumerate(PASSES):
+                cell = str(entry["reads"][index])
+                if name.startswith("R"):
+                    cell += f" ({entry['worst'][index]})"
+                cells.append(f"{cell:>14}")
+                if not entry["reads"][index]:
+                    failures.append(f"{key}: no {name} read just before a stream access")
+                elif name.startswith("R") and not entry["updates"][index]:
+                    failures.append(f"{key}: no {name} update just before a stream access was written back")
+                elif entry["worst"][index] > LIMIT:
+                    failures.append(f"{key}: {name} update just before a stream access written back after "
+                                    f"{entry['worst'][index]} cycles, limit {LIMIT}")
+            table.append(f"{key:10}" + "".join(cells))
+        for (key, index), tests in sorted(slot_tests.items()):
+            table.append(f"{key} {PASSES[index]}: {', '.join(sorted(tests))}")
+        for line in table:
             log.write(line + "\n")
             print(line)
-            if not sum(counts):
-                failures.append(f"{key} has no update read just before a stream slot")
-        for index, name in enumerate(["R1", "R2"]):
-            if slots and not any(counts[index] for counts in slots.values()):
-                failures.append(f"no {name} update read just before a stream slot")
         for name, value in sorted(worst.items()):
             log.write(f"worst {name} {value}\n")
             print(f"worst {name} {value}")
+            if value > LIMIT:
+                failures.append(f"{name} {value}, limit {LIMIT}")
         for failure in failures:
             log.write(f"FAIL: {failure}\n")
             print(f"FAIL: {failure}")

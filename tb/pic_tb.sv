@@ -233,6 +233,7 @@ module pic_tb;
   int expected_last_words = 0;
   int last_window_users = 0;
   int second_header = 0;
+  int window_line [17];
   logic [7:0] expected_dropped_lists = '0;
 
   task automatic load_case(input string name);
@@ -293,6 +294,16 @@ module pic_tb;
       fail("dec.hex does not hold the counted lines");
 
     // figures derived from the files
+    headers = 0;
+    for (int i = 0; i < fe_count && headers < 16; i++) begin
+      if (fe_lines[i][64]) begin
+        window_line[headers] = i;
+        headers = headers + 1;
+      end
+    end
+    for (int w = headers; w < 17; w++)
+      window_line[w] = fe_count;
+
     expected_last_words = 0;
     for (int i = 0; i < dec_count; i++)
       if (dec_lines[i][32])
@@ -314,6 +325,20 @@ module pic_tb;
              name, window_count, fe_count, rake_count, res_count, dec_count);
   endtask
 
+  // Stream phase of each window against its own passes. The list of window w is offered once the
+  // front end has sent stream_hold[w] chips of window w + 1, so that the passes of window w meet the
+  // stream in a later segment. The front end waits stream_gap[w] slots after the last chip of window w,
+  // so that the stream meets the later passes of window w.
+  int stream_hold [16] = '{default: 0};
+  int stream_gap [16] = '{default: 0};
+
+  task automatic set_stream_phases(input int hold [4], input int gap [4]);
+    for (int w = 0; w < 4; w++) begin
+      stream_hold[w] = hold[w];
+      stream_gap[w] = gap[w];
+    end
+  endtask
+
   // front-end source
   logic fe_enable = 1'b0;
   logic fe_bursty = 1'b0;
@@ -328,8 +353,12 @@ module pic_tb;
   always @(posedge clk) begin
     logic [71:0] line;
 
-    if (fe_valid && fe_ready)
+    if (fe_valid && fe_ready) begin
       fe_index = fe_index + 1;
+      for (int w = 0; w < 16; w++)
+        if (fe_index == window_line[w + 1] && fe_index < fe_count && stream_gap[w] > 0)
+          fe_gap = stream_gap[w] * 32;
+    end
     if (fe_restart_done != fe_restart_request) begin
       fe_index = fe_restart_index;
       fe_gap = 0;
@@ -353,10 +382,17 @@ module pic_tb;
     fe_data_drive = line[63:0];
   end
 
+  function automatic logic list_held(input int index, input int list);
+    if (index >= RAKE_LINES || list >= 16 || !rake_lines[index][64] || stream_hold[list] == 0)
+      return 1'b0;
+    return window_line[list + 1] < fe_count && fe_index < window_line[list + 1] + stream_hold[list];
+  endfunction
+
   // rake list source
   logic rake_enable = 1'b0;
   logic rake_bursty = 1'b0;
   int rake_index = 0;
+  int rake_list = 0;
   int rake_restart_request = 0;
   int rake_restart_done = 0;
   int rake_limit = RAKE_LINES;
@@ -366,10 +402,14 @@ module pic_tb;
   always @(posedge clk) begin
     logic [64:0] line;
 
-    if (rake_fin_valid && rake_fin_ready)
+    if (rake_fin_valid && rake_fin_ready) begin
+      if (rake_fin_first)
+        rake_list = rake_list + 1;
       rake_index = rake_index + 1;
+    end
     if (rake_restart_done != rake_restart_request) begin
       rake_index = 0;
+      rake_list = 0;
       rake_gap = 0;
       rake_restart_done = rake_restart_request;
     end
@@ -380,7 +420,8 @@ module pic_tb;
       rake_gap = rake_gap - 1;
       rake_fin_valid_drive = 1'b0;
     end else begin
-      rake_fin_valid_drive = rake_enable && rake_index < rake_count && rake_index < rake_limit;
+      rake_fin_valid_drive = rake_enable && rake_index < rake_count && rake_index < rake_limit
+                             && !list_held(rake_index, rake_list);
       if (rake_bursty && random_below(rake_random, 100) < 30)
         rake_gap = 1 + random_below(rake_random, 40);
     end
@@ -1597,6 +1638,16 @@ module pic_tb;
     outputs_judged = 1'b1;
     repeat (10) @(posedge pclk);
     release_resets();
+
+    // Stream phases, as chips of the next window before a list or slots of front-end wait after a window.
+    // The passes of a window with 11 users take about 45 slots each, those of small about 8, and a list
+    // holds at most about 300 chips where the next window must not wait for it.
+    case (test_name)
+      "edges": set_stream_phases('{0, 150, 390, 0}, '{0, 0, 0, 0});
+      "edges2": set_stream_phases('{280, 0, 60, 0}, '{0, 100, 0, 0});
+      "small": set_stream_phases('{300, 430, 0, 0}, '{0, 0, 0, 0});
+      default: ;
+    endcase
 
     case (test_name)
       "workload": test_case(1'b1, 1'b0);

@@ -4,9 +4,11 @@ package update_latency_pkg;
   int     finished = 0;
   int     banks_measured = 0;
   longint updates = 0;
+  longint slot_reads = 0;
   longint slot_updates = 0;
   longint unmatched_reads = 0;
   longint unmatched_writes = 0;
+  longint unplaced_reads = 0;
   longint lost_to_reset = 0;
   int     worst = 0;
   int     worst_slot = 0;
@@ -39,7 +41,7 @@ module update_latency_probe (
     logic [7:0] address;
     longint     read_cycle;
     logic       before_slot;
-    int         stage;
+    int         pass;
   } access_t;
 
   access_t accesses [$];
@@ -47,24 +49,28 @@ module update_latency_probe (
   longint  next_id = 0;
   logic    armed = 1'b0;
 
-  // last update request, marked if a stream slot follows it
-  longint last_update_id = -1;
-  longint last_update_cycle = -2;
+  // last pass read request, marked if a stream access follows it
+  longint last_read_id = -1;
+  longint last_read_cycle = -2;
+  int     last_read_pass = 0;
 
-  // pass stage inferred from the read kinds within one window buffer
+  // The pass is inferred from the read kinds within one window buffer: R1 updates, D1 reads,
+  // R2 updates and D2 reads, each pass over every finger. Index 4 holds reads past D2.
   logic window_known = 1'b0;
   logic window_buffer = 1'b0;
   logic last_was_update = 1'b0;
-  int   stage = 0;
+  int   pass = 0;
 
-  // results of this bank
+  // results of this bank, by pass
   longint updates = 0;
-  longint slot_updates [4] = '{default: 0};
+  longint slot_reads [5] = '{default: 0};
+  longint slot_updates [5] = '{default: 0};
+  int     worst_slot [5] = '{default: 0};
   longint unmatched_reads = 0;
   longint unmatched_writes = 0;
+  longint unplaced_reads = 0;
   longint lost_to_reset = 0;
   int     worst = 0;
-  int     worst_slot = 0;
 
   string path;
 
@@ -95,9 +101,9 @@ module update_latency_probe (
     if (latency > worst)
       worst = latency;
     if (access.before_slot) begin
-      slot_updates[access.stage > 3 ? 3 : access.stage]++;
-      if (latency > worst_slot)
-        worst_slot = latency;
+      slot_updates[access.pass]++;
+      if (latency > worst_slot[access.pass])
+        worst_slot[access.pass] = latency;
     end
   endfunction
 
@@ -108,20 +114,19 @@ module update_latency_probe (
     access.address = address;
     access.read_cycle = -1;
     access.before_slot = 1'b0;
-    access.stage = stage;
+    access.pass = pass;
     accesses.push_back(access);
     next_id++;
   endfunction
 
-  function automatic void follow_stage(input logic update, input logic buffer);
+  function automatic void follow_pass(input logic update, input logic buffer);
     if (!window_known || buffer != window_buffer) begin
       window_known = 1'b1;
       window_buffer = buffer;
-      stage = 0;
-      last_was_update = 1'b0;
+      pass = update ? 0 : 4;
+    end else if (update != last_was_update && pass < 4) begin
+      pass++;
     end
-    if (update && !last_was_update)
-      stage++;
     last_was_update = update;
   endfunction
 
@@ -151,20 +156,22 @@ module update_latency_probe (
 
       // requests at the bank inputs
       if (stream_access) begin
-        if (last_update_cycle == cycle - 1) begin
+        if (last_read_cycle == cycle - 1) begin
+          slot_reads[last_read_pass]++;
           foreach (accesses[entry]) begin
-            if (accesses[entry].id == last_update_id)
+            if (accesses[entry].id == last_read_id)
               accesses[entry].before_slot = 1'b1;
           end
         end
         push(STREAM, stream_address);
       end
       if (pass_read) begin
-        follow_stage(pass_update, pass_address[7]);
-        if (pass_update) begin
-          last_update_id = next_id;
-          last_update_cycle = cycle;
-        end
+        follow_pass(pass_update, pass_address[7]);
+        last_read_id = next_id;
+        last_read_cycle = cycle;
+        last_read_pass = pass;
+        if (pass == 4)
+          unplaced_reads++;
         push(pass_update ? PASS_UPDATE : PASS_PLAIN, pass_address);
       end
 
@@ -190,35 +197,44 @@ module update_latency_probe (
 
     // accesses still open at the end never completed
     unmatched_reads += longint'(accesses.size());
-    $display("update_latency bank %s updates %0d worst %0d slot_r1 %0d slot_r2 %0d slot_other %0d ",
-             path, updates, worst, slot_updates[1], slot_updates[2], slot_updates[0] + slot_updates[3],
-             "worst_slot %0d unmatched_reads %0d unmatched_writes %0d lost_to_reset %0d",
-             worst_slot, unmatched_reads, unmatched_writes, lost_to_reset);
+    $display("update_latency bank %s updates %0d worst %0d ", path, updates, worst,
+             "slot_reads %0d %0d %0d %0d %0d slot_updates %0d %0d worst_slot %0d %0d ",
+             slot_reads[0], slot_reads[1], slot_reads[2], slot_reads[3], slot_reads[4],
+             slot_updates[0], slot_updates[2], worst_slot[0], worst_slot[2],
+             "unplaced_reads %0d unmatched_reads %0d unmatched_writes %0d lost_to_reset %0d",
+             unplaced_reads, unmatched_reads, unmatched_writes, lost_to_reset);
 
     update_latency_pkg::finished++;
     update_latency_pkg::updates += updates;
+    update_latency_pkg::slot_reads += slot_reads.sum();
     update_latency_pkg::slot_updates += slot_updates.sum();
     update_latency_pkg::unmatched_reads += unmatched_reads;
     update_latency_pkg::unmatched_writes += unmatched_writes;
+    update_latency_pkg::unplaced_reads += unplaced_reads;
     update_latency_pkg::lost_to_reset += lost_to_reset;
     if (updates > 0)
       update_latency_pkg::banks_measured++;
     if (worst > update_latency_pkg::worst)
       update_latency_pkg::worst = worst;
-    if (worst_slot > update_latency_pkg::worst_slot)
-      update_latency_pkg::worst_slot = worst_slot;
+    foreach (worst_slot[index]) begin
+      if (worst_slot[index] > update_latency_pkg::worst_slot)
+        update_latency_pkg::worst_slot = worst_slot[index];
+    end
 
     // the last bank to finish reports for all of them
     if (update_latency_pkg::finished == update_latency_pkg::instances) begin
-      $display("update_latency banks %0d measured %0d updates %0d slot_updates %0d ",
+      $display("update_latency banks %0d measured %0d updates %0d slot_reads %0d slot_updates %0d ",
                update_latency_pkg::instances, update_latency_pkg::banks_measured, update_latency_pkg::updates,
-               update_latency_pkg::slot_updates, "unmatched_reads %0d unmatched_writes %0d lost_to_reset %0d",
-               update_latency_pkg::unmatched_reads, update_latency_pkg::unmatched_writes,
-               update_latency_pkg::lost_to_reset);
+               update_latency_pkg::slot_reads, update_latency_pkg::slot_updates,
+               "unplaced_reads %0d unmatched_reads %0d unmatched_writes %0d lost_to_reset %0d",
+               update_latency_pkg::unplaced_reads, update_latency_pkg::unmatched_reads,
+               update_latency_pkg::unmatched_writes, update_latency_pkg::lost_to_reset);
       failure = "";
       if (update_latency_pkg::unmatched_reads > 0 || update_latency_pkg::unmatched_writes > 0)
         failure = $sformatf("%0d unmatched reads and %0d unmatched writes", update_latency_pkg::unmatched_reads,
                             update_latency_pkg::unmatched_writes);
+      else if (update_latency_pkg::unplaced_reads > 0)
+        failure = $sformatf("%0d reads past D2 in one window buffer", update_latency_pkg::unplaced_reads);
       else if (update_latency_pkg::banks_measured < update_latency_pkg::instances)
         failure = $sformatf("no update measured in %0d of %0d banks",
                             update_latency_pkg::instances - update_latency_pkg::banks_measured,
