@@ -16,6 +16,8 @@ module pic_tb;
   localparam real APB_DRIVE_DELAY = 2.0;
   localparam int APB_TIMEOUT = 2000;
   localparam int PROGRESS_TIMEOUT = 80000;
+  // from the last chip of window 1 of small into the first finger of its D1 pass
+  localparam int PASS_RESET_CYCLES = 320;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h004;
@@ -952,7 +954,7 @@ module pic_tb;
     logic aborted;
     int stop_at;
 
-    set_cycle_limit(3);
+    set_cycle_limit(4);
     configure();
     enable_traffic();
 
@@ -994,6 +996,33 @@ module pic_tb;
     // first access once STATUS shows the core ready
     wait_core_ready(core_released);
     check_register(ADDRESS_STAGE1_WEIGHT);
+    load_configuration();
+    rake_enable = 1'b1;
+
+    // Reset in the D1 pass of window 1, once the first user's partial sums are held across its
+    // fingers, then run the case again from its start.
+    while (fe_index < window_line[2])
+      @(posedge clk);
+    repeat (PASS_RESET_CYCLES) @(posedge clk);
+    $display("core reset %0d cycles after the last chip of window 1, at %0.1f ns", PASS_RESET_CYCLES, $realtime);
+    #(clk_period * 0.3);
+    reset_fe_offers = 0;
+    reset_transfers = 0;
+    rst_n = 1'b0;
+    rake_enable = 1'b0;
+    restart_traffic();
+    repeat (3) @(posedge pclk);
+    #6.3;
+    rst_n = 1'b1;
+    core_released = $realtime;
+    reset_core_shadow();
+
+    // the front end offers a chip in the first cycle after the release
+    @(posedge clk);
+    if (reset_fe_offers == 0 || reset_transfers != 0 || fe_valid !== 1'b1)
+      fail($sformatf("core reset in a pass: %0d front-end cycles offered and %0d transfers in it, fe_valid %b after it",
+                     reset_fe_offers, reset_transfers, fe_valid));
+    wait_core_ready(core_released);
     load_configuration();
     rake_enable = 1'b1;
     wait_traffic_done();
