@@ -20,7 +20,7 @@ requirements.
      - A stream slot held the pass pipeline. The read issued just before the slot lost its data on the bank output to the stream read, and the held read register wrote last window's residual into four chips of the current window at every slot.
      - high
      - The slot is a bubble in every engine. No pass read is issued in it, the stream reads port A in the slot and writes port B in the bubble's write stage, three cycles after its read, and no stage holds.
-     - every bench run (slots fall beside pass reads in every engine and pass) compared with the model; engine assertions on port B writers, read and write of one address, update latency
+     - every bench run compared with the model, with the engine assertions on port B writers, read and write of one address and write-back within 4 cycles. The runs edges, edges2 and small hold lists or the front end so that a stream access falls just after R1, D1, R2 and D2 reads in every engine. ``make update_latency`` runs a bank probe on the RTL in workload, edges, edges2, small, mixsf and backpressure, and fails unless every engine has such a read in every pass and each such R1 and R2 update is written back within 4 cycles (3 measured)
    * - R-2
      - A finger whose delay is not a multiple of SF touches 512 / SF + 1 symbols of the window, more with delay spread. 32 users at SF 64 needed up to 352 symbols against a 256-word store, and a symbol cut by the window edge was sent despread over part of its chips.
      - high
@@ -91,3 +91,23 @@ requirements.
      - high
      - Two sets of 32 users. Writes to a set in use are refused, and ``CONTROL`` selects the set that the next list takes.
      - bench run tables
+
+Mutant survivors
+----------------
+
+Two mutants of the default mutant draw of the top cannot be told from the
+design by any legal stimulus at the ports, so no test is written for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why no port stimulus shows it
+   * - 6
+     - ``top_apb``: ``state == IDLE`` stuck at 1 in the access start, so a start is also seen in the wait, request and respond states
+     - Outside the idle state only the capture of the request fields and of the ``USER_LO`` word reads the start. The slave leaves the idle state in the setup cycle of an access and is back in it at the edge where the master samples ``apb_pready``, and over that time APB keeps ``apb_psel``, ``apb_paddr``, ``apb_pwrite`` and, in a write, ``apb_pwdata`` stable. The extra captures therefore store the values already held. ``apb_pwdata`` may change during a read, but the core uses the captured data only in a write.
+   * - 94
+     - ``engine_symbol`` of engine 2: the write of local symbol 0's coefficient into the running set, taken when the product lands after the finger has started, stuck at 0
+     - A finger's coefficients are computed upwards from the first symbol of its segment, so symbol 0 is only ever the first product, which lands two cycles after the ``FINGER0`` beat. A finger starts at the earliest with its ``FINGER2`` beat, which the scheduler sends at least two cycles after ``FINGER0``, and never in the cycle of a ``FINGER0`` beat (an engine assertion). That product therefore always goes to the next set, or to the running set through the finger-start path in the same cycle. The command port is driven only by the scheduler, so no stimulus at the top's ports changes this order.

@@ -71,12 +71,15 @@ bench, coverage and mutants pass there. What is open (see
 - The top's logic is 39,264 cells (run r12) against the plan's 15,000 (the
   specification's sign-off size is 30,000, with 1.5 times allowed); the
   engine's is 21,130 against 17,000. Neither was padded or cut.
-- Mutant survivors on the default draw (`signoff run`, 28 of 30 and 19 of
-  20 caught): an APB start condition that only re-captures inputs which the
-  APB protocol keeps stable during an access, engine 3's reset
-  synchroniser stage, whose effect does not reach the top's ports, and a
-  coefficient-write condition in `engine_symbol` that differs only for an
-  index that is always written first. No test catches them yet.
+- Mutant survivors on the default draw (`signoff run`, 29 of 30 and 19 of
+  20 caught): mutant 6, an APB start condition that only re-captures
+  inputs which the APB protocol keeps stable during an access, and
+  mutant 94, a coefficient-write condition in `engine_symbol` for local
+  symbol 0, which is always the first product of a finger and lands no
+  later than the cycle in which the finger can first start. No legal stimulus at the ports tells either from
+  the design; the design review gives the argument for each. Engine 3's
+  reset synchroniser stage (mutant 29) is caught by the core reset inside
+  a D1 pass in the bench run core_reset.
 - No bench run puts a stream access next to an R1 read in engines 2 and 3
   (the stream loads the next window from chip 0 as R1 starts); the update
   latency there is measured in R2 only.
