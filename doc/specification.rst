@@ -475,18 +475,63 @@ gate by a chain of ``sg13g2_buf_2`` where the gate's registers capture
 failing paths and launch paths with more slack than the capture lacks.
 In runs r21 and r22 that is the scheduler's amplitude gate (5 buffers)
 and command gate (2 buffers), and in runs r27 and r28 the same gates with
-8 and 3 buffers. The delay also moves the amplitude gate's registers away
-from the mean clock arrival, and one of them, the head of scan chain 5, is
-on a port path: in run r28 it is 1.206 ns late at the slow corner, against
-the 0.5 ns that sign-off allows, an open miss.
+8 and 3 buffers. The delay moves the gate's registers away from the mean
+clock arrival, which the port-skew limit forbids for a register on a port
+path. In run r28 the head of scan chain 5 was such a register, 1.206 ns
+late at the slow corner against the 0.5 ns allowed. Therefore no gate that
+clocks a port-path register gets a delay chain, and every scan chain
+starts and ends on a flip-flop clocked straight from the tree's root
+(``scripts/check_skew_buffers.tcl`` lists any port-path register behind a
+delay buffer and fails).
 
 Clock gates (``pic_clock_gate`` on ``sg13g2_slgcp_1``, test enable from
 ``scan_en``) stop every register group that idles: idle lanes, the tables,
 the stream and the combiner. Every flip-flop is scanned. An engine has 8
 chains. The top has 8 ``clk`` chains, each passing through one chain of
 every engine, and one ``pclk`` chain. No chain mixes the clocks and none
-ends on the first stage of a synchroniser.
+ends on the first stage of a synchroniser. A top chain visits the
+flip-flops of one clock gate together before it moves on, because a scan
+hop between two branches of the tree needs hold buffers for their skew.
 
 ``pclk`` crossings use ``pic_sync`` (two flip-flops) on the request and the
 acknowledge of a four-phase handshake. The address and data that the
 handshake carries are held stable while the request is high.
+
+Timing margins
+--------------
+
+The flow times each corner as sign-off does. Its estimates before routing
+take the slow corner's wire capacitance as 1.23 times the platform's
+nominal value and the fast corner's as 0.76 times. Sign-off's own factors
+are 1.12 and 0.88, and against the extraction of run r28's routed
+databases the global-route estimate read 8 to 12% low on nets above
+50 fF (the long nets of setup paths) and 6 to 20% high on nets of 10 to
+50 fF (where hold paths lie). After routing, the repair and the final
+report read the extracted parasitics scaled by sign-off's factors, and the
+final report times every mode and corner in a session of its own. On run
+r28's databases its figures equal sign-off's to 0.1 ps.
+
+The kit update raises wire capacitance by 8% on Metal1 to Metal5. Timed
+with every wire's capacitance 8% higher, run r28's routed databases moved
+as follows in the func mode. TopMetal wires were raised too, which
+slightly overstates the top's loss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, slow corner (ns)
+     - hold, fast corner (ns)
+   * - ``pic_engine``
+     - +0.445 to +0.284 (-0.160)
+     - +0.021 to +0.029
+   * - ``pic_top``
+     - -0.474 to -0.662 (-0.189)
+     - +0.023 to +0.030
+
+Every setup repair of the flow therefore keeps a margin of 0.2 ns at both
+levels. Hold gains a few picoseconds from the update, so the hold margins
+stay at what the estimates need (0.08 ns at the clock tree and in the
+first routed repair, 0.05 ns in the second). The withdrawn cells are
+already don't-use in the first implementation, so the ECO repairs hold
+with the same cells as the flow.
