@@ -105,7 +105,7 @@ gds: $(BUILD)/6_final.gds
 
 LEVEL_CLOCK := $(wildcard flow/$(LEVEL)/clock.tcl)
 
-$(HASHES)/cts: $(BUILD)/4_place.odb $(COMMON) flow/common/cts.tcl $(LEVEL_CLOCK) $(SDC_FUNC) FORCE
+$(HASHES)/cts: $(BUILD)/4_place.odb $(COMMON) flow/common/cts.tcl flow/common/clock_split.tcl $(LEVEL_CLOCK) $(SDC_FUNC) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/5_cts.odb: $(HASHES)/cts
@@ -131,7 +131,7 @@ ROUTED_STAGE ?= 6_route
 repair1: $(BUILD)/6_repair1.odb
 repair: $(BUILD)/6_repair.odb
 
-$(HASHES)/repair1: $(BUILD)/6_route.odb $(COMMON) flow/common/extract.tcl flow/common/spef.tcl flow/common/repair_steps.tcl flow/common/repair.tcl $(SDC_FUNC) FORCE
+$(HASHES)/repair1: $(BUILD)/6_route.odb $(COMMON) flow/common/extract.tcl flow/common/spef.tcl flow/common/repair_steps.tcl flow/common/clock_split.tcl flow/common/repair.tcl $(SDC_FUNC) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/6_repair1.odb: $(HASHES)/repair1
@@ -249,8 +249,9 @@ include mk/flat_timing.mk
 include mk/latency.mk
 include mk/kit_update.mk
 
-# Sign-off of every level from its sources: the engine to GDS and its views, the top on them, then the
-# sign-off command and the project's own checks. Every step runs, and the target fails if any of them failed.
+# Sign-off of every level from its sources: the engine to GDS and its views, the top on them, the sign-off
+# command and the project's own checks; then the kit-update ECO of both levels, its sign-off and checks,
+# and the hand-off views. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -272,9 +273,20 @@ signoff:
 	  "$(MAKE) four_state LEVEL=pic_top BUILD=build/pic_top FOUR_STATE_NETLIST=build/pic_top/6_final.v FOUR_STATE_BLOCKS=build/pic_engine/6_final.v" \
 	  "$(MAKE) scan_shift LEVEL=pic_engine BUILD=build/pic_engine" \
 	  "$(MAKE) scan_shift LEVEL=pic_top BUILD=build/pic_top" \
-	  "$(MAKE) flat_timing"; do \
+	  "$(MAKE) flat_timing" \
+	  "$(MAKE) kit_update check_kit_update" \
+	  "$(MAKE) eco LEVEL=pic_engine" \
+	  "signoff run signoff/pic_engine_eco.toml -j $(SIGNOFF_CORES)" \
+	  "$(MAKE) eco LEVEL=pic_top" \
+	  "signoff run signoff/pic_top_eco.toml -j $(SIGNOFF_CORES)" \
+	  "$(MAKE) check_eco LEVEL=pic_engine" \
+	  "$(MAKE) check_eco LEVEL=pic_top" \
+	  "$(MAKE) check_skew_buffers LEVEL=pic_top BUILD=build/pic_top_eco HARD_SUFFIX=_eco" \
+	  "$(MAKE) check_ir SIGNOFF_ENGINE=build/signoff/pic_engine_eco SIGNOFF_TOP=build/signoff/pic_top_eco" \
+	  "$(MAKE) handoff"; do \
 	  echo "== $$step"; \
 	  $$step || { status=1; echo "== failed: $$step"; }; \
 	done; \
 	exit $$status
 include mk/eco.mk
+include mk/handoff.mk

@@ -10,10 +10,12 @@ specification.
 Hand-off views
 --------------
 
-The flow writes the views below into ``build/LEVEL/``: ``make gds`` the
-layout, netlist, DEF and parasitics (``6_final.*``), and ``make views`` the
-abstract and the timing models. The constraints are the files in
-``constraints/``. Nothing under ``build/`` is kept in the repository.
+The views handed over are those of the design after the kit-update ECO.
+``make handoff`` gathers them into ``build/handoff/`` from the ECO builds
+``build/pic_engine_eco/`` and ``build/pic_top_eco/`` (``make eco`` at each
+level), writes the top's abstract and the RAKE-edge pin order from the
+ECO'd top, and copies the constraints. Nothing under ``build/`` is kept in
+the repository.
 
 .. list-table::
    :header-rows: 1
@@ -21,24 +23,41 @@ abstract and the timing models. The constraints are the files in
    * - view
      - ``pic_top``
      - ``pic_engine``
+     - written from
    * - layout
-     - GDS
-     - GDS
+     - ``pic_top.gds``
+     - ``pic_engine.gds``
+     - the final DEF streamed by KLayout with the kit's cell and SRAM layouts (the top with the engine's GDS)
    * - abstract
-     - LEF
-     - LEF
-   * - timing
-     - Liberty, slow, typical and fast
-     - Liberty, slow, typical and fast, each written in a session of its own from the routed block's extracted parasitics, with 12% more wire capacitance at slow and 12% less at fast
+     - ``pic_top.lef``
+     - ``pic_engine.lef``
+     - the final database, every used layer blocked whole, pins and supply stripes open
+   * - timing model
+     -
+     - ``pic_engine_slow.lib``, ``_typ``, ``_fast``
+     - the routed engine's extracted parasitics under the update, one corner a session, without a driving cell on the clock port
    * - netlist
-     - Verilog, with scan
-     - Verilog, with scan
+     - ``pic_top.v``
+     - ``pic_engine.v``
+     - the final database, with scan, without fill cells
    * - parasitics
-     - SPEF
-     - SPEF
+     - ``pic_top_slow.spef``, ``_typ``, ``_fast``
+     - ``pic_engine_slow.spef``, ``_typ``, ``_fast``
+     - extraction with the update's rules, capacitance scaled 1.12 at slow and 0.88 at fast as sign-off does
    * - constraints
-     - SDC for ``func`` and ``shift``
-     - SDC for ``func`` and ``shift``
+     - ``pic_top.func.sdc``, ``pic_top.shift.sdc``
+     - ``pic_engine.func.sdc``, ``pic_engine.shift.sdc``
+     - ``constraints/``, as signed off
+   * - pin order
+     - ``rake_pin_order.rst``
+     -
+     - the ECO'd top's database (``make pin_order``)
+
+The top's SPEF holds the top's nets only. A chip-level timing run reads
+the engine's SPEF once for each of ``u_engine0`` to ``u_engine3`` (or uses
+the engine's timing model in place of its netlist). The timing model leaves
+out the engine's internal register-to-register paths, which its own
+sign-off covers, and it carries no noise or power data.
 
 Clocks and resets
 -----------------

@@ -7,8 +7,11 @@ check_final:
 	$(call run_stage,check_final,env START_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl)
 
 # the IR-drop limit is shared between the levels, so both folders are read together
+SIGNOFF_ENGINE ?= $(SIGNOFF_OUT)/pic_engine
+SIGNOFF_TOP ?= $(SIGNOFF_OUT)/pic_top
+
 check_ir:
-	$(call run_stage,check_ir,tclsh scripts/check_targets.tcl ir $(SIGNOFF_OUT)/pic_engine $(SIGNOFF_OUT)/pic_top)
+	$(call run_stage,check_ir,tclsh scripts/check_targets.tcl ir $(SIGNOFF_ENGINE) $(SIGNOFF_TOP))
 
 # turnaround from the sign-off testbench logs, update latency from the log of update_latency
 check_latency:

@@ -11,6 +11,11 @@ if {[file exists flow/$level/clock.tcl]} {
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 }
+
+# the tree builder can leave the root of a gated branch over the fanout limit (r30: 16 loads in an engine)
+source flow/common/clock_split.tcl
+lassign [split_clock_nets [[ord::get_db] findMaster $cts_root_buffer] 1e9] split_count clock_buffers
+puts "clock nets split $split_count, clock buffers $clock_buffers"
 detailed_placement
 
 # Port budgets follow the tree: the SDC is read again once it stands, and then counts from the

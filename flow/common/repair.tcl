@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/repair_steps.tcl
+source flow/common/clock_split.tcl
 
 # Parasitics extracted in a session of their own, because extraction rewrites the router's wires, which
 # the router then cannot read (DRT-1010). Repair works on them for the nets that it does not touch.
@@ -13,67 +14,8 @@ set before [cell_states]
 remove_fillers
 global_route -start_incremental
 
-# Clock nets over the fanout limit, or with a slow edge at a sink, get a buffer beside each group of their
-# loads. The tree builder left three gated roots driving 16, and the APB handshake registers, spread along
-# the hub, at the ends of long leaf wires; 0.18 ns at the slow corner is about 0.14 ns at the typical one.
-set max_clock_fanout 8
-set max_clock_sink_slew 0.18
-set clock_buffer [[ord::get_db] findMaster $cts_root_buffer]
-set sink_slew {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set net [get_full_name [get_nets -of_objects $pin]]
-  set slew [get_property $pin slew_max]
-  if {![dict exists $sink_slew $net] || [dict get $sink_slew $net] < $slew} {
-    dict set sink_slew $net $slew
-  }
-}
-proc load_place {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set split_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set slew [expr {[dict exists $sink_slew [$net getName]] ? [dict get $sink_slew [$net getName]] : 0.0}]
-  if {[llength $loads] > $max_clock_fanout || ($slew > $max_clock_sink_slew && [llength $loads] > 1)} {
-    lappend split_nets [list $net $loads]
-  }
-}
-set clock_buffers 0
-foreach entry $split_nets {
-  lassign $entry net loads
-  set groups [expr {([llength $loads] + $max_clock_fanout - 1) / $max_clock_fanout}]
-  set xs [lmap iterm $loads {lindex [load_place $iterm] 0}]
-  set ys [lmap iterm $loads {lindex [load_place $iterm] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set ordered [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [load_place $iterm] $axis]}]]
-  set size [expr {([llength $ordered] + $groups - 1) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lmap item [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $item 0}]
-    set name [$net getName]_split$group
-    set buffer [odb::dbInst_create $block $clock_buffer buf_$name]
-    set leaf [odb::dbNet_create $block $name]
-    $leaf setSigType CLOCK
-    set x 0
-    set y 0
-    foreach iterm $members {
-      lassign [load_place $iterm] px py
-      incr x $px
-      incr y $py
-      $iterm disconnect
-      $iterm connect $leaf
-    }
-    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf
-    incr clock_buffers
-  }
-}
-puts $report "clock nets split [llength $split_nets], clock buffers $clock_buffers"
+lassign [split_clock_nets [[ord::get_db] findMaster $cts_root_buffer]] split_count clock_buffers
+puts $report "clock nets split $split_count, clock buffers $clock_buffers"
 
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
