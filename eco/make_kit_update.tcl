@@ -16,11 +16,14 @@ proc write_lines {path lines} {
   close $file
 }
 
-proc scaled {value} {
+proc scaled {value {factor ""}} {
   if {$value == 0} {
     return $value
   }
-  return [format %.10g [expr {$value * $::wire_cap_scale}]]
+  if {$factor eq ""} {
+    set factor $::wire_cap_scale
+  }
+  return [format %.10g [expr {$value * $factor}]]
 }
 
 proc count {layer args} {
@@ -66,25 +69,38 @@ summary sg13g2_tech.lef
 # from Metal1 and is the layer of the wire that the table describes, whatever lies over or under it. Its
 # rows read "spacing coupling fringe resistance", except in RESOVER tables, which hold resistance only
 # and whose third column is no capacitance.
-set rules_lines {}
-set layer ""
-set kind ""
-foreach line [read_lines $platform/rcx_patterns.rules] {
-  if {[regexp {^LayerCount (\d+)} $line -> layer_count] && $layer_count != [llength $routing_layers]} {
-    error "the rules count $layer_count layers, and the LEF has [llength $routing_layers] routing layers"
+proc scale_rules {kit output corner_scale} {
+  set rules_lines {}
+  set layer ""
+  set kind ""
+  foreach line [read_lines $kit] {
+    if {[regexp {^LayerCount (\d+)} $line -> layer_count] && $layer_count != [llength $::routing_layers]} {
+      error "the rules count $layer_count layers, and the LEF has [llength $::routing_layers] routing layers"
+    }
+    if {[regexp {^Metal (\d+) (\S+)} $line -> number kind]} {
+      set layer [lindex $::routing_layers [expr {$number - 1}]]
+    } elseif {$kind ne "RESOVER" && ($layer in $::wire_cap_layers || $corner_scale != 1.0)
+              && [regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> spacing coupling fringe resistance]
+              && [string is double -strict $spacing]} {
+      set factor [expr {($layer in $::wire_cap_layers ? $::wire_cap_scale : 1.0) * $corner_scale}]
+      set line "$spacing [scaled $coupling $factor] [scaled $fringe $factor] $resistance"
+      if {$layer in $::wire_cap_layers} {
+        count $layer $coupling $fringe
+      }
+    }
+    lappend rules_lines $line
   }
-  if {[regexp {^Metal (\d+) (\S+)} $line -> number kind]} {
-    set layer [lindex $routing_layers [expr {$number - 1}]]
-  } elseif {$kind ne "RESOVER" && $layer in $wire_cap_layers
-            && [regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> spacing coupling fringe resistance]
-            && [string is double -strict $spacing]} {
-    set line "$spacing [scaled $coupling] [scaled $fringe] $resistance"
-    count $layer $coupling $fringe
-  }
-  lappend rules_lines $line
+  write_lines $output $rules_lines
+  summary [file tail $output]
 }
-write_lines $output/rcx_patterns.rules $rules_lines
-summary rcx_patterns.rules
+scale_rules $platform/rcx_patterns.rules $output/rcx_patterns.rules 1.0
+
+# Sign-off takes its own rules as they are at every corner, so each corner gets a copy with its wire
+# capacitance factor built in (every layer), as the flow applies it to the SPEF.
+source flow/common/spef.tcl
+dict for {corner corner_scale} $corner_capacitance {
+  scale_rules $platform/rcx_patterns.rules $output/rcx_patterns_$corner.rules $corner_scale
+}
 
 # the flow's layer RC, sourced after the platform's own
 set rc_lines {}

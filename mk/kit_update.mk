@@ -3,12 +3,13 @@
 .PHONY: kit_update check_kit_update check_eco
 
 KIT_UPDATE := build/kit_update
-KIT_UPDATE_FILES := $(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/sg13g2_tech.lef $(KIT_UPDATE)/setRC.tcl
+KIT_UPDATE_FILES := $(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/sg13g2_tech.lef $(KIT_UPDATE)/setRC.tcl \
+  $(foreach corner,slow typ fast,$(KIT_UPDATE)/rcx_patterns_$(corner).rules)
 KIT_SOURCES := $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/setRC.tcl
 
 kit_update: $(KIT_UPDATE_FILES)
 
-$(KIT_UPDATE_FILES) &: eco/make_kit_update.tcl eco/kit_update.tcl $(KIT_SOURCES)
+$(KIT_UPDATE_FILES) &: eco/make_kit_update.tcl eco/kit_update.tcl flow/common/spef.tcl $(KIT_SOURCES)
 	@rm -rf $(KIT_UPDATE).new
 	tclsh eco/make_kit_update.tcl $(KIT_UPDATE).new
 	@rm -rf $(KIT_UPDATE) && mv $(KIT_UPDATE).new $(KIT_UPDATE)

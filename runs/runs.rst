@@ -281,3 +281,21 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      -
      - not run
      - port skew 0.517 ns against 0.5
+   * - r30
+     - ``pic_engine``, 7b9000d (per-corner estimates, 0.2 ns setup margin, clock nets split after the tree)
+     - GDS, views, ``signoff run --record``: SIGNOFF PASS
+     - +0.450
+     - 0
+     - +0.059
+     - 0
+     - 0 markers, LVS pass
+     - die 1,094,750 um2 (goal at most 1,094,800)
+   * - r31
+     - ``pic_engine`` kit-update ECO on r30, 7b9000d
+     - ``make eco``, views, ``signoff run signoff/pic_engine_eco.toml --record``
+     - +0.399 (update)
+     - 0
+     - +0.069 (update)
+     - 0
+     -
+     - 2 of 28,172 logic instances added (0.007%), no withdrawn cell

@@ -74,7 +74,7 @@ proc rc_values {line} {
   return {}
 }
 
-proc compare {name kit copy classify} {
+proc compare {name kit copy classify {corner_scale 1.0}} {
   if {![file isfile $copy]} {
     fail "$name: no copy at $copy"
     return
@@ -95,7 +95,8 @@ proc compare {name kit copy classify} {
     incr number
     set values [$classify $kit_line]
     set layer [lindex $values 0]
-    set positions [expr {$layer in $::wire_cap_layers ? [lrange $values 1 end] : {}}]
+    set positions [expr {$layer in $::wire_cap_layers || ($layer ne "" && $corner_scale != 1.0) ? [lrange $values 1 end] : {}}]
+    set factor [expr {($layer in $::wire_cap_layers ? $::wire_cap_scale : 1.0) * $corner_scale}]
     if {![llength $positions]} {
       if {$kit_line eq $copy_line} {
         incr equal
@@ -117,10 +118,10 @@ proc compare {name kit copy classify} {
         }
         continue
       }
-      set expected [expr {$kit_word * $::wire_cap_scale}]
+      set expected [expr {$kit_word * $factor}]
       if {![string is double -strict $copy_word] || abs($copy_word - $expected) > 1e-9 * abs($expected)} {
         fail "$name line $number: $layer capacitance $kit_word became $copy_word, expected [format %.10g $expected]"
-      } elseif {$kit_word != 0} {
+      } elseif {$kit_word != 0 && $layer in $::wire_cap_layers} {
         dict incr scaled $layer
       }
     }
@@ -130,8 +131,8 @@ proc compare {name kit copy classify} {
       fail "$name: no capacitance of $layer scaled"
     }
   }
-  puts [format "%-20s %5d lines equal, %4d values %s times the kit's (%s)" $name $equal \
-    [tcl::mathop::+ 0 {*}[dict values $scaled]] $::wire_cap_scale \
+  puts [format "%-26s %5d lines equal, %4d values %s times the kit's (%s)" $name $equal \
+    [tcl::mathop::+ 0 {*}[dict values $scaled]] [format %.4g [expr {$::wire_cap_scale * $corner_scale}]] \
     [join [lmap {layer count} $scaled {list $layer $count}] ", "]]
 }
 
@@ -144,6 +145,12 @@ if {[read_text $platform/rcx_patterns.rules] ne [read_text $pdk_rules]} {
 compare sg13g2_tech.lef $platform/lef/sg13g2_tech.lef $copies/sg13g2_tech.lef lef_values
 compare rcx_patterns.rules $platform/rcx_patterns.rules $copies/rcx_patterns.rules rules_values
 compare setRC.tcl $platform/setRC.tcl $copies/setRC.tcl rc_values
+
+# the sign-off corners' copies, every wire's capacitance also scaled by the corner's factor
+source flow/common/spef.tcl
+dict for {corner corner_scale} $corner_capacitance {
+  compare rcx_patterns_$corner.rules $platform/rcx_patterns.rules $copies/rcx_patterns_$corner.rules rules_values $corner_scale
+}
 
 # withdrawn cells in the kit's views and in the flow's don't-use list
 source flow/common/dont_use.tcl

@@ -13,18 +13,19 @@ gds = "build/pic_engine_eco/6_final.gds"
 start = "build/pic_engine/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline"]
 
-# kit update: Metal1 to Metal5 wire capacitance 1.08 times the kit's, in extraction and in the LEF RC
+# Kit update: Metal1 to Metal5 wire capacitance 1.08 times the kit's, in extraction and in the LEF RC.
+# Own rules are read as they are, so each corner's copy carries its 1.12 or 0.88 as well.
 [[corner]]
 name = "slow_1p08V_125C"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_slow.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_typ.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_fast.rules"
 
 [platform]
 lef = ["build/kit_update/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
