@@ -95,8 +95,10 @@ requirements.
 Mutant survivors
 ----------------
 
-Two mutants of the default mutant draw of the top cannot be told from the
+Three mutants of the default mutant draw of the top cannot be told from the
 design by any legal stimulus at the ports, so no test is written for them.
+The draw numbers its mutants by the RTL's lines, so a number can move when
+the RTL changes; the change itself identifies each one.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +110,9 @@ design by any legal stimulus at the ports, so no test is written for them.
    * - 6
      - ``top_apb``: ``state == IDLE`` stuck at 1 in the access start, so a start is also seen in the wait, request and respond states
      - Outside the idle state only the capture of the request fields and of the ``USER_LO`` word reads the start. The slave leaves the idle state in the setup cycle of an access and is back in it at the edge where the master samples ``apb_pready``, and over that time APB keeps ``apb_psel``, ``apb_paddr``, ``apb_pwrite`` and, in a write, ``apb_pwdata`` stable. The extra captures therefore store the values already held. ``apb_pwdata`` may change during a read, but the core uses the captured data only in a write.
-   * - 94
+   * - 93
+     - ``top_scheduler``: ``prep_step == 4'(f + 2)`` stuck at 1 in the logic of ``arriving_delay``, for the first finger word (step 3)
+     - ``arriving_delay`` is read only where ``arriving_enable`` is high, which is at prep steps 3 to 5. At step 3 the mutant selects the first finger word, as the design does, and at steps 4 and 5 the later words' conditions override it as before. The mutant changes ``arriving_delay`` only in cycles where nothing reads it, so it is equivalent to the design.
+   * - 94 (95 in the draw of the RTL after commit 97ea0f2)
      - ``engine_symbol`` of engine 2: the write of local symbol 0's coefficient into the running set, taken when the product lands after the finger has started, stuck at 0
      - A finger's coefficients are computed upwards from the first symbol of its segment, so symbol 0 is only ever the first product, which lands two cycles after the ``FINGER0`` beat. A finger starts at the earliest with its ``FINGER2`` beat, which the scheduler sends at least two cycles after ``FINGER0``, and never in the cycle of a ``FINGER0`` beat (an engine assertion). That product therefore always goes to the next set, or to the running set through the finger-start path in the same cycle. The command port is driven only by the scheduler, so no stimulus at the top's ports changes this order.

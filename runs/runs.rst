@@ -290,6 +290,15 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0
      - 0 markers, LVS pass
      - die 1,094,750 um2 (goal at most 1,094,800)
+   * - r30
+     - ``pic_top``, 6570a85 (RTL restructures, per-corner estimates, scan chains by clock branch, no skew at port registers)
+     - both repair rounds, GDS, ``signoff run --record``: SIGNOFF FAIL (slack open, LVS one short)
+     - -0.405 func slow (29 endpoints); recovery -0.652 shift slow
+     - -3.86
+     - +0.033
+     - 0 (4 gcells in the congestion report)
+     - LVS: 1 short (net13630 with _31488_)
+     - 1,754 hold buffers (r28 6,554)
    * - r31
      - ``pic_engine`` kit-update ECO on r30, 7b9000d
      - ``make eco``, views, ``signoff run signoff/pic_engine_eco.toml --record``
@@ -299,3 +308,12 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0
      -
      - 2 of 28,172 logic instances added (0.007%), no withdrawn cell
+   * - r32
+     - ``pic_top`` kit-update ECO on r30 with r31's engine views, 33a2ba6
+     - ``make eco``, GDS, ``signoff run signoff/pic_top_eco.toml --record``
+     - -0.415 func slow (update); shift slow +0.064
+     - -5.39
+     - +0.037 (update)
+     - 0
+     - see r31's record
+     - 147 of 61,426 logic instances changed (0.239%), no withdrawn cell

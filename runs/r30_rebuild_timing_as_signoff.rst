@@ -1,5 +1,5 @@
-Flow timing read as sign-off reads it, on run r28's databases
-=============================================================
+Both levels rebuilt with the flow timing every corner as sign-off does
+=====================================================================
 
 Run r28's final reports read the nominal SPEF at both corners, so the
 top's flow report gave -0.221 ns where sign-off gave -0.474 ns on the same
@@ -112,3 +112,73 @@ the top's own registers (not the engines' leaves), read func slow setup
 -0.4736 ns at ``sum_real[155]``, the top's sign-off figure, with the
 engines' outputs at -0.071 to -0.346 ns into the same adder; hold at
 func fast passed (it read -0.015 ns with the mean over every leaf).
+
+The rebuild
+-----------
+
+Both levels were then rebuilt: the engine on commit 7b9000d (synthesis
+unchanged, the rest from the floorplan, 21 minutes) and the top on
+6570a85 (from synthesis, 1 h 25 min, detailed route 2,432 s), with the
+per-corner estimates, the 0.2 ns setup margin, the top's scan chains by
+clock branch, no useful skew at port-path registers and the three RTL
+restructures of the README's table. Threads: 4 a step, 8 for the top's
+detailed route. The engine's first build had a gated clock root driving
+16 loads, which sign-off's electrical check failed
+(``clkbuf_0_u_stream.hold_clk``, limit 8); the split of over-fanout clock
+nets now also runs right after the tree, and the engine was built again
+from the tree.
+
+.. code-block:: text
+
+   engine  4_place   setup +0.283 est. (r28 +0.507 with nominal estimates and 0.05 margin)
+           5_groute  setup -0.463 est., after repair -0.011; 0 overflow
+           signoff   SIGNOFF PASS pic_engine: setup +0.450 (shift slow), hold +0.059 (fast)
+   top     4_place   setup -1.328 est. (r28 -0.321), 4,359 congested gcells (r28 7,113)
+           5_groute  setup -1.701 est., 4 gcells in the congestion report
+           repair1   routed -1.340, 684 hold buffers (r28 1,735), skew: command gate 7 buffers,
+                     amplitude gate none
+           repair    rerouted -1.333, 35 SRAM-output and 25 slow-edge buffers
+           final     setup -0.405 func slow (TNS -3.86), recovery -0.652 shift slow, hold +0.033
+
+The flow's final report agreed with sign-off again at both levels: engine
+shift slow +0.4505 against +0.450475, hold +0.0590 against +0.059042; top
+func slow -0.4054 against -0.40538 and shift slow -0.6522 against
+-0.65221. The estimates before routing are now pessimistic for setup at
+the top: -1.70 ns at global route against -1.34 ns extracted on the same
+placement after routing.
+
+.. code-block:: text
+
+   signoff run signoff/pic_top.toml (r30)
+   OPEN  slack  fail setup/func/slow_1p08V_125C: -0.40538 ns, u_engine2/prt_valid to
+                u_core.u_combiner.sum_quad[155]$_DFF_P_/D; 29 of 18211 endpoints miss, by 3.86 ns in all
+                fail recovery/shift/slow_1p08V_125C: -0.65221 ns, rst_n to out_shift[0]$_DFF_PN0_/RESET_B;
+                36 of 1108 endpoints miss, by 15.23 ns in all
+   FAIL  lvs    fail shorts: 1 shorts: net13630 [place13630/X (1674.48, 1578.15)] with _31488_
+                [_77330_/Y (1661.28, 1544.13)]
+   PASS  clocks (the port skew of r28 is gone; its pending row was removed)
+
+The remaining setup paths start at the engines' partial-sum outputs. In
+the worst one ``u_engine2/prt_valid`` leaves the engine at 4.53 ns (clock
+at the pin 1.97 ns, clock-to-output 2.56 ns), passes three ``buf_8``
+repeaters (0.79 ns) and a ``nand2_1`` that drives the gating of the part
+values across the hub (1.0 ns), then the 26-bit sum (3.3 ns). In r28 the
+same paths were 0.07 to 0.35 ns short in flat timing and hidden behind
+the combiner's route select. The recovery miss is the test-mode reset:
+``rst_n`` through the bypass multiplexer and a tree of ``buf_2`` and
+``buf_4`` to every flop's reset pin against a 3.6 ns bound, which r28 met
+by 0.159 ns.
+
+The LVS short was not found by the router (0 violations after each
+detailed route) nor by sign-off's routing trace, which passed. The two
+cells are 36 um apart, so the short lies in the wiring between them; it
+was not located in this run.
+
+The top's own checks on r30: ``check_final``, ``pin_order``,
+``check_skew_buffers`` (1,429 port-path registers, none behind a skew
+buffer), ``four_state`` (8 control outputs known after reset) and
+``scan_shift`` (9 chains, 19,570 flops) pass. ``hold_buffers`` counts
+1,754 hold buffers: 117 on scan hops, 252 at macro inputs, 1,365 on logic
+and 20 mixed, against r28's 6,554 (2,817 on scan hops). Flat timing fails
+at func slow (-0.484 ns, the same sum-array paths) and shift slow (the
+reset tree) and passes at both fast corners.

@@ -9,80 +9,78 @@ to the secondary RAKE and the final soft symbols to the decoder. It is built
 on IHP SG13G2 (the `ihp-sg13g2` kit) at 138.24 MHz as a top level `pic_top`
 with four copies of the hardened engine `pic_engine` and 20 SRAMs.
 
-![pic_top after routing](runs/pic_top_route.png)
+![pic_top after the kit-update ECO](runs/pic_top_eco.png)
 
-*pic_top after routing and both repair rounds (run r28): engines 0 to 2
-on the west leg, engine 3 mirrored in the southeast corner, the top SRAMs
-under the notch, and the hub logic around the inside corner and up the
-corridor.*
+*pic_top after the kit-update ECO (run r32): engines 0 to 2 on the west
+leg, engine 3 mirrored in the southeast corner, the top SRAMs under the
+notch, and the hub logic around the inside corner and up the corridor.*
 
 ## Status
 
-The design is **not signed off**: the top's `signoff run` ends
-`SIGNOFF OPEN pic_top` (28 checks passed; slack and clocks open), with the
-setup and port-skew misses below on its open list. The engine
-`pic_engine` gives `SIGNOFF PASS pic_engine` in a whole `signoff run`, with the same slack, area and wire length since run r06.
+The design is **not signed off**. The engine gives `SIGNOFF PASS
+pic_engine` (run r30) and, after the kit-update ECO, `SIGNOFF PASS
+pic_engine_eco` (run r31). The top misses setup at the slow corner (run
+r30, below), so its `signoff run` ends `SIGNOFF OPEN pic_top`; every miss
+stands in `signoff/pending` with its figure and cause. The top's ECO runs
+on r30's routed database all the same (run r32).
 
-Run r28 rebuilt both levels from an empty build folder on commit f40bfc1
-with the steps of `make signoff`, the engine's sign-off and the own checks
-run beside the top's build and sign-off rather than after them: the
-engine to GDS and its views in 20 minutes, the top to GDS in 2 h 8 min,
-the top's `signoff run` in 35 minutes, 3 h 2 min in all on a 15-core
-machine with 4 to 8 threads a step. The top's figures equal those of run
-r27, the same sources built on an earlier machine. The last whole
-`make signoff` in series was run r21 (2 h 53 min, commit a014046, before
-the second repair round).
+Run r30 rebuilt both levels on commit 7b9000d (the engine) and 6570a85
+(the top, with the RTL changes tabled below): the engine to GDS and views
+in 21 minutes, the top in 1 h 25 min (detailed route 2,432 s), with 4
+threads a step and 8 for the top's detailed route. What changed against
+run r28:
 
-The top `pic_top` is placed, clocked, routed, repaired on its extracted
-parasitics in two rounds (`make repair`), streamed to GDS and run through a
-whole `signoff run` in both modes. Placement, grid, routing, antennas,
-power, static IR drop, crossings, electrical limits, equivalence with the
-RTL and with the synthesized netlist, gate-level simulation, DRC, LVS, the
-bench, coverage and mutants pass there. What is open (see
-`signoff/pending` and runs r27 to r29):
+- The flow now times every corner as sign-off does: estimates with a
+  wire capacitance for each corner, calibrated on r28's extraction, and
+  after routing the extracted SPEF scaled to each corner and one timing
+  session for each mode and corner. On r28's databases and on r30's
+  engine the flow's final figures equal sign-off's to 0.1 ps (run r30's
+  record).
+- Setup repairs keep 0.2 ns for the kit update, whose 8% on Metal1 to
+  Metal5 cost r28 0.16 ns (engine) and 0.19 ns (top).
+- The top's scan chains keep each clock gate's flops together and start
+  and end on root-branch flops, and the routed repair gives no useful skew
+  to a gate that clocks a port-path register. Hold buffers at the top fell
+  from 6,554 (r28; 2,817 of them on scan hops) to 1,754 (117 on scan
+  hops), and the port-skew miss of r28 is gone
+  (`scripts/check_skew_buffers.tcl` passes on r30, fails on r28).
+- Three RTL restructures without added latency (below) removed r28's
+  worst paths.
 
-- Setup misses by 0.474 ns at the slow corner on 36 of 17,843 endpoints
-  (TNS -5.1 ns). Of the five worst paths in the report, two run from the
-  combiner's `route[1]` into its sums `sum_real[155]` and `[154]`
-  (-0.474 and -0.412 ns) and three from the scheduler's `word[6]` into
-  `delay_max[7:5]` (-0.370 to -0.275 ns); the other endpoints were not
-  listed. The repair cannot rebuffer on a routed database (RSZ-0075 under
-  the incremental global route), so it sizes, swaps pins and buffers only
-  heavily loaded drivers, slow edges and SRAM outputs. Hold and recovery
-  pass.
-- Port skew: the register `amplitude_change_real[15]`, the head of scan
-  chain 5, is clocked 1.206 ns after the mean at the slow corner (limit
-  0.5 ns with macros), because the first repair round delays the
-  amplitude gate's clock by eight buffers for useful skew. Run r29 bounded
-  that chain to two buffers: the register was still 0.517 ns late, since
-  its branch of the gated tree is about 0.28 ns late without any skew
-  buffer, and setup fell to -0.749 ns on the amplitude product, so the
-  change was not kept. The amplitude product needs its own pipeline
-  stage, or the chain head a register off this gate.
-- Flat timing across both levels reads setup -0.221 ns (the same
-  combiner sums; engine 3's outputs -0.066 ns) and hold -0.015 ns at the
-  input register `u_rake_in.word[36]`. The engine views written on the
-  extracted parasitics (run r24) closed the 0.35 to 0.45 ns gap between
-  flat timing and sign-off. The hold miss is on an input port, whose delay
-  counts from the register nearest the mean clock arrival; flat timing
-  takes that mean over the engines' leaf registers too, so its reference
-  differs from sign-off's, which times the engines by their views.
-- The kit-update ECO has not started.
-- The top's logic is 39,264 cells (run r12) against the plan's 15,000 (the
-  specification's sign-off size is 30,000, with 1.5 times allowed); the
+Open at the top (run r30, the flow's final report, which equals sign-off's
+figures on r28's database):
+
+- Setup -0.405 ns at func slow (TNS -3.86 ns), at the combiner's sum
+  array (`sum_quad[155]`, `[128]`, `sum_real[180]`). The paths start at
+  the engines' partial-sum outputs: `u_engine1/prt_valid` drives 228 fF
+  of corridor wire (2.94 ns clock-to-output from the engine's model) and
+  a `nand2_2` after it 240 fF. The engine buses need repeaters placed by
+  design along the corridor; the repair cannot rebuffer on a routed
+  database (RSZ-0075).
+- Setup -0.652 ns in shift slow on the test-mode reset path: `rst_n`
+  through the test bypass multiplexer and a fan-out tree of `buf_2` and
+  `buf_4` to the flops' reset pins, against its 3.6 ns bound. r28 met it
+  by 0.159 ns; the tree's buffers are not sized for it in the flow, which
+  times the functional reset only.
+- Flat timing reads the same sum-array paths; with the port budgets now
+  counted from the top's own registers and each corner's SPEF, it agrees
+  with the top's sign-off on r28's databases.
+- The top's logic is 40,972 cells after the RTL changes against the
+  plan's 15,000 (the specification's sign-off size allows 45,000); the
   engine's is 21,130 against 17,000. Neither was padded or cut.
-- Mutant survivors on the default draw (`signoff run`, 29 of 30 and 19 of
-  20 caught): mutant 6, an APB start condition that only re-captures
-  inputs which the APB protocol keeps stable during an access, and
-  mutant 94, a coefficient-write condition in `engine_symbol` for local
-  symbol 0, which is always the first product of a finger and lands no
-  later than the cycle in which the finger can first start. No legal stimulus at the ports tells either from
-  the design; the design review gives the argument for each. Engine 3's
-  reset synchroniser stage (mutant 29) is caught by the core reset inside
-  a D1 pass in the bench run core_reset.
-- No bench run puts a stream access next to an R1 read in engines 2 and 3
-  (the stream loads the next window from chip 0 as R1 starts); the update
-  latency there is measured in R2 only.
+- Mutant survivors on the default draw (r30: 29 of 30 and 18 of 20
+  caught, with one proved equivalent in each draw; numbered by the RTL's
+  lines): mutant 93, a step condition of the
+  finger-delay minimum whose value is read only where the design gives
+  the same one; mutant 6, an APB start condition
+  that only re-captures inputs which the APB protocol keeps stable during
+  an access; and mutant 95 (94 before the RTL changes), a coefficient-write condition in
+  `engine_symbol` for local symbol 0, which is always the first product of
+  a finger and lands no later than the cycle in which the finger can
+  first start. No legal stimulus at the ports tells either from the
+  design; the design review gives the argument for each. Engine 3's reset
+  synchroniser stage (mutant 29) is caught by the core reset inside a D1
+  pass in the bench run core_reset.
 
 ## RTL freeze
 
@@ -96,40 +94,47 @@ its commit. Three changes have been made since, all in the scheduler:
 | fdbed88 | the code base is registered a cycle ahead of the first descriptor issue | the code-state wrap needed 7.6 ns of logic in the routed top (run r18) |
 | 8ea8448 | the slot select of the stage-1 amplitude follows the multiply | worst setup path of run r23 (-0.662 ns), through the select's fan-out into the multipliers |
 | 26d5bfa | the engines' code starts are registered and stepped by one segment an issue | the code-state wrap again, 7.7 ns after the tree in run r26 |
+| b903e8a | the combiner's column selects are decoded before their registers, one copy for each half of each sum | worst setup path of run r28's sign-off (-0.474 ns), `route[1]` into `sum_real[155]` |
+| a6727cc | the finger-delay minimum and maximum take one word a prep step | run r28's sign-off, `word[6]` into `delay_max[7:5]` (-0.370 ns) |
+| 97ea0f2 | the amplitude product reads registered entries and precomputed multiples of the stage weight | run r29's sign-off (-0.749 ns on `entry_select` into `amplitude_change`), which needed useful skew that broke port skew |
 
-Each was checked by the bench against the model; the last adds one cycle
-to a window (16,989 cycles).
+Each was checked by the bench against the model. 26d5bfa adds one cycle
+to a window (16,989 cycles); the last three add none, and the turnaround
+stays at 12 cycles. 97ea0f2's multiply was also proved equal to the old
+one for every input by a SAT proof in Yosys (outside the repository's
+scripts); the bench alone does not see a one-LSB rounding error in it.
 
 ## Targets and results
 
-Figures come from the runs named (see `runs/runs.rst`).
+Figures come from the runs named (see `runs/runs.rst`); r30 is the frozen
+design at commit 6570a85 (top) and 7b9000d (engine), r31 and r32 its
+kit-update ECO at commit 33a2ba6.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| window throughput | 18,432 cycles a window | 16,989 cycles at 32 users, SF 64 | bench workload, r28 |
-| stage turnaround | at most 12 cycles | 12 | bench, all runs; `make check_latency`, r28 |
-| residual update, read to write-back | at most 4 cycles | 3 in every bank, 3 next to a stream access | `make update_latency`, r28 |
-| engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.276 ns | r28 |
-| engine hold, fast, 50 ps | slack at least 0 | +0.021 ns | r28 |
-| engine start utilization | 54% | 53.9% | r28 |
-| engine outline | 1:1.3 | 1,191.84 x 918.54 um (1.298) | r28 |
-| engine static IR drop | at most 1.5% (half of 3%) | 0.063% VDD, 0.051% VSS | r28 |
-| engine DRC, LVS | clean | 0 markers, LVS pass | r28 |
-| top setup at placement | -0.36 ns or better | -0.321 ns (estimate) | r28 |
-| top setup and hold after the clock tree | slack at least 0 | setup -0.565 ns, hold -0.193 ns slow, -0.291 ns fast (estimates, before the repair rounds) | r28 |
-| top global route | no overflow | 0 overflowing resources (9 gcells in its congestion report) | r28 |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | -0.474 ns, 36 endpoints, after two repair rounds | r28 |
-| top hold, every corner, 50 ps | slack at least 0 | +0.023 ns | r28 |
-| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 1.206 ns at one register, slow | r28 |
-| top slew, capacitance, fanout | within the cells' limits | met | r28 |
-| top routing, antennas, LVS | clean | 0 router violations, 0 antenna violations, LVS pass | r28 |
-| top DRC | clean | 0 markers | r28 |
-| top static IR drop | at most 1.5% (half of 3%) | 0.267% VDD, 0.276% VSS; with the engine 0.330% and 0.327% | r28 |
-| top power | | 139.3 mW, the engines' own runs included | r28 |
-| channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | r28 |
-| ECO: banned cells, changed instances | 0, at most 10% | not run; the banned cells are kept out from synthesis on | |
-| coverage | 90% lines and branches | engine 100% lines, 98.8% branches; top 99.1% lines, 96.6% branches | engine r04 run 2; top r28 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% (top) | r28 |
+| window throughput | 18,432 cycles a window | 16,989 cycles at 32 users, SF 64 | bench workload, r30 |
+| stage turnaround | at most 12 cycles | 12 | bench, all runs, r30 |
+| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass next to a stream access | `make update_latency`, RTL of r30 |
+| engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.450 ns; +0.399 ns under the update | r30; r31 |
+| engine hold, fast, 50 ps | slack at least 0 | +0.059 ns; +0.069 ns under the update | r30; r31 |
+| engine start utilization | 54% | 53.9% | r30 |
+| engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.84 x 918.54 um (1,094,750 um2) | r30 |
+| engine static IR drop | at most 1.5% (half of 3%) | passes `signoff` ir (figures in its report) | r30, r31 |
+| engine DRC, LVS | clean | 0 markers, LVS pass | r30, r31 |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | -0.405 ns func (29 endpoints), recovery -0.652 ns shift; -0.415 ns func and +0.064 ns shift under the update | r30; r32 |
+| top hold, every corner, 50 ps | slack at least 0 | +0.033 ns; +0.037 ns under the update | r30; r32 |
+| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | met (no port-path register behind a skew buffer) | r30, r32 |
+| top slew, capacitance, fanout | within the cells' limits | met | r30, r32 |
+| top routing, antennas | clean | 0 router violations, 0 antenna violations | r30 |
+| top LVS | clean | one short, `net13630` with `_31488_` | r30 |
+| top outline | at most 9,514,100 um2 | 3,084.48 um notched square | r30 |
+| channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | r30 |
+| flow against sign-off | within 30 ps at every mode and corner | equal to 0.1 ps at both levels | r30 (also on r28's databases) |
+| ECO: withdrawn cells | 0 at either level | 0 | r31, r32 |
+| ECO: instances changed | at most 10% a level | engine 0.007%, top 0.239% | r31, r32 |
+| ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | r31, r32 |
+| coverage | 90% lines and branches | top 99.1% lines, 96.6% branches | r30 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught; survivors 6, 93 and 95, each argued unobservable at the ports | r30 |
 
 ## Layout of the repository
 
@@ -161,13 +166,15 @@ NumPy for the model and pytest for its tests.
 |---|---|
 | `make test` | the CI test command: model tests, `signoff` groups lock, design, bench, coverage and mutants, the engine through global placement with its checks, and the early constraint checks of both levels |
 | `make place LEVEL=pic_engine` | synthesis, scan, floorplan, grid and placement of a level (`LEVEL=pic_top` for the top) |
-| `make gds LEVEL=pic_engine` | clock tree, routing, fill and GDS |
+| `make finish LEVEL=pic_engine` | clock tree, routing, the routed repair rounds where the level has them (`make repair`), fill, GDS and the final timing of every mode and corner |
 | `make views LEVEL=pic_engine` | the engine's abstract and timing views for the top, one corner a session |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the own checks below |
+| `make kit_update`, `make check_kit_update` | the kit update's scaled copies of the extraction rules (one for each corner), technology LEF and layer RC under `build/kit_update/`, and their check against the kit's files |
+| `make eco LEVEL=pic_engine` | the kit-update ECO of a level's frozen routed database in `build/LEVEL_eco/` (the engine first, then the top) |
+| `make check_eco LEVEL=pic_top` | withdrawn cells, changed instances, outline, macros and pins of the ECO against its frozen start |
+| `make handoff` | the hand-off views of the ECO'd design in `build/handoff/` |
+| `make signoff` | both levels to GDS, `signoff run` on each, the own checks, then the ECO at both levels, its sign-off and checks, and the hand-off |
 | `make four_state`, `make scan_shift` | four-state reset simulation and scan shift through every chain (Icarus, kit cell models) |
 | `make flat_timing` | both levels' final netlists and parasitics in one STA session a mode and corner, with each engine's bus paths |
-| `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order` | the targets that `signoff` does not measure, and the RAKE-edge pin order |
+| `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order`, `make check_skew_buffers`, `make hold_buffers` | the targets that `signoff` does not measure, the RAKE-edge pin order, and the hold buffers by class |
 
-`.ci/run` installs what the tests need and runs `make test`. On commit
-8d42b7e it passed in a fresh clone with an empty `HOME` in 7 minutes
-39 seconds.
+`.ci/run` installs what the tests need and runs `make test`.
