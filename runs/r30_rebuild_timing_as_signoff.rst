@@ -170,8 +170,12 @@ the combiner's route select. The recovery miss is the test-mode reset:
 by 0.159 ns.
 
 The LVS short was not found by the router (0 violations after each
-detailed route) nor by sign-off's routing trace, which passed. The two
-cells are 36 um apart, so the short lies in the wiring between them; it
+detailed route), by sign-off's routing trace or by the kit's DRC deck,
+which all passed. A connectivity trace of the flattened GDS in KLayout
+(diffusion, contact, poly and Metal1 to Metal4 in a 60 x 90 um window
+around both nets, a script kept outside the repository) keeps the two
+nets apart; the nearest approach in the DEF is two Via1 pin accesses
+0.41 um apart at y 1574.555 um. The merge that sign-off's extraction sees
 was not located in this run.
 
 The top's own checks on r30: ``check_final``, ``pin_order``,

@@ -31,16 +31,16 @@ pic_engine_eco,timed_endpoints,11669
 pic_engine_eco,wire_length_um,1.09879e+06
 pic_top,bench_turnaround_cycles,12
 pic_top,bench_window_cycles,16989
-pic_top,cell_area_um2,1.09423e+06
+pic_top,cell_area_um2,1.07865e+06
 pic_top,core_area_um2,9.38233e+06
 pic_top,die_area_um2,9.51402e+06
-pic_top,excepted_endpoints,2784
+pic_top,excepted_endpoints,2870
 pic_top,exceptions,20
-pic_top,hold_slack_ns,0.023376
+pic_top,hold_slack_ns,0.033046
 pic_top,max_delays_ns,50.8338
 pic_top,period_ns,7.2338
-pic_top,power_mw,139.34
-pic_top,setup_slack_ns,-0.47361
-pic_top,synth_cells,52998
-pic_top,timed_endpoints,38110
-pic_top,wire_length_um,4.54515e+06
+pic_top,power_mw,141.219
+pic_top,setup_slack_ns,-0.652213
+pic_top,synth_cells,55055
+pic_top,timed_endpoints,38929
+pic_top,wire_length_um,4.42571e+06
