@@ -19,10 +19,14 @@ notch, and the hub logic around the inside corner and up the corridor.*
 
 The design is **not signed off**. The engine gives `SIGNOFF PASS
 pic_engine` (run r30) and, after the kit-update ECO, `SIGNOFF PASS
-pic_engine_eco` (run r31). The top misses setup at the slow corner (run
-r30, below), so its `signoff run` ends `SIGNOFF OPEN pic_top`; every miss
-stands in `signoff/pending` with its figure and cause. The top's ECO runs
-on r30's routed database all the same (run r32).
+pic_engine_eco` (run r31). The top misses setup at the slow corner and
+has one LVS short (run r30, below). Its `signoff run` on r30 ended
+`SIGNOFF FAIL pic_top`, with slack open and two faults of the pending
+list itself: the LVS short was not yet on it, and the port-skew row of
+r28 no longer failed. Both rows are corrected; the run was not repeated.
+The top's ECO runs on r30's routed database all the same (run r32): it
+closes the shift-mode miss, but setup at func slow stays at -0.415 ns
+and the LVS short is carried over.
 
 Run r30 rebuilt both levels on commit 7b9000d (the engine) and 6570a85
 (the top, with the RTL changes tabled below): the engine to GDS and views
@@ -47,21 +51,27 @@ run r28:
 - Three RTL restructures without added latency (below) removed r28's
   worst paths.
 
-Open at the top (run r30, the flow's final report, which equals sign-off's
-figures on r28's database):
+Open at the top (run r30; the flow's final report and sign-off agree to
+0.1 ps on it):
 
-- Setup -0.405 ns at func slow (TNS -3.86 ns), at the combiner's sum
-  array (`sum_quad[155]`, `[128]`, `sum_real[180]`). The paths start at
-  the engines' partial-sum outputs: `u_engine1/prt_valid` drives 228 fF
-  of corridor wire (2.94 ns clock-to-output from the engine's model) and
-  a `nand2_2` after it 240 fF. The engine buses need repeaters placed by
-  design along the corridor; the repair cannot rebuffer on a routed
-  database (RSZ-0075).
+- Setup -0.405 ns at func slow (TNS -3.86 ns, 29 endpoints), at the
+  combiner's sum array (`sum_quad[155]`, `[128]`, `sum_real[180]`). The
+  paths start at the engines' partial-sum outputs: `u_engine2/prt_valid`
+  leaves the engine 4.53 ns after the edge, crosses the corridor through
+  three `buf_8` repeaters (0.79 ns) and reaches a gate whose output wire
+  across the hub takes 1.0 ns, which a larger gate does not shorten (tried
+  on the ECO'd database); the 26-bit sum then takes 3.3 ns. The engine
+  buses need repeaters placed by design and the hub's gating placed near
+  them; the routed repair cannot rebuffer (RSZ-0075).
 - Setup -0.652 ns in shift slow on the test-mode reset path: `rst_n`
   through the test bypass multiplexer and a fan-out tree of `buf_2` and
   `buf_4` to the flops' reset pins, against its 3.6 ns bound. r28 met it
   by 0.159 ns; the tree's buffers are not sized for it in the flow, which
   times the functional reset only.
+- LVS: one short between `net13630` and `_31488_`, which the router,
+  sign-off's routing trace and the kit's DRC deck do not flag, and which
+  a KLayout connectivity trace of the layout around both nets does not
+  reproduce; not yet located (run r30's record).
 - Flat timing reads the same sum-array paths; with the port budgets now
   counted from the top's own registers and each corner's SPEF, it agrees
   with the top's sign-off on r28's databases.
@@ -77,7 +87,7 @@ figures on r28's database):
   an access; and mutant 95 (94 before the RTL changes), a coefficient-write condition in
   `engine_symbol` for local symbol 0, which is always the first product of
   a finger and lands no later than the cycle in which the finger can
-  first start. No legal stimulus at the ports tells either from the
+  first start. No legal stimulus at the ports tells any of them from the
   design; the design review gives the argument for each. Engine 3's reset
   synchroniser stage (mutant 29) is caught by the core reset inside a D1
   pass in the bench run core_reset.
@@ -87,7 +97,8 @@ figures on r28's database):
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
 (the scheduler's amplitude saturation, run r11). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Three changes have been made since, all in the scheduler:
+its commit. Six changes have been made since, in the scheduler and the
+combiner:
 
 | commit | change | reason |
 |---|---|---|
@@ -147,8 +158,9 @@ kit-update ECO at commit 33a2ba6.
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | the make-driven Tcl flow: `common/` stages, `pic_engine/` and `pic_top/` settings, floorplan, grid and clock scripts |
 | `mk/` | make targets of the project's own checks |
-| `scripts/` | the project's own checks: floorplan and pins, scan shift, four-state reset, flat timing, IR-drop share, latency |
-| `signoff/` | sign-off configurations, the specification's limits for both levels, and the open items |
+| `scripts/` | the project's own checks: floorplan and pins, scan shift, four-state reset, flat timing, IR-drop share, latency, skew buffers at port registers, the kit update's copies, the ECO's targets; the RC calibration and the hold-buffer count |
+| `eco/` | the kit update (withdrawn cells, capacitance factor), the generator of its run-time copies, and the ECO script |
+| `signoff/` | sign-off configurations of the frozen design and of its ECO, the specification's limits for both levels, and the open items |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the run table, run records and layout pictures |
 
