@@ -44,3 +44,18 @@ pic_top,setup_slack_ns,-0.652213
 pic_top,synth_cells,55055
 pic_top,timed_endpoints,38929
 pic_top,wire_length_um,4.42571e+06
+pic_top_eco,bench_turnaround_cycles,12
+pic_top_eco,bench_window_cycles,16989
+pic_top_eco,cell_area_um2,1.08005e+06
+pic_top_eco,core_area_um2,9.38233e+06
+pic_top_eco,die_area_um2,9.51402e+06
+pic_top_eco,excepted_endpoints,2870
+pic_top_eco,exceptions,20
+pic_top_eco,hold_slack_ns,0.036504
+pic_top_eco,max_delays_ns,50.8338
+pic_top_eco,period_ns,7.2338
+pic_top_eco,power_mw,142.393
+pic_top_eco,setup_slack_ns,-0.414953
+pic_top_eco,synth_cells,55055
+pic_top_eco,timed_endpoints,38929
+pic_top_eco,wire_length_um,4.42757e+06

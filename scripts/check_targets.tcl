@@ -94,7 +94,8 @@ proc check_ir {engine_folder top_folder} {
       fail "$folder/report.json cannot be read"
       continue
     }
-    if {[dict get $report name] ne $level} {
+    # the level's own sign-off, or that of its kit-update ECO
+    if {[dict get $report name] ni [list $level ${level}_eco]} {
       fail "$folder holds the sign-off of [dict get $report name], not $level"
       continue
     }
