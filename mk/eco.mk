@@ -1,22 +1,37 @@
 # The kit-update ECO of a level: its frozen routed database is copied, extracted under the update and
 # repaired by eco/eco.tcl, then finished (GDS, final timing, and the engine's views) in build/LEVEL_eco.
+# Like the flow's stages, each step reruns when the content of its inputs changes.
 .PHONY: eco
 
 ECO_BUILD := build/$(LEVEL)_eco
+ECO_HASHES := $(ECO_BUILD)/hashes
 FROZEN := build/$(LEVEL)
 ECO_ENV := BUILD=$(ECO_BUILD) RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules KIT_UPDATED=1 HARD_SUFFIX=_eco
 
-$(ECO_BUILD)/6_start.odb: $(FROZEN)/6_final.odb
-	@mkdir -p $(ECO_BUILD)
+$(ECO_HASHES)/start: $(FROZEN)/6_final.odb $(FROZEN)/1_synth.v $(FROZEN)/2_floorplan.odb FORCE
+	$(call hash_inputs)
+
+$(ECO_BUILD)/6_start.odb: $(ECO_HASHES)/start
 	cp $(FROZEN)/6_final.odb $@
 	cp $(FROZEN)/1_synth.v $(FROZEN)/2_floorplan.odb $(ECO_BUILD)/
 
+$(ECO_HASHES)/start_extract: $(ECO_BUILD)/6_start.odb $(KIT_UPDATE_FILES) flow/common/extract.tcl flow/common/spef.tcl FORCE
+	$(call hash_inputs)
+
 $(ECO_BUILD)/6_start_slow.spef: LOGS := $(ECO_BUILD)/logs
-$(ECO_BUILD)/6_start_slow.spef: $(ECO_BUILD)/6_start.odb $(KIT_UPDATE_FILES) flow/common/extract.tcl flow/common/spef.tcl
+$(ECO_BUILD)/6_start_slow.spef: $(ECO_HASHES)/start_extract
 	$(call run_stage,6_start_extract,env $(ECO_ENV) EXTRACT_STAGE=6_start $(OPENROAD) flow/common/extract.tcl)
 
+# the hardened blocks' views are their ECO's, which that level's make eco writes first
+ECO_INPUTS := flow/common/setup.tcl flow/common/layer_rc.tcl flow/common/dont_use.tcl flow/$(LEVEL)/settings.tcl \
+  flow/$(LEVEL)/config.mk $(foreach block,$(HARD_BLOCKS),$(foreach dir,build/$(block)_eco,$(dir)/$(block).lef \
+  $(dir)/$(block)_slow.lib $(dir)/$(block)_fast.lib))
+
+$(ECO_HASHES)/eco: $(ECO_BUILD)/6_start_slow.spef $(ECO_INPUTS) eco/eco.tcl eco/kit_update.tcl flow/common/repair_steps.tcl FORCE
+	$(call hash_inputs)
+
 $(ECO_BUILD)/6_eco.odb: LOGS := $(ECO_BUILD)/logs
-$(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/6_start_slow.spef eco/eco.tcl eco/kit_update.tcl flow/common/repair_steps.tcl
+$(ECO_BUILD)/6_eco.odb: $(ECO_HASHES)/eco
 	$(call run_stage,6_eco,env $(ECO_ENV) $(ROUTER) eco/eco.tcl)
 
 eco: $(ECO_BUILD)/6_eco.odb

@@ -9,7 +9,10 @@ KIT_SOURCES := $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/lef/sg13g2_tec
 
 kit_update: $(KIT_UPDATE_FILES)
 
-$(KIT_UPDATE_FILES) &: eco/make_kit_update.tcl eco/kit_update.tcl flow/common/spef.tcl $(KIT_SOURCES)
+$(KIT_UPDATE).hash: eco/make_kit_update.tcl eco/kit_update.tcl flow/common/spef.tcl $(KIT_SOURCES) FORCE
+	$(call hash_inputs)
+
+$(KIT_UPDATE_FILES) &: $(KIT_UPDATE).hash
 	@rm -rf $(KIT_UPDATE).new
 	tclsh eco/make_kit_update.tcl $(KIT_UPDATE).new
 	@rm -rf $(KIT_UPDATE) && mv $(KIT_UPDATE).new $(KIT_UPDATE)

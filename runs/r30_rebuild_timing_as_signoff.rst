@@ -157,6 +157,8 @@ placement after routing.
    FAIL  lvs    fail shorts: 1 shorts: net13630 [place13630/X (1674.48, 1578.15)] with _31488_
                 [_77330_/Y (1661.28, 1544.13)]
    PASS  clocks (the port skew of r28 is gone; its pending row was removed)
+   repeated with the pending list corrected (LVS row added, port-skew row removed):
+   SIGNOFF OPEN pic_top (not signed off): 29 passed; open: lvs, slack
 
 The remaining setup paths start at the engines' partial-sum outputs. In
 the worst one ``u_engine2/prt_valid`` leaves the engine at 4.53 ns (clock

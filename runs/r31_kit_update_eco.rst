@@ -60,9 +60,15 @@ Each corner now has its own copy; after that change the two agree.
 
    signoff run signoff/pic_engine_eco.toml: SIGNOFF PASS pic_engine_eco: 30 passed
      setup_slack_ns=0.3992 hold_slack_ns=0.069232 (the flow's final report: +0.3992, +0.0692)
-   signoff run signoff/pic_top_eco.toml:
+   signoff run signoff/pic_top_eco.toml --record:
+     SIGNOFF FAIL pic_top_eco (not signed off): 29 passed; failed: lvs, slack
      FAIL slack  setup/func/slow_1p08V_125C: -0.41495 ns, u_engine2/prt_valid to
                  u_core.u_combiner.sum_quad[155]$_DFF_P_/D; 34 of 18211 endpoints miss, by 5.391 ns in all
+     FAIL lvs    shorts: 1 shorts: net13630 [place13630/X (1674.48, 1578.15)] with _31488_ [_77330_/Y (1661.28, 1544.13)]
+     PASS frozen, drc, ir, clocks, electrical, goals (die area), equiv, rtl, gatesim, mutants
+   make check_ir (the ECO'd levels): engine and top VDD 0.3040%, VSS 0.3319% of 1.20 V: passed
+   signoff run signoff/pic_top_eco.toml, repeated with the pending rows for the ECO'd top:
+     SIGNOFF OPEN pic_top_eco (not signed off): 30 passed; open: lvs, slack
    make check_eco LEVEL=pic_engine: banned 0, changed 0.007%, outline, macros and pins unchanged: passed
    make check_eco LEVEL=pic_top:    banned 0, changed 0.239%, outline, macros and pins unchanged: passed
 

@@ -20,13 +20,15 @@ notch, and the hub logic around the inside corner and up the corridor.*
 The design is **not signed off**. The engine gives `SIGNOFF PASS
 pic_engine` (run r30) and, after the kit-update ECO, `SIGNOFF PASS
 pic_engine_eco` (run r31). The top misses setup at the slow corner and
-has one LVS short (run r30, below). Its `signoff run` on r30 ended
+has one LVS short (run r30, below). Its first `signoff run` on r30 ended
 `SIGNOFF FAIL pic_top`, with slack open and two faults of the pending
 list itself: the LVS short was not yet on it, and the port-skew row of
-r28 no longer failed. Both rows are corrected; the run was not repeated.
-The top's ECO runs on r30's routed database all the same (run r32): it
-closes the shift-mode miss, but setup at func slow stays at -0.415 ns
-and the LVS short is carried over.
+r28 no longer failed. With both rows corrected, the whole run repeated
+on the same database ends `SIGNOFF OPEN pic_top` (29 passed; open: lvs,
+slack). The top's ECO runs on r30's routed database all the same (run
+r32): it closes the shift-mode miss, but setup at func slow stays at
+-0.415 ns and the LVS short is carried over, so its sign-off ends
+`SIGNOFF OPEN pic_top_eco` (30 passed; open: lvs, slack).
 
 Run r30 rebuilt both levels on commit 7b9000d (the engine) and 6570a85
 (the top, with the RTL changes tabled below): the engine to GDS and views
