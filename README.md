@@ -191,4 +191,6 @@ NumPy for the model and pytest for its tests.
 | `make flat_timing` | both levels' final netlists and parasitics in one STA session a mode and corner, with each engine's bus paths |
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order`, `make check_skew_buffers`, `make hold_buffers` | the targets that `signoff` does not measure, the RAKE-edge pin order, and the hold buffers by class |
 
-`.ci/run` installs what the tests need and runs `make test`.
+`.ci/run` installs what the tests need and runs `make test`. On commit
+55bb08b it passed in a fresh clone with an empty `HOME` in 7 minutes
+14 seconds.
