@@ -478,7 +478,7 @@ engine's port cycles.
    * - ``prt_valid``, ``prt_data``
      - out
      - 1, 64
-     - partial sum or energy, bits 63:62 the kind
+     - partial sum or energy (bits 63:62 the kind), zero while ``prt_valid`` is low
 
 Sample s of segment chip j in buffer b is held in bank (j + s) mod 4 at
 address {b, j}. A stream chip reads and writes all four banks at one

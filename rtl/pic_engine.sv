@@ -364,11 +364,14 @@ module pic_engine
     end
   end
 
+  // zero between words, so that the top adds the data without gating it by prt_valid
   always_ff @(posedge clk) begin
     if (psum_load) begin
       prt_data <= psum_word;
     end else if (energy_load) begin
       prt_data <= energy_word;
+    end else begin
+      prt_data <= '0;
     end
   end
 

@@ -188,10 +188,11 @@ module top_combiner
     assign part_local[e] = engine_prt_data[e][61:59];
     assign part_energy[e] = engine_prt_data[e][22:0];
 
-    // gated by valid alone to keep the kind decode off this path; an R1
-    // energy word that enters the array shifts out long before a D pass
-    assign part_real[e] = engine_prt_valid[e] ? 26'(signed'(engine_prt_data[e][23:0])) : '0;
-    assign part_quad[e] = engine_prt_valid[e] ? 26'(signed'(engine_prt_data[e][47:24])) : '0;
+    // The engines drive zero data between words, so the sum array takes the
+    // data ungated and prt_valid stays off this path. An R1 energy word that
+    // enters the array shifts out long before a D pass.
+    assign part_real[e] = 26'(signed'(engine_prt_data[e][23:0]));
+    assign part_quad[e] = 26'(signed'(engine_prt_data[e][47:24]));
   end
 
   // arrival phase, the cycles since engine 0 sent local symbol 0
