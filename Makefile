@@ -31,11 +31,12 @@ global_place: $(BUILD)/4_1_global_place.odb
 views: $(BUILD)/views.txt
 
 # A stage reruns when the content of its inputs changes: the hash file is rewritten only then,
-# and the stage's database depends on the hash file, not on the inputs' dates.
+# and the stage's database depends on the hash file, not on the inputs' dates. The new hash goes to a
+# file of its own, because make signoff checks one level's stages from two makes at once.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new$$$$; { sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # stage command with its log and run time
@@ -49,7 +50,15 @@ endef
 
 HARD_VIEWS := $(foreach block,$(HARD_BLOCKS),$(foreach dir,build/$(block)$(HARD_SUFFIX),$(dir)/$(block).lef $(dir)/$(block)_slow.lib $(dir)/$(block)_fast.lib))
 LEVEL_SCRIPTS := $(wildcard flow/$(LEVEL)/scan_stitch.tcl)
-COMMON := flow/common/setup.tcl flow/common/layer_rc.tcl flow/common/dont_use.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk $(HARD_VIEWS)
+# the router's copy of the technology LEF, shared by every level and built whatever its date says
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := build/tech/sg13g2_tech.lef
+export TECH_LEF
+$(TECH_LEF): flow/common/tech_lef.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef FORCE
+	@new=$@.new$$$$; tclsh flow/common/tech_lef.tcl $$new > /dev/null && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@ written"; fi
+
+COMMON := flow/common/setup.tcl flow/common/layer_rc.tcl flow/common/dont_use.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk $(TECH_LEF) $(HARD_VIEWS)
 
 $(HASHES)/synth: $(RTL_FILES) $(HARD_VIEWS) flow/common/synth.tcl flow/common/abc.script flow/common/dont_use.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/config.mk FORCE
 	$(call hash_inputs,$(TOP) $(MACROS) $(HARD_BLOCKS))
@@ -81,7 +90,7 @@ $(HASHES)/global_place: $(BUILD)/3_pdn.odb $(COMMON) flow/common/global_place.tc
 $(BUILD)/4_1_global_place.odb: $(HASHES)/global_place
 	$(call run_stage,4_1_global_place,$(OPENROAD) flow/common/global_place.tcl)
 
-$(HASHES)/place: $(BUILD)/4_1_global_place.odb $(COMMON) flow/common/place.tcl flow/common/picture.tcl $(SDC_FUNC) FORCE
+$(HASHES)/place: $(BUILD)/4_1_global_place.odb $(COMMON) flow/common/place.tcl flow/common/rebuffer.tcl flow/common/picture.tcl $(wildcard flow/$(LEVEL)/bus_repeaters.tcl) $(SDC_FUNC) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/4_place.odb: $(HASHES)/place
@@ -105,7 +114,7 @@ gds: $(BUILD)/6_final.gds
 
 LEVEL_CLOCK := $(wildcard flow/$(LEVEL)/clock.tcl)
 
-$(HASHES)/cts: $(BUILD)/4_place.odb $(COMMON) flow/common/cts.tcl flow/common/clock_split.tcl $(LEVEL_CLOCK) $(SDC_FUNC) FORCE
+$(HASHES)/cts: $(BUILD)/4_place.odb $(COMMON) flow/common/cts.tcl flow/common/rebuffer.tcl flow/common/clock_split.tcl $(LEVEL_CLOCK) $(SDC_FUNC) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/5_cts.odb: $(HASHES)/cts
@@ -167,7 +176,6 @@ $(BUILD)/6_final_timing.txt: $(FINAL_TIMING)
 
 # The GDS is the DEF streamed by KLayout with the kit's layer map, and the cells' own layouts merged in.
 # KLayout finds the LEFs relative to the DEF, so the technology file is a run-time copy written beside it.
-PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(foreach block,$(HARD_BLOCKS),build/$(block)$(HARD_SUFFIX)/$(block).lef)
@@ -251,42 +259,10 @@ include mk/kit_update.mk
 
 # Sign-off of every level from its sources: the engine to GDS and its views, the top on them, the sign-off
 # command and the project's own checks; then the kit-update ECO of both levels, its sign-off and checks,
-# and the hand-off views. Every step runs, and the target fails if any of them failed.
+# and the hand-off views. Steps whose inputs stand run side by side (scripts/make_signoff.sh), every step
+# runs, and the target fails if any of them failed.
 .PHONY: signoff
 signoff:
-	@status=0; \
-	for step in \
-	  "$(MAKE) finish views LEVEL=pic_engine BUILD=build/pic_engine" \
-	  "signoff run signoff/pic_engine.toml -j $(SIGNOFF_CORES)" \
-	  "$(MAKE) finish LEVEL=pic_top BUILD=build/pic_top" \
-	  "signoff run signoff/pic_top.toml -j $(SIGNOFF_CORES)" \
-	  "$(MAKE) check_final LEVEL=pic_engine BUILD=build/pic_engine" \
-	  "$(MAKE) check_final LEVEL=pic_top BUILD=build/pic_top" \
-	  "$(MAKE) pin_order LEVEL=pic_top BUILD=build/pic_top" \
-	  "$(MAKE) check_skew_buffers LEVEL=pic_engine BUILD=build/pic_engine" \
-	  "$(MAKE) check_skew_buffers LEVEL=pic_top BUILD=build/pic_top" \
-	  "$(MAKE) hold_buffers LEVEL=pic_top BUILD=build/pic_top" \
-	  "$(MAKE) check_ir" \
-	  "$(MAKE) update_latency LEVEL=pic_top" \
-	  "$(MAKE) check_latency LEVEL=pic_top" \
-	  "$(MAKE) four_state LEVEL=pic_engine BUILD=build/pic_engine FOUR_STATE_NETLIST=build/pic_engine/6_final.v" \
-	  "$(MAKE) four_state LEVEL=pic_top BUILD=build/pic_top FOUR_STATE_NETLIST=build/pic_top/6_final.v FOUR_STATE_BLOCKS=build/pic_engine/6_final.v" \
-	  "$(MAKE) scan_shift LEVEL=pic_engine BUILD=build/pic_engine" \
-	  "$(MAKE) scan_shift LEVEL=pic_top BUILD=build/pic_top" \
-	  "$(MAKE) flat_timing" \
-	  "$(MAKE) kit_update check_kit_update" \
-	  "$(MAKE) eco LEVEL=pic_engine" \
-	  "signoff run signoff/pic_engine_eco.toml -j $(SIGNOFF_CORES)" \
-	  "$(MAKE) eco LEVEL=pic_top" \
-	  "signoff run signoff/pic_top_eco.toml -j $(SIGNOFF_CORES)" \
-	  "$(MAKE) check_eco LEVEL=pic_engine" \
-	  "$(MAKE) check_eco LEVEL=pic_top" \
-	  "$(MAKE) check_skew_buffers LEVEL=pic_top BUILD=build/pic_top_eco HARD_SUFFIX=_eco" \
-	  "$(MAKE) check_ir SIGNOFF_ENGINE=build/signoff/pic_engine_eco SIGNOFF_TOP=build/signoff/pic_top_eco" \
-	  "$(MAKE) handoff"; do \
-	  echo "== $$step"; \
-	  $$step || { status=1; echo "== failed: $$step"; }; \
-	done; \
-	exit $$status
+	bash scripts/make_signoff.sh
 include mk/eco.mk
 include mk/handoff.mk

@@ -446,7 +446,33 @@ logic south of the inside corner. Engine 2 is farthest from the hub, about
 0.4 ns/mm with repeaters at the slow corner no engine bus needs a pipeline
 register, and the four engines' bus paths are matched to the longest so
 that every engine sees the same latency. The notch is a placement and
-routing blockage on every layer. The top routes over the engines on
+routing blockage on every layer.
+
+The bus repeaters are ``sg13g2_buf_8`` cells, 600 um apart on every net
+between an engine's ``stm_``, ``cmd_`` or ``prt_`` pin and the top's cells.
+A chain starts 15 um outside the engine's pin edge, runs along that edge,
+and then turns across to the far end, which is the centre of the loads for
+an engine output and the driver for an engine input. A net that reaches
+several engines gets one chain for each. At the slow corner a
+``sg13g2_buf_8`` has about 0.13 ns of intrinsic delay, 0.61 kohm of drive
+resistance and 8 fF of input capacitance, and a minimum-width Metal4 wire
+has about 0.63 ohm and 0.205 fF per um. A 600 um stage then takes
+0.13 + 0.61 x 0.131 + 0.379 x 0.070 = 0.23 ns, or 0.39 ns/mm. Shorter
+stages add intrinsic delay per millimetre, and longer ones give slower
+edges at the next input. Placement repair sizes and rebuffers the rest of
+each path, and removes any chain of more than four buffers in series that
+it strung, because chains of thirty buffers on the hub's longest paths
+once lost 0.6 ns.
+
+The router keeps Via1 to Via4 cuts at least 0.23 um apart, against the
+kit's minimum of 0.22 um, at both levels (a run-time copy of the
+technology LEF). Sign-off's extraction reads the kit's magic
+rules, which close gaps of up to 0.22 um between cuts so that a via array
+becomes one contact. In run r30 it joined two nets at a pair of Via1 cuts
+exactly 0.22 um apart over the B and C pins of one ``sg13g2_nor3_1``,
+although the layout meets every rule there.
+
+The top routes over the engines on
 TopMetal2 only and joins their TopMetal1 supply pins from TopMetal2 straps.
 Its grid is fed at its boundary.
 

@@ -15,7 +15,7 @@ $(ECO_BUILD)/6_start.odb: $(ECO_HASHES)/start
 	cp $(FROZEN)/6_final.odb $@
 	cp $(FROZEN)/1_synth.v $(FROZEN)/2_floorplan.odb $(ECO_BUILD)/
 
-$(ECO_HASHES)/start_extract: $(ECO_BUILD)/6_start.odb $(KIT_UPDATE_FILES) flow/common/extract.tcl flow/common/spef.tcl FORCE
+$(ECO_HASHES)/start_extract: $(ECO_BUILD)/6_start.odb $(KIT_UPDATE_FILES) $(TECH_LEF) flow/common/extract.tcl flow/common/spef.tcl FORCE
 	$(call hash_inputs)
 
 $(ECO_BUILD)/6_start_slow.spef: LOGS := $(ECO_BUILD)/logs
@@ -23,7 +23,7 @@ $(ECO_BUILD)/6_start_slow.spef: $(ECO_HASHES)/start_extract
 	$(call run_stage,6_start_extract,env $(ECO_ENV) EXTRACT_STAGE=6_start $(OPENROAD) flow/common/extract.tcl)
 
 # the hardened blocks' views are their ECO's, which that level's make eco writes first
-ECO_INPUTS := flow/common/setup.tcl flow/common/layer_rc.tcl flow/common/dont_use.tcl flow/$(LEVEL)/settings.tcl \
+ECO_INPUTS := flow/common/setup.tcl $(TECH_LEF) flow/common/layer_rc.tcl flow/common/dont_use.tcl flow/$(LEVEL)/settings.tcl \
   flow/$(LEVEL)/config.mk $(foreach block,$(HARD_BLOCKS),$(foreach dir,build/$(block)_eco,$(dir)/$(block).lef \
   $(dir)/$(block)_slow.lib $(dir)/$(block)_fast.lib))
 

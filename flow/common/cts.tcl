@@ -29,8 +29,9 @@ puts [format "after the tree: setup %.3f ns, hold %.3f ns" \
 
 # electrical repair, setup, then hold at both corners
 repair_design -slew_margin $slew_margin
+source flow/common/rebuffer.tcl
 set sequence [expr {[info exists repair_sequence] ? $repair_sequence : "unbuffer,sizeup,swap,buffer,clone"}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $sequence
+lassign [repair_setup_rebuffered $sequence] added chained
 repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists hold_options] ? $hold_options : {}}]
 
 detailed_placement
@@ -58,4 +59,6 @@ puts $report [format "clock_mean_arrival_slow_ns %.3f" [mean_clock_arrival clk s
 puts $report [format "clock_mean_arrival_fast_ns %.3f" [mean_clock_arrival clk fast]]
 puts $report [format "utilization_pct %.1f" [expr {100 * [rsz::utilization]}]]
 puts $report "instances [llength [$block getInsts]]"
+puts $report "repair_buffers_added $added"
+puts $report "chained_buffers_removed $chained"
 close $report

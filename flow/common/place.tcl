@@ -3,10 +3,20 @@ read_design_db $build/4_1_global_place.odb
 read_flow_constraints
 estimate_parasitics -placement
 
+# a level with long buses between hardened blocks places their repeaters before any repair
+set repeaters {}
+if {[file exists flow/$level/bus_repeaters.tcl]} {
+  source flow/$level/bus_repeaters.tcl
+}
+
 # electrical repair, then setup
 repair_design
+source flow/common/rebuffer.tcl
 set sequence [expr {[info exists repair_sequence] ? $repair_sequence : "unbuffer,sizeup,swap,buffer,clone"}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $sequence
+lassign [repair_setup_rebuffered $sequence] added chained
+foreach name $repeaters {
+  unset_dont_touch [get_cells $name]
+}
 
 detailed_placement
 optimize_mirroring
@@ -48,4 +58,7 @@ puts $report [format "hold_wns_fast_ns %.3f" [expr {1e9 * $hold_wns}]]
 puts $report [format "utilization_pct %.1f" [expr {100 * [rsz::utilization]}]]
 puts $report "instances [llength [$block getInsts]]"
 puts $report "congested_gcells $overflow"
+puts $report "bus_repeaters [llength $repeaters]"
+puts $report "repair_buffers_added $added"
+puts $report "chained_buffers_removed $chained"
 close $report

@@ -146,8 +146,10 @@ proc buffer_macro_outputs {report} {
 
 # Drivers on failing setup paths with a slow output edge get a buffer beside them, the rebuffering that setup
 # repair cannot do on a routed database: a buf_8 above 150 fF, else a buf_4. The engines' partial-sum
-# outputs are among them (r22: prt_valid of engine 1 at 372 fF and a 1.18 ns edge). Paths from top-level
-# ports are left out: the flow leaves scan_en free, and sign-off holds it constant.
+# outputs are among them (r22: prt_valid of engine 1 at 372 fF and a 1.18 ns edge). Paths from scan_en
+# and test_mode are left out, since the flow leaves them free and sign-off holds them constant. Those from
+# the reset ports stay in: the test-mode reset bypass missed its bound by 0.65 ns in run r30 behind a
+# buf_2 driving 309 fF.
 proc buffer_slow_edges {report {prefix heavy_load}} {
   set microns [[ord::get_db_block] getDbUnitsPerMicron]
   set slow_edge 0.4
@@ -156,7 +158,8 @@ proc buffer_slow_edges {report {prefix heavy_load}} {
   set light_buffer [lindex [get_lib_cells sg13g2_buf_4] 0]
   set heavy {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    if {[[get_property $path_end startpoint] is_top_level_port]} {
+    set startpoint [get_property $path_end startpoint]
+    if {[$startpoint is_top_level_port] && [get_full_name $startpoint] in {scan_en test_mode}} {
       continue
     }
     foreach point [get_property $path_end points] {

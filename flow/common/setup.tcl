@@ -11,7 +11,7 @@ set hard_suffix [expr {[info exists ::env(HARD_SUFFIX)] ? $::env(HARD_SUFFIX) : 
 set rcx_rules [expr {[info exists ::env(RCX_RULES)] && $::env(RCX_RULES) ne "" ? $::env(RCX_RULES) : "$platform/rcx_patterns.rules"}]
 
 # kit views
-read_lef $platform/lef/sg13g2_tech.lef
+read_lef $::env(TECH_LEF)
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $::env(MACROS) {
   read_lef $sram/lef/$macro.lef
@@ -52,6 +52,10 @@ proc read_flow_constraints {} {
   set outside [at_mean_arrival clk]
   set_input_delay {*}$outside -max $most $test_controls
   set_input_delay {*}$outside -min $least $test_controls
+
+  # Sign-off holds both constant in either mode, so their setup is not timed here either: after the tree
+  # the repair chased a 2 ns miss from scan_en to a clock gate's test enable, and spent its time there.
+  set_false_path -setup -from $test_controls
 }
 
 proc save_stage {name} {

@@ -35,10 +35,10 @@ set congestion_iterations 10
 # need the vertical tracks; the wire-density estimate did not see it, a global route does.
 set place_routability_by_route 1
 
-# Rebuffering put chains of thirty buffers in series on the hub's longest paths and lost 0.6 ns, so setup
-# repair at placement and after the tree only sizes, swaps pins, removes buffers and clones. After the tree
-# it had strung 48 buffers on one combiner path (r25).
-set repair_sequence unbuffer,sizeup,swap,clone
+# Setup repair at placement and after the tree rebuffers, and the chains of buffers that it strings are
+# removed again (rebuffer.tcl): without rebuffering, a gate driving across the hub cost the sum array
+# about 0.8 ns in run r30, and with it, one combiner path had 48 buffers in series after the tree (r25).
+set repair_sequence unbuffer,sizeup,swap,buffer,clone
 
 # clock tree and its repair; the tree builder takes the engines' insertion delay from their timing model
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}

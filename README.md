@@ -99,7 +99,7 @@ Open at the top (run r30; the flow's final report and sign-off agree to
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
 (the scheduler's amplitude saturation, run r11). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Six changes have been made since, in the scheduler and the
+its commit. Seven changes have been made since, in the scheduler and the
 combiner:
 
 | commit | change | reason |
@@ -110,6 +110,7 @@ combiner:
 | b903e8a | the combiner's column selects are decoded before their registers, one copy for each half of each sum | worst setup path of run r28's sign-off (-0.474 ns), `route[1]` into `sum_real[155]` |
 | a6727cc | the finger-delay minimum and maximum take one word a prep step | run r28's sign-off, `word[6]` into `delay_max[7:5]` (-0.370 ns) |
 | 97ea0f2 | the amplitude product reads registered entries and precomputed multiples of the stage weight | run r29's sign-off (-0.749 ns on `entry_select` into `amplitude_change`), which needed useful skew that broke port skew |
+| cd7f470 | the engine drives `prt_data` to zero between words, and the combiner adds it without gating by `prt_valid` | run r30's sign-off (-0.405 ns), `u_engine2/prt_valid` through a gate whose output crosses the hub into `sum_quad[155]` |
 
 Each was checked by the bench against the model. 26d5bfa adds one cycle
 to a window (16,989 cycles); the last three add none, and the turnaround
