@@ -2,6 +2,8 @@
 # Steps of make signoff, in groups that run side by side once their inputs stand. Every step runs
 # whatever another one gave, each group writes its own log, and the exit status is 1 if any step failed.
 set -u
+# Each sign-off records its figures in runs/signoff.csv, which is committed from this run, because a
+# rebuild moves them and the record check compares the next run with the file.
 # Up to three groups run at once on 15 cores: sign-off of a block takes four, that of the
 # top six, beside a flow run of four (eight in detailed routing).
 block_cores=4
@@ -36,7 +38,7 @@ group engine "make finish views LEVEL=pic_engine BUILD=build/pic_engine" || stat
 
 # the engine's sign-off and checks, the top's build, and the engine's ECO under the kit update
 group engine_signoff \
-  "signoff run signoff/pic_engine.toml -j $block_cores" \
+  "signoff run signoff/pic_engine.toml --record -j $block_cores" \
   "make check_final LEVEL=pic_engine BUILD=build/pic_engine" \
   "make check_skew_buffers LEVEL=pic_engine BUILD=build/pic_engine" \
   "make four_state LEVEL=pic_engine BUILD=build/pic_engine FOUR_STATE_NETLIST=build/pic_engine/6_final.v" \
@@ -47,14 +49,14 @@ top=$!
 group engine_eco \
   "make kit_update check_kit_update" \
   "make eco LEVEL=pic_engine" \
-  "signoff run signoff/pic_engine_eco.toml -j $block_cores" \
+  "signoff run signoff/pic_engine_eco.toml --record -j $block_cores" \
   "make check_eco LEVEL=pic_engine" &
 engine_eco=$!
 wait_all $top $engine_eco
 
 # the top's sign-off and checks, and its ECO on the ECO'd engine
 group top_signoff \
-  "signoff run signoff/pic_top.toml -j $top_cores" \
+  "signoff run signoff/pic_top.toml --record -j $top_cores" \
   "make check_final LEVEL=pic_top BUILD=build/pic_top" \
   "make pin_order LEVEL=pic_top BUILD=build/pic_top" \
   "make check_skew_buffers LEVEL=pic_top BUILD=build/pic_top" \
@@ -67,7 +69,7 @@ group top_signoff \
 top_signoff=$!
 group top_eco \
   "make eco LEVEL=pic_top" \
-  "signoff run signoff/pic_top_eco.toml -j $top_cores" \
+  "signoff run signoff/pic_top_eco.toml --record -j $top_cores" \
   "make check_eco LEVEL=pic_top" \
   "make check_skew_buffers LEVEL=pic_top BUILD=build/pic_top_eco HARD_SUFFIX=_eco" &
 top_eco=$!
