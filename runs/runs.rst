@@ -317,3 +317,12 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0
      - see r31's record
      - 147 of 61,426 logic instances changed (0.239%), no withdrawn cell
+   * - r33
+     - ``pic_top`` trials on r30's inputs, 2e0c519 (RTL cd7f470)
+     - global route (trial B)
+     - -1.202 est. (placement +0.038 est.)
+     - -87.1 est.
+     - -0.137 est., fast
+     - 8 gcells
+     - not run
+     - 623 bus repeaters, 184,258 instances with filler
