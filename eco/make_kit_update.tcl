@@ -45,11 +45,12 @@ proc summary {name} {
 }
 set counts {}
 
-# technology LEF
+# Technology LEF, from the router's copy: the databases carry its cut spacing, and sign-off holds their
+# layers to the LEF that its configuration names.
 set lef_lines {}
 set routing_layers {}
 set layer ""
-foreach line [read_lines $platform/lef/sg13g2_tech.lef] {
+foreach line [read_lines $::env(TECH_LEF)] {
   if {[regexp {^LAYER (\S+)} $line -> layer]} {
   } elseif {[regexp {^END } $line]} {
     set layer ""

@@ -5,7 +5,7 @@
 KIT_UPDATE := build/kit_update
 KIT_UPDATE_FILES := $(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/sg13g2_tech.lef $(KIT_UPDATE)/setRC.tcl \
   $(foreach corner,slow typ fast,$(KIT_UPDATE)/rcx_patterns_$(corner).rules)
-KIT_SOURCES := $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/setRC.tcl
+KIT_SOURCES := $(PLATFORM_DIR)/rcx_patterns.rules $(TECH_LEF) $(PLATFORM_DIR)/setRC.tcl
 
 kit_update: $(KIT_UPDATE_FILES)
 
@@ -17,7 +17,7 @@ $(KIT_UPDATE_FILES) &: $(KIT_UPDATE).hash
 	tclsh eco/make_kit_update.tcl $(KIT_UPDATE).new
 	@rm -rf $(KIT_UPDATE) && mv $(KIT_UPDATE).new $(KIT_UPDATE)
 
-check_kit_update: $(KIT_UPDATE_FILES)
+check_kit_update: $(KIT_UPDATE_FILES) $(TECH_LEF)
 	tclsh scripts/check_kit_update.tcl $(KIT_UPDATE)
 
 # an ECO's database against the frozen start of its level

@@ -142,7 +142,8 @@ if {[read_text $platform/rcx_patterns.rules] ne [read_text $pdk_rules]} {
   fail "the platform's extraction rules differ from $pdk_rules"
 }
 
-compare sg13g2_tech.lef $platform/lef/sg13g2_tech.lef $copies/sg13g2_tech.lef lef_values
+# the LEF copy comes from the router's copy of the kit's LEF, which differs from it only in cut spacing
+compare sg13g2_tech.lef $::env(TECH_LEF) $copies/sg13g2_tech.lef lef_values
 compare rcx_patterns.rules $platform/rcx_patterns.rules $copies/rcx_patterns.rules rules_values
 compare setRC.tcl $platform/setRC.tcl $copies/setRC.tcl rc_values
 
