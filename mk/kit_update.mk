@@ -20,9 +20,10 @@ $(KIT_UPDATE_FILES) &: $(KIT_UPDATE).hash
 check_kit_update: $(KIT_UPDATE_FILES) $(TECH_LEF)
 	tclsh scripts/check_kit_update.tcl $(KIT_UPDATE)
 
-# an ECO's database against the frozen start of its level
+# an ECO's database against the frozen start of its level, named by LEVEL alone, since make signoff
+# passes on the BUILD of the make that called it
 ECO_BUILD ?= build/$(LEVEL)_eco
-START_DB ?= $(BUILD)/6_final.odb
+START_DB ?= build/$(LEVEL)/6_final.odb
 FINAL_DB ?= $(ECO_BUILD)/6_final.odb
 
 check_eco:
