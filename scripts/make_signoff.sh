@@ -2,6 +2,8 @@
 # Steps of make signoff, in groups that run side by side once their inputs stand. Every step runs
 # whatever another one gave, each group writes its own log, and the exit status is 1 if any step failed.
 set -u
+# every step's make sets its own level and build folder, not those that make signoff exported
+unset LEVEL TOP BUILD RTL_FILES MACROS HARD_BLOCKS SDC_FUNC SDC_SHIFT HARD_SUFFIX RCX_RULES KIT_UPDATED
 # Each sign-off records its figures in runs/signoff.csv, which is committed from this run, because a
 # rebuild moves them and the record check compares the next run with the file.
 # Up to three groups run at once on 15 cores: sign-off of a block takes four, that of the
