@@ -518,6 +518,9 @@ every engine, and one ``pclk`` chain. No chain mixes the clocks and none
 ends on the first stage of a synchroniser. A top chain visits the
 flip-flops of one clock gate together before it moves on, because a scan
 hop between two branches of the tree needs hold buffers for their skew.
+The flow leaves ``scan_en`` and ``test_mode`` free, so that the shift
+paths get hold repair, but does not time their setup, because sign-off
+holds both constant in either mode.
 
 ``pclk`` crossings use ``pic_sync`` (two flip-flops) on the request and the
 acknowledge of a four-phase handshake. The address and data that the

@@ -326,3 +326,39 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 8 gcells
      - not run
      - 623 bus repeaters, 184,258 instances with filler
+   * - r34
+     - ``pic_engine``, 6ea9a06 (``make signoff``, clean checkout)
+     - sign-off, ``SIGNOFF PASS pic_engine``
+     - +0.497 shift slow, +0.795 func slow
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 1,191.36 x 914.76 um, 27,881 placed cells
+   * - r34
+     - ``pic_engine`` kit-update ECO, 6771db0
+     - sign-off with ``--record`` and ``--release``, ``SIGNOFF PASS pic_engine_eco``
+     - +0.452 shift slow, +0.593 func slow
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 6 of 27,865 instances added (0.022%)
+   * - r34
+     - ``pic_top``, 6ea9a06 (``make signoff``, clean checkout)
+     - sign-off, ``SIGNOFF FAIL pic_top`` (clocks)
+     - +0.073 func slow, +0.400 shift slow
+     - 0
+     - +0.057
+     - 5 gcells at global route
+     - 0
+     - 3,073.14 um notched square, 63,855 placed cells
+   * - r34
+     - ``pic_top`` kit-update ECO, 4c44252
+     - sign-off, ``SIGNOFF FAIL pic_top_eco`` (slack, clocks)
+     - -0.032 func slow, +0.296 shift slow
+     - -0.129
+     - +0.051
+     - 0
+     - 0
+     - 70 of 62,283 instances changed (0.112%)

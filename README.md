@@ -11,96 +11,76 @@ with four copies of the hardened engine `pic_engine` and 20 SRAMs.
 
 ![pic_top after the kit-update ECO](runs/pic_top_eco.png)
 
-*pic_top after the kit-update ECO (run r32): engines 0 to 2 on the west
+*pic_top after the kit-update ECO (run r34): engines 0 to 2 on the west
 leg, engine 3 mirrored in the southeast corner, the top SRAMs under the
 notch, and the hub logic around the inside corner and up the corridor.*
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The engine gives `SIGNOFF PASS
-pic_engine` (run r30) and, after the kit-update ECO, `SIGNOFF PASS
-pic_engine_eco` (run r31). The top misses setup at the slow corner and
-has one LVS short (run r30, below). Its first `signoff run` on r30 ended
-`SIGNOFF FAIL pic_top`, with slack open and two faults of the pending
-list itself: the LVS short was not yet on it, and the port-skew row of
-r28 no longer failed. With both rows corrected, the whole run repeated
-on the same database ends `SIGNOFF OPEN pic_top` (29 passed; open: lvs,
-slack). The top's ECO runs on r30's routed database all the same (run
-r32): it closes the shift-mode miss, but setup at func slow stays at
--0.415 ns and the LVS short is carried over, so its sign-off ends
-`SIGNOFF OPEN pic_top_eco` (30 passed; open: lvs, slack).
+Release 1.0 is tagged `v1.0`. Its figures come from run r34, one `make
+signoff` in a fresh clone of commit 6ea9a06 with an empty build folder
+(`runs/r34_release_signoff.rst`). During that run the checkout was moved
+to 4c44252, before any step of the top's ECO, for two faults that it
+found in the ECO's make steps (the kit update's LEF copy, the frozen start
+of the top's ECO check); the engine's ECO was then made again and signed
+off. The commits after 4c44252 change `scripts/make_signoff.sh` (which
+the run had already read), the documents, `runs/` and `signoff/pending`.
 
-Run r30 rebuilt both levels on commit 7b9000d (the engine) and 6570a85
-(the top, with the RTL changes tabled below): the engine to GDS and views
-in 21 minutes, the top in 1 h 25 min (detailed route 2,432 s), with 4
-threads a step and 8 for the top's detailed route. What changed against
-run r28:
+The design is **not signed off**. The engine signs off at both stages,
+and the top misses by a few picoseconds of clock slew and, under the kit
+update, 32 ps of setup:
 
-- The flow now times every corner as sign-off does: estimates with a
-  wire capacitance for each corner, calibrated on r28's extraction, and
-  after routing the extracted SPEF scaled to each corner and one timing
-  session for each mode and corner. On r28's databases and on r30's
-  engine the flow's final figures equal sign-off's to 0.1 ps (run r30's
-  record).
-- Setup repairs keep 0.2 ns for the kit update, whose 8% on Metal1 to
-  Metal5 cost r28 0.16 ns (engine) and 0.19 ns (top).
-- The top's scan chains keep each clock gate's flops together and start
-  and end on root-branch flops, and the routed repair gives no useful skew
-  to a gate that clocks a port-path register. Hold buffers at the top fell
-  from 6,554 (r28; 2,817 of them on scan hops) to 1,754 (117 on scan
-  hops), and the port-skew miss of r28 is gone
-  (`scripts/check_skew_buffers.tcl` passes on r30, fails on r28).
-- Three RTL restructures without added latency (below) removed r28's
-  worst paths.
+| configuration | verdict as printed (run r34) |
+|---|---|
+| `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` |
+| `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed`, and with `--release` `SIGNOFF PASS pic_engine_eco: 31 passed` |
+| `signoff/pic_top.toml` | `SIGNOFF FAIL pic_top (not signed off): 29 passed; failed: clocks` |
+| `signoff/pic_top_eco.toml` | `SIGNOFF FAIL pic_top_eco (not signed off): 29 passed; failed: slack, clocks` |
+| `signoff/pic_top_eco.toml --release` | TOP_ECO_RELEASE |
 
-Open at the top (run r30; the flow's final report and sign-off agree to
-0.1 ps on it):
+The top's misses were not on the pending list when the run started, so
+its verdicts read FAIL; they now stand in `signoff/pending`:
 
-- Setup -0.405 ns at func slow (TNS -3.86 ns, 29 endpoints), at the
-  combiner's sum array (`sum_quad[155]`, `[128]`, `sum_real[180]`). The
-  paths start at the engines' partial-sum outputs: `u_engine2/prt_valid`
-  leaves the engine 4.53 ns after the edge, crosses the corridor through
-  three `buf_8` repeaters (0.79 ns) and reaches a gate whose output wire
-  across the hub takes 1.0 ns, which a larger gate does not shorten (tried
-  on the ECO'd database); the 26-bit sum then takes 3.3 ns. The engine
-  buses need repeaters placed by design and the hub's gating placed near
-  them; the routed repair cannot rebuffer (RSZ-0075).
-- Setup -0.652 ns in shift slow on the test-mode reset path: `rst_n`
-  through the test bypass multiplexer and a fan-out tree of `buf_2` and
-  `buf_4` to the flops' reset pins, against its 3.6 ns bound. r28 met it
-  by 0.159 ns; the tree's buffers are not sized for it in the flow, which
-  times the functional reset only.
-- LVS: one short between `net13630` and `_31488_`, which the router,
-  sign-off's routing trace and the kit's DRC deck do not flag, and which
-  a KLayout connectivity trace of the layout around both nets does not
-  reproduce; not yet located (run r30's record).
-- Flat timing reads the same sum-array paths; with the port budgets now
-  counted from the top's own registers and each corner's SPEF, it agrees
-  with the top's sign-off on r28's databases.
-- The top's logic is 40,972 cells after the RTL changes against the
-  plan's 15,000 (the specification's sign-off size allows 45,000); the
-  engine's is 21,130 against 17,000. Neither was padded or cut.
-- Mutant survivors on the default draw (r30: 29 of 30 and 18 of 20
-  caught, with one proved equivalent in each draw; numbered by the RTL's
-  lines): mutant 93, a step condition of the
-  finger-delay minimum whose value is read only where the design gives
-  the same one; mutant 6, an APB start condition
-  that only re-captures inputs which the APB protocol keeps stable during
-  an access; and mutant 95 (94 before the RTL changes), a coefficient-write condition in
-  `engine_symbol` for local symbol 0, which is always the first product of
-  a finger and lands no later than the cycle in which the finger can
-  first start. No legal stimulus at the ports tells any of them from the
-  design; the design review gives the argument for each. Engine 3's reset
-  synchroniser stage (mutant 29) is caught by the core reset inside a D1
-  pass in the bench run core_reset.
+- Clock slew at the typical corner, 152.43 ps against 150 ps on 3 of
+  8,598 clock pins (162.1 ps on 4 pins under the update). The pins are
+  `end_symbol_c` and `last_symbol_c` of the combiner and the leaf buffers
+  beside them, on a net that the routed repair's clock split made: one
+  `sg13g2_buf_8` drives four leaf buffers and two flip-flops across
+  870 um. The split's slow-edge rule keeps a net of up to 8 loads as one
+  group, so its buffer stands at the loads' centre and shortens no wire.
+  The flow also times only the slow and fast corners, while sign-off
+  judges clock slew at the typical one.
+- Under the kit update, setup -0.032 ns at func slow (5 endpoints, TNS
+  -0.129 ns), in the combiner's decision slices. The frozen top read
+  -0.086 ns under the update; the ECO's single round of sizing and pin
+  swaps, to a 0.03 ns margin on the update's extraction, reached
+  +0.003 ns before its reroute, and the reroute lost 35 ps.
+
+Everything else passes at both levels, LVS of the top included, and so do
+the project's own checks (below). Against run r30 (the frozen top at
+-0.405 ns of setup, -0.652 ns of shift recovery and one LVS short), r34
+closed the top's setup and recovery and its LVS:
+
+- The engine drives `prt_data` to zero between words, so the combiner's
+  sum array no longer gates every bit by `prt_valid` (cd7f470).
+- The engine buses get `sg13g2_buf_8` repeaters 600 um apart by script
+  (`flow/pic_top/bus_repeaters.tcl`), and setup repair at placement and
+  after the tree rebuffers, with chains of more than four buffers removed
+  again (`flow/common/rebuffer.tcl`).
+- The flow holds `scan_en` and `test_mode` out of setup timing, as
+  sign-off holds them constant, and buffers slow edges on reset-port
+  paths too.
+- The router keeps Via1 to Via4 cuts 0.23 um apart. Sign-off's
+  extraction reads the kit's magic rules, which close gaps of up to
+  0.22 um between cuts, and so joined two nets at a pair of legal Via1
+  cuts exactly 0.22 um apart in r30 (the LVS short).
 
 ## RTL freeze
-
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
 (the scheduler's amplitude saturation, run r11). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Seven changes have been made since, in the scheduler and the
-combiner:
+its commit. Seven changes have been made since, in the scheduler, the
+combiner and the engine's partial-sum register:
 
 | commit | change | reason |
 |---|---|---|
@@ -113,42 +93,46 @@ combiner:
 | cd7f470 | the engine drives `prt_data` to zero between words, and the combiner adds it without gating by `prt_valid` | run r30's sign-off (-0.405 ns), `u_engine2/prt_valid` through a gate whose output crosses the hub into `sum_quad[155]` |
 
 Each was checked by the bench against the model. 26d5bfa adds one cycle
-to a window (16,989 cycles); the last three add none, and the turnaround
+to a window (16,989 cycles); the last four add none, and the turnaround
 stays at 12 cycles. 97ea0f2's multiply was also proved equal to the old
 one for every input by a SAT proof in Yosys (outside the repository's
 scripts); the bench alone does not see a one-LSB rounding error in it.
 
 ## Targets and results
 
-Figures come from the runs named (see `runs/runs.rst`); r30 is the frozen
-design at commit 6570a85 (top) and 7b9000d (engine), r31 and r32 its
-kit-update ECO at commit 33a2ba6.
+Figures come from run r34 (see `runs/runs.rst`): the frozen design and its
+kit-update ECO, both built by `make signoff` from commit 6ea9a06, with the
+ECO steps at 4c44252.
 
-| target | limit | measured | run |
+| target | limit | measured | status |
 |---|---|---|---|
-| window throughput | 18,432 cycles a window | 16,989 cycles at 32 users, SF 64 | bench workload, r30 |
-| stage turnaround | at most 12 cycles | 12 | bench, all runs, r30 |
-| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass next to a stream access | `make update_latency`, RTL of r30 |
-| engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.450 ns; +0.399 ns under the update | r30; r31 |
-| engine hold, fast, 50 ps | slack at least 0 | +0.059 ns; +0.069 ns under the update | r30; r31 |
-| engine start utilization | 54% | 53.9% | r30 |
-| engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.84 x 918.54 um (1,094,750 um2) | r30 |
-| engine static IR drop | at most 1.5% (half of 3%) | passes `signoff` ir (figures in its report) | r30, r31 |
-| engine DRC, LVS | clean | 0 markers, LVS pass | r30, r31 |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | -0.405 ns func (29 endpoints), recovery -0.652 ns shift; -0.415 ns func and +0.064 ns shift under the update | r30; r32 |
-| top hold, every corner, 50 ps | slack at least 0 | +0.033 ns; +0.037 ns under the update | r30; r32 |
-| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | met (no port-path register behind a skew buffer) | r30, r32 |
-| top slew, capacitance, fanout | within the cells' limits | met | r30, r32 |
-| top routing, antennas | clean | 0 router violations, 0 antenna violations | r30 |
-| top LVS | clean | one short, `net13630` with `_31488_` | r30 |
-| top outline | at most 9,514,100 um2 | 3,084.48 um notched square | r30 |
-| channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | r30 |
-| flow against sign-off | within 30 ps at every mode and corner | equal to 0.1 ps at both levels | r30 (also on r28's databases) |
-| ECO: withdrawn cells | 0 at either level | 0 | r31, r32 |
-| ECO: instances changed | at most 10% a level | engine 0.007%, top 0.239% | r31, r32 |
-| ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | r31, r32 |
-| coverage | 90% lines and branches | top 99.1% lines, 96.6% branches | r30 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught; survivors 6, 93 and 95, each argued unobservable at the ports | r30 |
+| window throughput | 18,432 cycles a window | 16,989 cycles at 32 users, SF 64 (RTL and netlists) | met |
+| stage turnaround | at most 12 cycles | 12 | met |
+| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency`) | met |
+| engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.497 ns (shift), +0.795 ns (func); +0.452 ns and +0.593 ns under the update | met |
+| engine hold, every corner, 50 ps | slack at least 0 | +0.044 ns; +0.048 ns under the update | met |
+| engine start utilization | 54% | 54.1% | met |
+| engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.36 x 914.76 um (1,089,808 um2) | met |
+| engine static IR drop | at most 1.5% (half of 3%) | 0.060%; 0.061% under the update | met |
+| engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.073 ns (func), +0.400 ns (shift); -0.032 ns func under the update (5 endpoints) | met; open under the update |
+| top hold, every corner, 50 ps | slack at least 0 | +0.057 ns; +0.051 ns under the update | met |
+| top clock slew at the registers | at most 150 ps at typical | 152.43 ps on 3 of 8,598 pins; 162.1 ps on 4 under the update | open |
+| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.428 ns; no port-path register behind a skew buffer | met |
+| top slew, capacitance, fanout | within the cells' limits | met | met |
+| top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers | met |
+| top LVS | clean | pass, 125,926 cells in all levels | met |
+| top static IR drop | at most 1.5% | 0.250% | met |
+| top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2) | met |
+| channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | met |
+| flow against sign-off | within 30 ps at every mode and corner | equal to 0.1 ps on the top's worst setup and hold (+0.0735, +0.0571 ns) | met |
+| ECO: withdrawn cells | 0 at either level | 0 | met |
+| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 70 of 62,283 (29 added, 41 resized, 0.112%) | met |
+| ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met |
+| coverage | 90% lines and branches | top 99.1% lines, 96.6% branches; engine 100% and 98.8% | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top; survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
+| scan shift, four-state reset | every chain, no unknown control output | 9 chains (19,570 flops) and 8 engine chains shift exactly; 8 control outputs known after reset | met |
+| flat timing | slack at least 0 in every mode and corner | +0.058 ns setup (func slow), +0.042 ns hold (fast), every engine's bus paths included | met |
 
 ## Layout of the repository
 
@@ -187,7 +171,7 @@ NumPy for the model and pytest for its tests.
 | `make eco LEVEL=pic_engine` | the kit-update ECO of a level's frozen routed database in `build/LEVEL_eco/` (the engine first, then the top) |
 | `make check_eco LEVEL=pic_top` | withdrawn cells, changed instances, outline, macros and pins of the ECO against its frozen start |
 | `make handoff` | the hand-off views of the ECO'd design in `build/handoff/` |
-| `make signoff` | both levels to GDS, `signoff run` on each, the own checks, then the ECO at both levels, its sign-off and checks, and the hand-off |
+| `make signoff` | both levels to GDS, `signoff run --record` on each, the own checks, then the ECO at both levels, its sign-off and checks, and the hand-off, with independent steps side by side (about 3 h 10 min on 15 cores, run r34) |
 | `make four_state`, `make scan_shift` | four-state reset simulation and scan shift through every chain (Icarus, kit cell models) |
 | `make flat_timing` | both levels' final netlists and parasitics in one STA session a mode and corner, with each engine's bus paths |
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order`, `make check_skew_buffers`, `make hold_buffers` | the targets that `signoff` does not measure, the RAKE-edge pin order, and the hold buffers by class |
