@@ -66,7 +66,10 @@ ran again (the changed copy reran the extraction), and the engine's ECO
 was signed off with ``--record`` and then with ``--release``. The top's
 ECO steps of the run used the corrected copies.
 
-Verdicts as printed:
+The release bars were applied to both final configurations after their
+recorded runs (``signoff run signoff/pic_engine_eco.toml --release``,
+12 min at ``-j 4``, and ``signoff/pic_top_eco.toml --release``, 16 min at
+``-j 8``, each into a folder of its own). Verdicts as printed:
 
 .. code-block:: text
 
@@ -75,7 +78,7 @@ Verdicts as printed:
    SIGNOFF PASS pic_engine_eco: 31 passed; not applicable: rebuilt, levels, faults      (--release)
    SIGNOFF FAIL pic_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record
    SIGNOFF FAIL pic_top_eco (not signed off): 29 passed; failed: slack, clocks; not applicable: rebuilt, faults, record
-   TOP_RELEASE
+   SIGNOFF FAIL pic_top_eco (not signed off): 30 passed; failed: slack, clocks; not applicable: rebuilt, faults   (--release)
 
 The top's two misses:
 

@@ -36,7 +36,7 @@ update, 32 ps of setup:
 | `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed`, and with `--release` `SIGNOFF PASS pic_engine_eco: 31 passed` |
 | `signoff/pic_top.toml` | `SIGNOFF FAIL pic_top (not signed off): 29 passed; failed: clocks` |
 | `signoff/pic_top_eco.toml` | `SIGNOFF FAIL pic_top_eco (not signed off): 29 passed; failed: slack, clocks` |
-| `signoff/pic_top_eco.toml --release` | TOP_ECO_RELEASE |
+| `signoff/pic_top_eco.toml --release` | `SIGNOFF FAIL pic_top_eco (not signed off): 30 passed; failed: slack, clocks` |
 
 The top's misses were not on the pending list when the run started, so
 its verdicts read FAIL; they now stand in `signoff/pending`:
@@ -177,5 +177,5 @@ NumPy for the model and pytest for its tests.
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order`, `make check_skew_buffers`, `make hold_buffers` | the targets that `signoff` does not measure, the RAKE-edge pin order, and the hold buffers by class |
 
 `.ci/run` installs what the tests need and runs `make test`. On commit
-55bb08b it passed in a fresh clone with an empty `HOME` in 7 minutes
-14 seconds.
+709b6fe it passed in a fresh clone with an empty `HOME` in 8 minutes
+45 seconds, beside a sign-off run on the same machine.
