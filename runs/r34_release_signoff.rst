@@ -91,7 +91,8 @@ The top's two misses:
          to u_core.u_combiner.g_slice[2].u_decision.level_real[7]$_SDFF_PP1_/D; 5 of 18211 endpoints miss, by 0.1289 ns in all
 
 The slow clock pins hang on ``clknet_3_4_1_u_core.u_combiner.carry_clk_split0``,
-a net that the first routed repair's clock split made: one
+a net that the flow's clock split made (after the tree or in the first
+routed repair, which both split clock nets): one
 ``sg13g2_buf_8`` at (1853, 1389) drives four leaf buffers and two
 flip-flops between x = 1428 and 2295 um, 0.25 pF of wire, 0.245 ns at
 the slow corner. ``split_clock_nets`` gives a net with a slow edge and up

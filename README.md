@@ -42,11 +42,10 @@ The top's misses were not on the pending list when the run started, so
 its verdicts read FAIL; they now stand in `signoff/pending`:
 
 - Clock slew at the typical corner, 152.43 ps against 150 ps on 3 of
-  8,598 clock pins (162.1 ps on 4 pins under the update). The pins are
-  `end_symbol_c` and `last_symbol_c` of the combiner and the leaf buffers
-  beside them, on a net that the routed repair's clock split made: one
-  `sg13g2_buf_8` drives four leaf buffers and two flip-flops across
-  870 um. The split's slow-edge rule keeps a net of up to 8 loads as one
+  8,598 clock pins (162.1 ps on 4 pins under the update). The worst is
+  the combiner's `end_symbol_c`, which with `last_symbol_c` hangs on a
+  net that the flow's clock split made: one `sg13g2_buf_8` drives four
+  leaf buffers and these two flip-flops across 870 um. The split's slow-edge rule keeps a net of up to 8 loads as one
   group, so its buffer stands at the loads' centre and shortens no wire.
   The flow also times only the slow and fast corners, while sign-off
   judges clock slew at the typical one.
