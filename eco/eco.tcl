@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 source flow/common/repair_steps.tcl
 source eco/kit_update.tcl
+source eco/eco_round.tcl
 
 # the frozen database with its parasitics extracted under the kit update
 read_routed 6_start
@@ -26,25 +27,6 @@ foreach inst [$block getInsts] {
 }
 puts $report "withdrawn cells replaced $swapped"
 
-remove_fillers
-global_route -start_incremental
-
-# The engine buses and the SRAM outputs carry the added wire capacitance first: slow edges on failing
-# paths get a buffer beside their driver, then sizing and pin swaps, then hold with the cells that remain.
-buffer_macro_outputs $report
-buffer_slow_edges $report eco_load
-repair_design -slew_margin $slew_margin
-
-# The repair reads the same extraction as sign-off, so the margins cover only the rerouted nets.
-set eco_setup_margin 0.03
-set eco_hold_margin 0.03
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "sizeup,swap"
-repair_timing -hold -hold_margin $eco_hold_margin
-puts $report [slack_line "repaired, new nets without wire"]
-
-legalize_changed $before
-set touched [changed_nets $before]
-puts $report "nets rerouted [dict size $touched]"
-reroute_nets $touched 6_eco
+eco_round $report $before eco_load 6_eco
 close $report
 save_stage 6_eco

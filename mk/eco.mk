@@ -1,5 +1,6 @@
 # The kit-update ECO of a level: its frozen routed database is copied, extracted under the update and
-# repaired by eco/eco.tcl, then finished (GDS, final timing, and the engine's views) in build/LEVEL_eco.
+# repaired by eco/eco.tcl, extracted again and repaired by eco/eco2.tcl where misses remain, then finished
+# (GDS, final timing, and the engine's views) in build/LEVEL_eco.
 # Like the flow's stages, each step reruns when the content of its inputs changes.
 .PHONY: eco
 
@@ -27,13 +28,23 @@ ECO_INPUTS := flow/common/setup.tcl $(TECH_LEF) flow/common/layer_rc.tcl flow/co
   flow/$(LEVEL)/config.mk $(foreach block,$(HARD_BLOCKS),$(foreach dir,build/$(block)_eco,$(dir)/$(block).lef \
   $(dir)/$(block)_slow.lib $(dir)/$(block)_fast.lib))
 
-$(ECO_HASHES)/eco: $(ECO_BUILD)/6_start_slow.spef $(ECO_INPUTS) eco/eco.tcl eco/kit_update.tcl flow/common/repair_steps.tcl FORCE
+$(ECO_HASHES)/eco: $(ECO_BUILD)/6_start_slow.spef $(ECO_INPUTS) eco/eco.tcl eco/eco_round.tcl eco/kit_update.tcl flow/common/repair_steps.tcl FORCE
 	$(call hash_inputs)
 
 $(ECO_BUILD)/6_eco.odb: LOGS := $(ECO_BUILD)/logs
 $(ECO_BUILD)/6_eco.odb: $(ECO_HASHES)/eco
 	$(call run_stage,6_eco,env $(ECO_ENV) $(ROUTER) eco/eco.tcl)
 
-eco: $(ECO_BUILD)/6_eco.odb
+# the second round, on the first round's own extraction
+$(ECO_HASHES)/eco2: $(ECO_BUILD)/6_eco.odb $(ECO_INPUTS) $(KIT_UPDATE_FILES) flow/common/extract.tcl flow/common/spef.tcl \
+  eco/eco2.tcl eco/eco_round.tcl eco/kit_update.tcl flow/common/repair_steps.tcl FORCE
+	$(call hash_inputs)
+
+$(ECO_BUILD)/6_eco2.odb: LOGS := $(ECO_BUILD)/logs
+$(ECO_BUILD)/6_eco2.odb: $(ECO_HASHES)/eco2
+	$(call run_stage,6_eco_extract,env $(ECO_ENV) EXTRACT_STAGE=6_eco $(OPENROAD) flow/common/extract.tcl)
+	$(call run_stage,6_eco2,env $(ECO_ENV) $(ROUTER) eco/eco2.tcl)
+
+eco: $(ECO_BUILD)/6_eco2.odb
 	$(MAKE) --no-print-directory finish $(if $(filter pic_engine,$(LEVEL)),views) LEVEL=$(LEVEL) \
-	  $(ECO_ENV) ROUTED_STAGE=6_eco
+	  $(ECO_ENV) ROUTED_STAGE=6_eco2

@@ -1,7 +1,10 @@
 # Clock nets over the fanout limit, or with a slow edge at a sink, get a buffer beside each group of their
 # loads. The tree builder left three gated roots of the top driving 16, and the APB handshake registers,
-# spread along the hub, at the ends of long leaf wires; 0.18 ns at the slow corner is about 0.14 ns at the
-# typical one. The slews need a timing graph with parasitics; without one only the fanout counts.
+# spread along the hub, at the ends of long leaf wires; 0.18 ns at the slow corner is about 0.11 ns at the
+# typical one (run r34: 0.245 and 0.152 ns on one pin). The slews need a timing graph with parasitics;
+# without one only the fanout counts. A net with a slow edge is split into at least two groups along its
+# longer side: as one group its buffer stood at the loads' centre beside the driver and shortened no wire
+# (run r34, 870 um of leaf wire under one sg13g2_buf_8).
 proc split_clock_nets {clock_buffer {max_sink_slew 0.18}} {
   set max_clock_fanout 8
   set block [ord::get_db_block]
@@ -28,6 +31,9 @@ proc split_clock_nets {clock_buffer {max_sink_slew 0.18}} {
   foreach entry $split_nets {
     lassign $entry net loads
     set groups [expr {([llength $loads] + $max_clock_fanout - 1) / $max_clock_fanout}]
+    if {$groups < 2 && [dict exists $sink_slew [$net getName]] && [dict get $sink_slew [$net getName]] > $max_sink_slew} {
+      set groups 2
+    }
     set xs [lmap iterm $loads {lindex [load_place $iterm] 0}]
     set ys [lmap iterm $loads {lindex [load_place $iterm] 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]

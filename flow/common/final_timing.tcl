@@ -41,4 +41,18 @@ set figures [open $build/$name.txt w]
 puts $figures [format "setup_slack_${mode}_${corner}_ns %.4f" [worst_slack -max]]
 puts $figures [format "hold_slack_${mode}_${corner}_ns %.4f" [worst_slack -min]]
 puts $figures [format "setup_tns_${mode}_${corner}_ns %.4f" [total_negative_slack -max]]
+# the slowest edge at a register's or macro's clock pin: sign-off judges clock slew at the typical corner
+set clock_slew 0.0
+set clock_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $clock_slew} {
+    set clock_slew $slew
+    set clock_pin [get_full_name $pin]
+  }
+}
+if {$clock_pin eq ""} {
+  error "no clock pin with a slew in $mode $corner"
+}
+puts $figures [format "clock_slew_${mode}_${corner}_ns %.4f %s" $clock_slew $clock_pin]
 close $figures
