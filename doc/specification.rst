@@ -496,7 +496,11 @@ mask inputs have negative setup.
 At the top, the SRAM clock pins are moved up the tree until they lead the
 registers' mean arrival by 0.3 ns, for the same reason. After routing, the
 repair adds a buffer for each group of up to 8 loads on a clock net that
-drives more than 8 or has a slow edge at a sink. It also delays a clock
+drives more than 8 or has a slow edge at a sink (0.18 ns at the slow
+corner, about 0.11 ns at the typical one, where sign-off allows 0.15 ns).
+A net with a slow edge gets at least two groups, split along its longer
+side, since a single group's buffer stands at the loads' centre and
+shortens no wire. The repair also delays a clock
 gate by a chain of ``sg13g2_buf_2`` where the gate's registers capture
 failing paths and launch paths with more slack than the capture lacks.
 In runs r21 and r22 that is the scheduler's amplitude gate (5 buffers)
@@ -564,3 +568,10 @@ stay at what the estimates need (0.08 ns at the clock tree and in the
 first routed repair, 0.05 ns in the second). The withdrawn cells are
 already don't-use in the first implementation, so the ECO repairs hold
 with the same cells as the flow.
+
+The ECO repairs each level in up to two rounds on parasitics extracted
+under the update, with margins of 0.03 ns for setup and hold: the second
+round works on the first round's own extraction and is left out where
+the first leaves no setup, hold, slew or capacitance miss. In run r34 a
+single round took the top from -0.086 ns to +0.003 ns before its reroute
+and to -0.032 ns after it.
