@@ -220,7 +220,7 @@ ifneq ($(HARD_BLOCKS),)
 $(HARD_VIEWS): hard_views ;
 hard_views:
 	@$(foreach block,$(HARD_BLOCKS),$(MAKE) --no-print-directory LEVEL=$(block) BUILD=build/$(block)$(HARD_SUFFIX) \
-	  $(if $(HARD_SUFFIX),ROUTED_STAGE=6_eco2) views &&) true
+	  $(if $(HARD_SUFFIX),ROUTED_STAGE=6_eco3) views &&) true
 endif
 
 # CI: through global placement, then the set-up, placement and supply checks and the floorplan targets

@@ -1,6 +1,6 @@
 # The kit-update ECO of a level: its frozen routed database is copied, extracted under the update and
-# repaired by eco/eco.tcl, extracted again and repaired by eco/eco2.tcl where misses remain, then finished
-# (GDS, final timing, and the engine's views) in build/LEVEL_eco.
+# repaired by eco/eco.tcl, then twice more extracted and repaired by eco/eco_next.tcl where misses remain,
+# then finished (GDS, final timing, and the engine's views) in build/LEVEL_eco.
 # Like the flow's stages, each step reruns when the content of its inputs changes.
 .PHONY: eco
 
@@ -35,16 +35,25 @@ $(ECO_BUILD)/6_eco.odb: LOGS := $(ECO_BUILD)/logs
 $(ECO_BUILD)/6_eco.odb: $(ECO_HASHES)/eco
 	$(call run_stage,6_eco,env $(ECO_ENV) $(ROUTER) eco/eco.tcl)
 
-# the second round, on the first round's own extraction
-$(ECO_HASHES)/eco2: $(ECO_BUILD)/6_eco.odb $(ECO_INPUTS) $(KIT_UPDATE_FILES) flow/common/extract.tcl flow/common/spef.tcl \
-  eco/eco2.tcl eco/eco_round.tcl eco/kit_update.tcl flow/common/repair_steps.tcl FORCE
+# the second and third rounds, each on the previous round's own extraction
+ECO_NEXT_INPUTS := $(ECO_INPUTS) $(KIT_UPDATE_FILES) flow/common/extract.tcl flow/common/spef.tcl eco/eco_next.tcl \
+  eco/eco_round.tcl eco/kit_update.tcl flow/common/repair_steps.tcl
+
+$(ECO_HASHES)/eco2: $(ECO_BUILD)/6_eco.odb $(ECO_NEXT_INPUTS) FORCE
 	$(call hash_inputs)
 
-$(ECO_BUILD)/6_eco2.odb: LOGS := $(ECO_BUILD)/logs
+$(ECO_HASHES)/eco3: $(ECO_BUILD)/6_eco2.odb $(ECO_NEXT_INPUTS) FORCE
+	$(call hash_inputs)
+
+$(ECO_BUILD)/6_eco2.odb $(ECO_BUILD)/6_eco3.odb: LOGS := $(ECO_BUILD)/logs
 $(ECO_BUILD)/6_eco2.odb: $(ECO_HASHES)/eco2
 	$(call run_stage,6_eco_extract,env $(ECO_ENV) EXTRACT_STAGE=6_eco $(OPENROAD) flow/common/extract.tcl)
-	$(call run_stage,6_eco2,env $(ECO_ENV) $(ROUTER) eco/eco2.tcl)
+	$(call run_stage,6_eco2,env $(ECO_ENV) ROUND=2 $(ROUTER) eco/eco_next.tcl)
 
-eco: $(ECO_BUILD)/6_eco2.odb
+$(ECO_BUILD)/6_eco3.odb: $(ECO_HASHES)/eco3
+	$(call run_stage,6_eco2_extract,env $(ECO_ENV) EXTRACT_STAGE=6_eco2 $(OPENROAD) flow/common/extract.tcl)
+	$(call run_stage,6_eco3,env $(ECO_ENV) ROUND=3 $(ROUTER) eco/eco_next.tcl)
+
+eco: $(ECO_BUILD)/6_eco3.odb
 	$(MAKE) --no-print-directory finish $(if $(filter pic_engine,$(LEVEL)),views) LEVEL=$(LEVEL) \
-	  $(ECO_ENV) ROUTED_STAGE=6_eco2
+	  $(ECO_ENV) ROUTED_STAGE=6_eco3
