@@ -4,12 +4,14 @@
 # typical one (run r34: 0.245 and 0.152 ns on one pin). The slews need a timing graph with parasitics;
 # without one only the fanout counts. A net with a slow edge is split into at least two groups along its
 # longer side: as one group its buffer stood at the loads' centre beside the driver and shortened no wire
-# (run r34, 870 um of leaf wire under one sg13g2_buf_8).
+# (run r34, 870 um of leaf wire under one sg13g2_buf_8). The SRAMs' clock pins count too: r34's finger
+# table (A_CLK, 0.232 ns at the slow corner before the repair) was left at 150.1 ps at the typical one.
 proc split_clock_nets {clock_buffer {max_sink_slew 0.18}} {
   set max_clock_fanout 8
   set block [ord::get_db_block]
   set sink_slew {}
-  foreach pin [get_pins -hierarchical */CLK] {
+  # the clock pins of flip-flops and clock gates, and those of the SRAMs (A_CLK) and hardened blocks
+  foreach pin [concat [get_pins -hierarchical */CLK] [all_registers -clock_pins]] {
     set net [get_full_name [get_nets -of_objects $pin]]
     set slew [get_property $pin slew_max]
     if {![dict exists $sink_slew $net] || [dict get $sink_slew $net] < $slew} {
@@ -64,7 +66,8 @@ proc split_clock_nets {clock_buffer {max_sink_slew 0.18}} {
   return [list [llength $split_nets] $clock_buffers]
 }
 
+# a cell's centre, or for a macro its pin's, since a macro's centre lies hundreds of microns from its pins
 proc load_place {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
