@@ -145,7 +145,7 @@ ECO steps at 4c44252.
 | `flow/` | the make-driven Tcl flow: `common/` stages, `pic_engine/` and `pic_top/` settings, floorplan, grid and clock scripts |
 | `mk/` | make targets of the project's own checks |
 | `scripts/` | the project's own checks: floorplan and pins, scan shift, four-state reset, flat timing, IR-drop share, latency, skew buffers at port registers, the kit update's copies, the ECO's targets; the RC calibration and the hold-buffer count |
-| `eco/` | the kit update (withdrawn cells, capacitance factor), the generator of its run-time copies, and the ECO script |
+| `eco/` | the kit update (withdrawn cells, capacitance factor), the generator of its run-time copies, and the ECO's repair rounds |
 | `signoff/` | sign-off configurations of the frozen design and of its ECO, the specification's limits for both levels, and the open items |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the run table, run records and layout pictures |
@@ -167,7 +167,7 @@ NumPy for the model and pytest for its tests.
 | `make finish LEVEL=pic_engine` | clock tree, routing, the routed repair rounds where the level has them (`make repair`), fill, GDS and the final timing of every mode and corner |
 | `make views LEVEL=pic_engine` | the engine's abstract and timing views for the top, one corner a session |
 | `make kit_update`, `make check_kit_update` | the kit update's scaled copies of the extraction rules (one for each corner), technology LEF and layer RC under `build/kit_update/`, and their check against the kit's files |
-| `make eco LEVEL=pic_engine` | the kit-update ECO of a level's frozen routed database in `build/LEVEL_eco/` (the engine first, then the top) |
+| `make eco LEVEL=pic_engine` | the kit-update ECO of a level's frozen routed database in `build/LEVEL_eco/` (the engine first, then the top): up to three repair rounds, each after the first on the previous round's extraction |
 | `make check_eco LEVEL=pic_top` | withdrawn cells, changed instances, outline, macros and pins of the ECO against its frozen start |
 | `make handoff` | the hand-off views of the ECO'd design in `build/handoff/` |
 | `make signoff` | both levels to GDS, `signoff run --record` on each, the own checks, then the ECO at both levels, its sign-off and checks, and the hand-off, with independent steps side by side (about 3 h 10 min on 15 cores, run r34) |
