@@ -362,3 +362,39 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0
      - 0
      - 70 of 62,283 instances changed (0.112%)
+   * - r35
+     - ``pic_engine``, 44210e1 (``make signoff``, clean checkout)
+     - sign-off, ``SIGNOFF PASS pic_engine``
+     - +0.497 shift slow, +0.777 func slow
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 1,191.36 x 914.76 um, 27,881 placed cells
+   * - r35
+     - ``pic_engine`` kit-update ECO, 44210e1
+     - sign-off with ``--record`` and ``--release``, ``SIGNOFF PASS pic_engine_eco``
+     - +0.452 shift slow, +0.570 func slow
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 6 of 27,865 instances added (0.022%)
+   * - r35
+     - ``pic_top``, afaf380 from the clock tree on
+     - sign-off, ``SIGNOFF PASS pic_top``
+     - +0.069 func slow, +0.603 shift slow
+     - 0
+     - +0.062
+     - not read
+     - 0
+     - clock slew 112.3 ps at typical; 63,626 placed cells
+   * - r35
+     - ``pic_top`` kit-update ECO, afaf380
+     - sign-off, ``SIGNOFF FAIL pic_top_eco`` (clocks: port skew 0.5015 ns)
+     - +0.002 func slow, +0.490 shift slow
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 90 of 62,050 instances changed (0.145%)

@@ -6,14 +6,14 @@ pic_engine,core_area_um2,1.0448e+06
 pic_engine,die_area_um2,1.08981e+06
 pic_engine,excepted_endpoints,154
 pic_engine,exceptions,8
-pic_engine,hold_slack_ns,0.044062
+pic_engine,hold_slack_ns,0.045129
 pic_engine,max_delays_ns,3.6
 pic_engine,period_ns,7.2338
-pic_engine,power_mw,29.2386
-pic_engine,setup_slack_ns,0.496482
+pic_engine,power_mw,29.2353
+pic_engine,setup_slack_ns,0.496552
 pic_engine,synth_cells,22971
 pic_engine,timed_endpoints,11669
-pic_engine,wire_length_um,1.09519e+06
+pic_engine,wire_length_um,1.09525e+06
 pic_engine_eco,bench_turnaround_cycles,12
 pic_engine_eco,bench_window_cycles,16989
 pic_engine_eco,cell_area_um2,418372
@@ -21,41 +21,41 @@ pic_engine_eco,core_area_um2,1.0448e+06
 pic_engine_eco,die_area_um2,1.08981e+06
 pic_engine_eco,excepted_endpoints,154
 pic_engine_eco,exceptions,8
-pic_engine_eco,hold_slack_ns,0.047931
+pic_engine_eco,hold_slack_ns,0.049272
 pic_engine_eco,max_delays_ns,3.6
 pic_engine_eco,period_ns,7.2338
-pic_engine_eco,power_mw,29.4728
-pic_engine_eco,setup_slack_ns,0.451923
+pic_engine_eco,power_mw,29.4688
+pic_engine_eco,setup_slack_ns,0.451935
 pic_engine_eco,synth_cells,22971
 pic_engine_eco,timed_endpoints,11669
-pic_engine_eco,wire_length_um,1.09647e+06
+pic_engine_eco,wire_length_um,1.09652e+06
 pic_top,bench_turnaround_cycles,12
 pic_top,bench_window_cycles,16989
-pic_top,cell_area_um2,1.08552e+06
+pic_top,cell_area_um2,1.0827e+06
 pic_top,core_area_um2,9.31244e+06
 pic_top,die_area_um2,9.44419e+06
 pic_top,excepted_endpoints,2864
 pic_top,exceptions,20
-pic_top,hold_slack_ns,0.057113
+pic_top,hold_slack_ns,0.062493
 pic_top,max_delays_ns,50.8338
 pic_top,period_ns,7.2338
-pic_top,power_mw,140.318
-pic_top,setup_slack_ns,0.073479
+pic_top,power_mw,139.996
+pic_top,setup_slack_ns,0.068515
 pic_top,synth_cells,55824
 pic_top,timed_endpoints,38926
-pic_top,wire_length_um,4.64228e+06
+pic_top,wire_length_um,4.63667e+06
 pic_top_eco,bench_turnaround_cycles,12
 pic_top_eco,bench_window_cycles,16989
-pic_top_eco,cell_area_um2,1.08613e+06
+pic_top_eco,cell_area_um2,1.08354e+06
 pic_top_eco,core_area_um2,9.31244e+06
 pic_top_eco,die_area_um2,9.44419e+06
 pic_top_eco,excepted_endpoints,2864
 pic_top_eco,exceptions,20
-pic_top_eco,hold_slack_ns,0.051371
+pic_top_eco,hold_slack_ns,0.059956
 pic_top_eco,max_delays_ns,50.8338
 pic_top_eco,period_ns,7.2338
-pic_top_eco,power_mw,141.515
-pic_top_eco,setup_slack_ns,-0.032044
+pic_top_eco,power_mw,141.192
+pic_top_eco,setup_slack_ns,0.001984
 pic_top_eco,synth_cells,55824
 pic_top_eco,timed_endpoints,38926
-pic_top_eco,wire_length_um,4.64183e+06
+pic_top_eco,wire_length_um,4.63899e+06

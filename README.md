@@ -11,68 +11,52 @@ with four copies of the hardened engine `pic_engine` and 20 SRAMs.
 
 ![pic_top after the kit-update ECO](runs/pic_top_eco.png)
 
-*pic_top after the kit-update ECO (run r34): engines 0 to 2 on the west
+*pic_top after the kit-update ECO (run r35): engines 0 to 2 on the west
 leg, engine 3 mirrored in the southeast corner, the top SRAMs under the
 notch, and the hub logic around the inside corner and up the corridor.*
 
-## Release 1.0
+## Status and releases
 
-Release 1.0 is tagged `v1.0`. Its figures come from run r34, one `make
-signoff` in a fresh clone of commit 6ea9a06 with an empty build folder
-(`runs/r34_release_signoff.rst`). During that run the checkout was moved
-to 4c44252, before any step of the top's ECO, for two faults that it
-found in the ECO's make steps (the kit update's LEF copy, the frozen start
-of the top's ECO check); the engine's ECO was then made again and signed
-off. The commits after 4c44252 change `scripts/make_signoff.sh` (which
-the run had already read), the documents, `runs/` and `signoff/pending`.
+Release 1.0 is tagged `v1.0` (commit a102054, figures from run r34,
+`runs/r34_release_signoff.rst`); it is not signed off. The latest sign-off
+run is r35 (`runs/r35_signoff.rst`): one `make signoff` in a fresh clone
+of commit 44210e1 with an empty build folder, moved during the run to
+afaf380 (before the top's clock tree step read the changed clock split)
+and to 0e06ba9 (`signoff/pending` emptied, before the top's sign-off).
+The figures below come from r35. No release was tagged from it, since the
+ECO'd top is not signed off:
 
-The design is **not signed off**. The engine signs off at both stages,
-and the top misses by a few picoseconds of clock slew and, under the kit
-update, 32 ps of setup:
-
-| configuration | verdict as printed (run r34) |
+| configuration | verdict as printed (run r35) |
 |---|---|
 | `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` |
 | `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed`, and with `--release` `SIGNOFF PASS pic_engine_eco: 31 passed` |
-| `signoff/pic_top.toml` | `SIGNOFF FAIL pic_top (not signed off): 29 passed; failed: clocks` |
-| `signoff/pic_top_eco.toml` | `SIGNOFF FAIL pic_top_eco (not signed off): 29 passed; failed: slack, clocks` |
-| `signoff/pic_top_eco.toml --release` | `SIGNOFF FAIL pic_top_eco (not signed off): 30 passed; failed: slack, clocks` |
+| `signoff/pic_top.toml` | `SIGNOFF PASS pic_top: 30 passed` |
+| `signoff/pic_top_eco.toml` | `SIGNOFF FAIL pic_top_eco (not signed off): 30 passed; failed: clocks` |
+| `signoff/pic_top_eco.toml --release` | `SIGNOFF FAIL pic_top_eco (not signed off): 31 passed; failed: clocks` |
 
-The top's misses were not on the pending list when the run started, so
-its verdicts read FAIL; they now stand in `signoff/pending`:
+The frozen design signs off at both levels; the kit-update ECO signs off
+at the engine and misses at the top. Open (`signoff/pending`):
 
-- Clock slew at the typical corner, 152.43 ps against 150 ps on 3 of
-  8,598 clock pins (162.1 ps on 4 pins under the update). The worst is
-  the combiner's `end_symbol_c`, which with `last_symbol_c` hangs on a
-  net that the flow's clock split made: one `sg13g2_buf_8` drives four
-  leaf buffers and these two flip-flops across 870 um. The split's slow-edge rule keeps a net of up to 8 loads as one
-  group, so its buffer stands at the loads' centre and shortens no wire.
-  The flow also times only the slow and fast corners, while sign-off
-  judges clock slew at the typical one.
-- Under the kit update, setup -0.032 ns at func slow (5 endpoints, TNS
-  -0.129 ns), in the combiner's decision slices. The frozen top read
-  -0.086 ns under the update; the ECO's single round of sizing and pin
-  swaps, to a 0.03 ns margin on the update's extraction, reached
-  +0.003 ns before its reroute, and the reroute lost 35 ps.
+- Under the kit update, port skew 0.50153 ns against 0.5 ns at func slow
+  on 1 of 269 port-path registers, `u_rake_in.word[25]`: its clock branch
+  (the tree's delay chain, the RAKE word gate, a split buffer and a leaf
+  buffer) gains more from the update's wire capacitance than the mean
+  arrival. The frozen top reads 0.483 ns. The ECO repairs setup, hold,
+  slew and capacitance but does not measure port skew.
+- Flat timing (an own check) reads -0.0385 ns of recovery in shift mode at
+  the slow corner, at a reset into engine 2
+  (`u_engine2/u_symbol.coefficient_started`); the other three mode and
+  corner pairs pass, and the top's sign-off, which times the engines by
+  their models, passes. Not diagnosed.
 
-Everything else passes at both levels, LVS of the top included, and so do
-the project's own checks (below). Against run r30 (the frozen top at
--0.405 ns of setup, -0.652 ns of shift recovery and one LVS short), r34
-closed the top's setup and recovery and its LVS:
-
-- The engine drives `prt_data` to zero between words, so the combiner's
-  sum array no longer gates every bit by `prt_valid` (cd7f470).
-- The engine buses get `sg13g2_buf_8` repeaters 600 um apart by script
-  (`flow/pic_top/bus_repeaters.tcl`), and setup repair at placement and
-  after the tree rebuffers, with chains of more than four buffers removed
-  again (`flow/common/rebuffer.tcl`).
-- The flow holds `scan_en` and `test_mode` out of setup timing, as
-  sign-off holds them constant, and buffers slow edges on reset-port
-  paths too.
-- The router keeps Via1 to Via4 cuts 0.23 um apart. Sign-off's
-  extraction reads the kit's magic rules, which close gaps of up to
-  0.22 um between cuts, and so joined two nets at a pair of legal Via1
-  cuts exactly 0.22 um apart in r30 (the LVS short).
+r35 closed r34's misses: the routed repair splits a clock net with a slow
+edge into two groups along its longer side and counts the SRAMs' clock
+pins (clock slew at typical 112.3 ps, r34 152.43 ps), and the ECO runs up
+to three rounds, each after the first on the previous round's extraction
+(here one round sufficed: setup +0.002 ns under the update, r34
+-0.032 ns). Two runs at one commit and thread count are not bit-identical
+here: r35's engine differs from r34's from the last detailed placement of
+its tree step on (one mirrored cell).
 
 ## RTL freeze
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
@@ -99,39 +83,39 @@ scripts); the bench alone does not see a one-LSB rounding error in it.
 
 ## Targets and results
 
-Figures come from run r34 (see `runs/runs.rst`): the frozen design and its
-kit-update ECO, both built by `make signoff` from commit 6ea9a06, with the
-ECO steps at 4c44252.
+Figures come from run r35 (see `runs/runs.rst`): the frozen design and its
+kit-update ECO, both built by `make signoff` from commit 44210e1, with the
+top's steps from its clock tree on at afaf380.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | window throughput | 18,432 cycles a window | 16,989 cycles at 32 users, SF 64 (RTL and netlists) | met |
 | stage turnaround | at most 12 cycles | 12 | met |
 | residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency`) | met |
-| engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.497 ns (shift), +0.795 ns (func); +0.452 ns and +0.593 ns under the update | met |
-| engine hold, every corner, 50 ps | slack at least 0 | +0.044 ns; +0.048 ns under the update | met |
+| engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.497 ns (shift), +0.777 ns (func); +0.452 ns and +0.570 ns under the update | met |
+| engine hold, every corner, 50 ps | slack at least 0 | +0.045 ns; +0.049 ns under the update | met |
 | engine start utilization | 54% | 54.1% | met |
 | engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.36 x 914.76 um (1,089,808 um2) | met |
 | engine static IR drop | at most 1.5% (half of 3%) | 0.060%; 0.061% under the update | met |
 | engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.073 ns (func), +0.400 ns (shift); -0.032 ns func under the update (5 endpoints) | met; open under the update |
-| top hold, every corner, 50 ps | slack at least 0 | +0.057 ns; +0.051 ns under the update | met |
-| top clock slew at the registers | at most 150 ps at typical | 152.43 ps on 3 of 8,598 pins; 162.1 ps on 4 under the update | open |
-| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.428 ns; no port-path register behind a skew buffer | met |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.069 ns (func), +0.603 ns (shift); +0.002 ns and +0.490 ns under the update | met |
+| top hold, every corner, 50 ps | slack at least 0 | +0.062 ns; +0.060 ns under the update | met |
+| top clock slew at the registers | at most 150 ps at typical | 112.3 ps; 117.9 ps under the update | met |
+| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.483 ns; 0.5015 ns under the update (1 of 269 registers); no port-path register behind a skew buffer | met; open under the update |
 | top slew, capacitance, fanout | within the cells' limits | met | met |
 | top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers | met |
-| top LVS | clean | pass, 125,926 cells in all levels | met |
-| top static IR drop | at most 1.5% | 0.250% | met |
+| top LVS | clean | pass (13 of 13 items) | met |
+| top static IR drop | at most 1.5% | 0.245%; 0.248% under the update | met |
 | top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2) | met |
 | channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | met |
-| flow against sign-off | within 30 ps at every mode and corner | equal to 0.1 ps on the top's worst setup and hold (+0.0735, +0.0571 ns) | met |
+| flow against sign-off | within 30 ps at every mode and corner | equal to 0.1 ps on the top's worst setup and hold (+0.0685, +0.0625 ns) and clock slew (112.3 ps) | met |
 | ECO: withdrawn cells | 0 at either level | 0 | met |
-| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 70 of 62,283 (29 added, 41 resized, 0.112%) | met |
+| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 90 of 62,050 (42 added, 48 resized, 0.145%) | met |
 | ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met |
 | coverage | 90% lines and branches | top 99.1% lines, 96.6% branches; engine 100% and 98.8% | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top; survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
 | scan shift, four-state reset | every chain, no unknown control output | 9 chains (19,570 flops) and 8 engine chains shift exactly; 8 control outputs known after reset | met |
-| flat timing | slack at least 0 in every mode and corner | +0.058 ns setup (func slow), +0.042 ns hold (fast), every engine's bus paths included | met |
+| flat timing | slack at least 0 in every mode and corner | func slow +0.068 ns setup, fast +0.045 ns hold, every engine's bus paths included; shift slow -0.0385 ns recovery into engine 2 | open |
 
 ## Layout of the repository
 
@@ -170,7 +154,7 @@ NumPy for the model and pytest for its tests.
 | `make eco LEVEL=pic_engine` | the kit-update ECO of a level's frozen routed database in `build/LEVEL_eco/` (the engine first, then the top): up to three repair rounds, each after the first on the previous round's extraction |
 | `make check_eco LEVEL=pic_top` | withdrawn cells, changed instances, outline, macros and pins of the ECO against its frozen start |
 | `make handoff` | the hand-off views of the ECO'd design in `build/handoff/` |
-| `make signoff` | both levels to GDS, `signoff run --record` on each, the own checks, then the ECO at both levels, its sign-off and checks, and the hand-off, with independent steps side by side (about 3 h 10 min on 15 cores, run r34) |
+| `make signoff` | both levels to GDS, `signoff run --record` on each, the own checks, then the ECO at both levels, its sign-off and checks, and the hand-off, with independent steps side by side (2 h 50 min on 15 cores, run r35) |
 | `make four_state`, `make scan_shift` | four-state reset simulation and scan shift through every chain (Icarus, kit cell models) |
 | `make flat_timing` | both levels' final netlists and parasitics in one STA session a mode and corner, with each engine's bus paths |
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order`, `make check_skew_buffers`, `make hold_buffers` | the targets that `signoff` does not measure, the RAKE-edge pin order, and the hold buffers by class |
