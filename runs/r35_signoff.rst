@@ -121,10 +121,11 @@ port skew, so the third round did not run. Not fixed in this run. A
 trial after the run, outside the repository (a copy of the ECO'd
 database, a script in /tmp), was to move the clock pin of every port-path
 register more than 0.45 ns after the mean one buffer up its branch (about
-0.18 ns) and repair: its query of port-path registers (the fan-out of the
-data inputs and fan-in of the outputs, as in the routed repair) did not
-contain ``u_rake_in.word[25]``, so it moved nothing. Why the query misses
-that register was not found.
+0.18 ns) and repair. It moved nothing: ``u_rake_in.word[25]`` is on a
+port path (its D comes from ``rake_fin_data[25]`` alone), but the script
+looked up each register's clock pin by its name, which holds brackets,
+and found none, in two tries (``get_pins`` and ``sta::find_pin``). The
+trial therefore says nothing about the fix.
 
 Own checks
 ----------
