@@ -569,9 +569,10 @@ first routed repair, 0.05 ns in the second). The withdrawn cells are
 already don't-use in the first implementation, so the ECO repairs hold
 with the same cells as the flow.
 
-The ECO repairs each level in up to two rounds on parasitics extracted
-under the update, with margins of 0.03 ns for setup and hold: the second
-round works on the first round's own extraction and is left out where
-the first leaves no setup, hold, slew or capacitance miss. In run r34 a
+The ECO repairs each level in up to three rounds on parasitics extracted
+under the update, with margins of 0.03 ns for setup and hold: each round
+after the first works on the previous round's own extraction and is left
+out where that round leaves no setup, hold, slew or capacitance miss. The
+rounds do not measure port skew. In run r34 a
 single round took the top from -0.086 ns to +0.003 ns before its reroute
 and to -0.032 ns after it.
