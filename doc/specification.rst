@@ -572,7 +572,20 @@ with the same cells as the flow.
 The ECO repairs each level in up to three rounds on parasitics extracted
 under the update, with margins of 0.03 ns for setup and hold: each round
 after the first works on the previous round's own extraction and is left
-out where that round leaves no setup, hold, slew or capacitance miss. The
-rounds do not measure port skew. In run r34 a
+out where that round leaves no setup, hold, slew or capacitance miss and
+no port-path register past the port-skew guard. In run r34 a
 single round took the top from -0.086 ns to +0.003 ns before its reroute
 and to -0.032 ns after it.
+
+Each round first measures port skew as sign-off does (the clock arrival
+at each port-path register at the slow corner, midway between early and
+late, against the mean arrival of its clock). A register more than
+0.45 ns after the mean, against the 0.5 ns allowed, moves its branch up
+the tree by one driver: the clock pin of its nearest clock gate, or its
+own where no gate clocks it, is joined to the input of the buffer that
+drove it, where that buffer's input net stays within 8 sinks. In run
+r35 the update put the RAKE word gate's 65 port-path registers 0.47 to
+0.5015 ns after the mean. On a copy of run r35's ECO'd top, one such move
+of the gate (past the tree's leaf buffer ahead of it) and a round of
+repair left the latest port-path register at 0.425 ns, with setup at
++0.008 ns and hold at +0.060 ns after extraction.

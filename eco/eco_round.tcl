@@ -7,7 +7,130 @@
 set eco_setup_margin 0.03
 set eco_hold_margin 0.03
 
+# Port skew: sign-off bounds the clock arrival at every register on a port path to 0.5 ns from the mean
+# arrival of its clock, at the slow corner, midway between early and late. Under the update the added wire
+# capacitance lengthens some branches more than the mean: in run r35 the RAKE input word gate's registers
+# reached 0.47 to 0.5015 ns after the mean. A port-path register later than the guard below moves its
+# branch up the tree by one driver: the clock pin of its nearest clock gate, or its own clock pin where no
+# gate clocks it, takes its clock from the input of the buffer that drove it, which gains that buffer's
+# delay (0.13 to 0.18 ns at the slow corner). The driver must be a plain buffer and its input net must stay
+# within the fanout limit of 8. A gate moves with all its registers, so the branch stays balanced inside.
+set port_skew_guard 0.45
+
+# the clock pins (STA pins) of the registers captured from a data input or launching to an output through
+# logic alone
+proc port_register_clock_pins {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk pclk scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && $inst ne [sta::top_instance]} {
+      if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+        continue
+      }
+      foreach clock_pin [get_pins -of_objects $inst] {
+        if {[[[sta::sta_to_db_pin $clock_pin] getMTerm] getName] eq "CLK"} {
+          dict set registers [get_full_name $clock_pin] $clock_pin
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# {db instance, clock, ns after that clock's mean arrival} for each port-path register past the guard
+proc late_port_registers {} {
+  set means {}
+  set late {}
+  foreach pin [port_register_clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set vertex [lindex [$pin vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      if {![dict exists $means $clock]} {
+        dict set means $clock [mean_clock_arrival $clock slow]
+      }
+      set offset [expr {[sta::time_sta_ui [dict get $corners slow]] - [dict get $means $clock]}]
+      if {$offset > $::port_skew_guard} {
+        lappend late [list $inst $clock $offset]
+      }
+    }
+  }
+  return $late
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [regexp {^sg13g2_s?lgcp_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+# the clock pin that moves for a late register: its nearest clock gate's, else its own
+proc branch_clock_pin {register} {
+  set pin [$register findITerm CLK]
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 256} {incr depth} {
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      return $pin
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return [$inst findITerm CLK]
+    }
+    if {![is_clock_buffer $inst]} {
+      return $pin
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "clock path of [$register getName] longer than 256 cells"
+}
+
+proc pull_late_port_registers {report} {
+  set pins {}
+  set lates {}
+  foreach entry [late_port_registers] {
+    lassign $entry register clock offset
+    set pin [branch_clock_pin $register]
+    set key "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    dict set pins $key $pin
+    dict lappend lates $key [list [$register getName] [format %.4f $offset]]
+  }
+  set moved 0
+  dict for {key pin} $pins {
+    set late [lsort -real -decreasing -index 1 [dict get $lates $key]]
+    set line "$key ([llength $late] late port-path registers, the latest [join [lindex $late 0] { at }] ns)"
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      puts $report "$line not moved: not driven by a buffer"
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set sinks [llength [lmap iterm [$upper getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$sinks >= 8} {
+      puts $report "$line not moved: [$upper getName] has $sinks sinks"
+      continue
+    }
+    $pin disconnect
+    $pin connect $upper
+    puts $report "$line moved from [[$driver getNet] getName] to [$upper getName]"
+    incr moved
+  }
+  puts $report "clock pins moved up one driver for port skew $moved"
+}
+
 proc eco_round {report before buffer_prefix stage} {
+  pull_late_port_registers $report
   remove_fillers
   global_route -start_incremental
 
