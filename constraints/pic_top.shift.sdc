@@ -76,6 +76,22 @@ set_output_delay {*}$apb -min 0.0 $apb_outputs
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay 3.6 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# In the shift mode, and in the flow, which leaves test_mode free, an engine takes rst_n through its test
+# bypass straight to every flip-flop. Its view
+# models that as a setup check at its rst_n pin whose value is the inside delay with recovery less the
+# engine's own clock insertion (-0.46 ns at the slow corner in run r35), and OpenSTA adds that value to a
+# bound that ends at the pin. Against the view, the bound above therefore left the insertion inside the
+# engine uncounted: run r35's top passed while flat timing, with the engines as netlists, missed the bound
+# by 0.04 ns into engine 2, whose pin rst_n reached at 2.26 ns behind two sg13g2_buf_2. Where the engines
+# are views, their rst_n pins get a bound of their own: 1.4 ns plus the view's setup value, 1.86 ns in
+# run r35's views, where the engines' inside path (1.38 ns with recovery) left 2.22 ns. Flat timing, where
+# the engines are netlists, keeps the 3.6 ns bound from the port to each flip-flop alone.
+foreach engine [get_cells -quiet u_engine*] {
+  if {[$engine is_leaf]} {
+    set_max_delay 1.4 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins [get_full_name $engine]/rst_n]
+  }
+}
 set_input_delay -clock pclk 0.0 [get_ports presetn]
 set_max_delay 3.6 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

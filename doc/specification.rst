@@ -409,6 +409,19 @@ Each engine synchronises ``rst_n`` itself. The top sends nothing to the
 engines for 16 cycles after its own release, so the engines are out of
 reset whichever cycle each synchroniser releases.
 
+Both reset ports are bounded to 3.6 ns from the clock edge at the port to
+every register that they reach, without hold. In the shift mode an
+engine takes ``rst_n`` through its test bypass to every flip-flop, and its
+timing view models that path as a setup value at its ``rst_n`` pin that
+subtracts the engine's own clock insertion, which a bound that ignores
+clock latency must not. Against the views the top therefore bounds the
+engines' ``rst_n`` pins on their own: 1.4 ns plus the view's value there
+(-0.46 ns at the slow corner in run r35), which leaves the engines' inside
+path (1.38 ns with recovery in r35) within the 3.6 ns. Flat timing, with
+the engines as netlists, keeps the 3.6 ns bound alone. Run r35's top,
+bounded only at 3.6 ns, reached engine 2's pin at 2.26 ns behind two
+``sg13g2_buf_2`` and missed the flat bound by 0.04 ns.
+
 Floorplan
 ---------
 
