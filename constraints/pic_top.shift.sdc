@@ -87,9 +87,11 @@ set_false_path -hold -from [get_ports rst_n]
 # are views, their rst_n pins get a bound of their own: 1.4 ns plus the view's setup value, 1.86 ns in
 # run r35's views, where the engines' inside path (1.38 ns with recovery) left 2.22 ns. Flat timing, where
 # the engines are netlists, keeps the 3.6 ns bound from the port to each flip-flop alone.
-foreach engine [get_cells -quiet u_engine*] {
-  if {[$engine is_leaf]} {
-    set_max_delay 1.4 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins [get_full_name $engine]/rst_n]
+# The pins are found by name and kept where their instance is a leaf, since cells that the flow adds beside
+# an engine can take names that start with the engine's (a tie cell u_engine3_7811 in run r36).
+foreach pin [get_pins -quiet u_engine*/rst_n] {
+  if {[[$pin instance] is_leaf]} {
+    set_max_delay 1.4 -ignore_clock_latency -from [get_ports rst_n] -to $pin
   }
 }
 set_input_delay -clock pclk 0.0 [get_ports presetn]
