@@ -97,7 +97,7 @@ The kit update withdraws ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
 ``sg13g2_buf_16`` and raises wire capacitance by 8% on Metal1 to Metal5.
 The implementation keeps these cells out from synthesis on. The ECO
 (``make eco``) repairs the frozen routed databases under the update: in
-run r35 it changed 6 of the engine's 27,865 instances and 90 of the top's 62,050,
+run r36 it changed 6 of the engine's 27,865 instances and 98 of the top's 61,900,
 placed no withdrawn cell, and left the outline, macros and pins as they
-were. The engine's ECO signs off under the update. The top's misses the
-port-skew limit by 1.5 ps at one register (the README lists what is open).
+were. The engine's ECO signs off under the update. The top's misses setup
+by 0.746 ns at the slow corner (the README lists what is open).

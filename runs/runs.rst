@@ -398,3 +398,39 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0
      - 0
      - 90 of 62,050 instances changed (0.145%)
+   * - r36
+     - ``pic_engine``, bf3bb96 (``make signoff``, clean checkout)
+     - sign-off, ``SIGNOFF PASS pic_engine``
+     - +0.497 shift slow, +0.777 func slow
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 1,191.36 x 914.76 um, 27,881 placed cells
+   * - r36
+     - ``pic_engine`` kit-update ECO, bf3bb96
+     - sign-off with ``--record`` and ``--release``, ``SIGNOFF PASS pic_engine_eco``
+     - +0.452 shift slow, +0.570 func slow
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 6 of 27,865 instances added (0.022%)
+   * - r36
+     - ``pic_top``, bf3bb96; sign-off again at e91cebd
+     - sign-off, ``SIGNOFF FAIL pic_top`` (sdc: the new bound's cell lookup); ``SIGNOFF PASS pic_top`` on the same database at e91cebd
+     - +0.0646 func slow, +0.774 shift slow
+     - 0
+     - +0.0536
+     - not read
+     - 0
+     - clock slew 116.0 ps at typical; port skew 0.315 ns; 63,531 placed cells
+   * - r36
+     - ``pic_top`` kit-update ECO, bf3bb96
+     - sign-off, ``SIGNOFF FAIL pic_top_eco`` (slack, sdc)
+     - -0.7456 func slow (flow's final report)
+     - -6.65
+     - +0.049
+     - 0
+     - 0
+     - 98 of 61,900 instances changed (0.158%)

@@ -19,44 +19,45 @@ notch, and the hub logic around the inside corner and up the corridor.*
 
 Release 1.0 is tagged `v1.0` (commit a102054, figures from run r34,
 `runs/r34_release_signoff.rst`); it is not signed off. The latest sign-off
-run is r35 (`runs/r35_signoff.rst`): one `make signoff` in a fresh clone
-of commit 44210e1 with an empty build folder, moved during the run to
-afaf380 (before the top's clock tree step read the changed clock split)
-and to 0e06ba9 (`signoff/pending` emptied, before the top's sign-off).
-The figures below come from r35. No release was tagged from it, since the
+run is r36 (`runs/r36_signoff.rst`): one `make signoff` in a fresh clone
+of commit bf3bb96 with an empty build folder, the checkout not moved. The
+figures below come from r36. No release was tagged from it, since the
 ECO'd top is not signed off:
 
-| configuration | verdict as printed (run r35) |
+| configuration | verdict as printed (run r36) |
 |---|---|
 | `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` |
 | `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed`, and with `--release` `SIGNOFF PASS pic_engine_eco: 31 passed` |
-| `signoff/pic_top.toml` | `SIGNOFF PASS pic_top: 30 passed` |
-| `signoff/pic_top_eco.toml` | `SIGNOFF FAIL pic_top_eco (not signed off): 30 passed; failed: clocks` |
-| `signoff/pic_top_eco.toml --release` | `SIGNOFF FAIL pic_top_eco (not signed off): 31 passed; failed: clocks` |
+| `signoff/pic_top.toml` | in the run `SIGNOFF FAIL pic_top (not signed off): 29 passed; failed: sdc`; on the same database with the constraints of e91cebd `SIGNOFF PASS pic_top: 30 passed` |
+| `signoff/pic_top_eco.toml` | `SIGNOFF FAIL pic_top_eco (not signed off): 29 passed; failed: slack, sdc` (the constraint check as at the top) |
 
-The frozen design signs off at both levels; the kit-update ECO signs off
-at the engine and misses at the top. Open (`signoff/pending`):
+The frozen engine and its ECO sign off. The frozen top passes sign-off
+only on its second run: in the run, its constraint check failed on the
+engines' new reset bound, whose first form selected cells named
+`u_engine*` and so matched a tie cell of the flow (`u_engine3_7811`).
+e91cebd selects the engines' pins instead; since the flow only warns
+there, the database was built with the four engine bounds in force, and
+the second sign-off read it with the corrected file. A `make signoff`
+from a clean checkout of e91cebd or later has not been run. Open
+(`signoff/pending`):
 
-- Under the kit update, port skew 0.50153 ns against 0.5 ns at func slow
-  on 1 of 269 port-path registers, `u_rake_in.word[25]`: its clock branch
-  (the tree's delay chain, the RAKE word gate, a split buffer and a leaf
-  buffer) gains more from the update's wire capacitance than the mean
-  arrival. The frozen top reads 0.483 ns. The ECO repairs setup, hold,
-  slew and capacitance but does not measure port skew.
-- Flat timing (an own check) reads -0.0385 ns of recovery in shift mode at
-  the slow corner, at a reset into engine 2
-  (`u_engine2/u_symbol.coefficient_started`); the other three mode and
-  corner pairs pass, and the top's sign-off, which times the engines by
-  their models, passes. Not diagnosed.
+- The ECO'd top misses setup under the kit update: -0.7456 ns at func
+  slow in the flow's final report (TNS -6.65 ns). It starts at -0.286 ns
+  (the frozen top keeps +0.065 ns of the 0.2 ns that the specification
+  sets aside for the ECO), and its three rounds make it worse: each
+  round's slow-edge buffer and the fanout split after it add another
+  buffer pair in series on one net of the combiner
+  (`carry_symbol_b` to `new_data`), the last of them an `sg13g2_buf_2`
+  at 0.86 ns.
 
-r35 closed r34's misses: the routed repair splits a clock net with a slow
-edge into two groups along its longer side and counts the SRAMs' clock
-pins (clock slew at typical 112.3 ps, r34 152.43 ps), and the ECO runs up
-to three rounds, each after the first on the previous round's extraction
-(here one round sufficed: setup +0.002 ns under the update, r34
--0.032 ns). Two runs at one commit and thread count are not bit-identical
-here: r35's engine differs from r34's from the last detailed placement of
-its tree step on (one mirrored cell).
+r36 closed r35's two misses. Flat timing passes in every mode and corner:
+the top now bounds the engines' `rst_n` pins, which reached engine 2 at
+2.26 ns in r35 and at 1.04 ns in r36. The ECO measures port skew as
+sign-off does and moves a late port-path register's branch up the tree.
+On a copy of r35's ECO'd top that took the RAKE word gate's registers
+from 0.5015 ns to 0.425 ns. In r36 no register reached the guard. The
+engine came out of r36 with r35's figures exactly; r35's engine had
+differed from r34's.
 
 ## RTL freeze
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
@@ -83,9 +84,10 @@ scripts); the bench alone does not see a one-LSB rounding error in it.
 
 ## Targets and results
 
-Figures come from run r35 (see `runs/runs.rst`): the frozen design and its
-kit-update ECO, both built by `make signoff` from commit 44210e1, with the
-top's steps from its clock tree on at afaf380.
+Figures come from run r36 (see `runs/runs.rst`): the frozen design and its
+kit-update ECO, both built by `make signoff` from commit bf3bb96; the
+frozen top's sign-off figures are those of its second sign-off at e91cebd,
+on the same database, which equal the first's.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -98,24 +100,24 @@ top's steps from its clock tree on at afaf380.
 | engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.36 x 914.76 um (1,089,808 um2) | met |
 | engine static IR drop | at most 1.5% (half of 3%) | 0.060%; 0.061% under the update | met |
 | engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.069 ns (func), +0.603 ns (shift); +0.002 ns and +0.490 ns under the update | met |
-| top hold, every corner, 50 ps | slack at least 0 | +0.062 ns; +0.060 ns under the update | met |
-| top clock slew at the registers | at most 150 ps at typical | 112.3 ps; 117.9 ps under the update | met |
-| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.483 ns; 0.5015 ns under the update (1 of 269 registers); no port-path register behind a skew buffer | met; open under the update |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0646 ns (func), +0.774 ns (shift); -0.7456 ns (func) under the update | met; open under the update |
+| top hold, every corner, 50 ps | slack at least 0 | +0.0536 ns; +0.049 ns under the update | met |
+| top clock slew at the registers | at most 150 ps at typical | 116.0 ps | met |
+| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.315 ns; under the update no port-path register past the ECO's 0.45 ns guard; no port-path register behind a skew buffer | met |
 | top slew, capacitance, fanout | within the cells' limits | met | met |
 | top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers | met |
 | top LVS | clean | pass (13 of 13 items) | met |
-| top static IR drop | at most 1.5% | 0.245%; 0.248% under the update | met |
+| top static IR drop | at most 1.5% | 0.240% | met |
 | top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2) | met |
 | channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | met |
-| flow against sign-off | within 30 ps at every mode and corner | equal to 0.1 ps on the top's worst setup and hold (+0.0685, +0.0625 ns) and clock slew (112.3 ps) | met |
+| flow against sign-off | within 30 ps at every mode and corner | equal to 0.1 ps on the top's worst setup and hold (+0.0646, +0.0536 ns) and the ECO'd top's setup (-0.7456 ns) | met |
 | ECO: withdrawn cells | 0 at either level | 0 | met |
-| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 90 of 62,050 (42 added, 48 resized, 0.145%) | met |
+| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 98 of 61,900 (55 added, 43 resized, 0.158%) | met |
 | ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met |
 | coverage | 90% lines and branches | top 99.1% lines, 96.6% branches; engine 100% and 98.8% | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top; survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
 | scan shift, four-state reset | every chain, no unknown control output | 9 chains (19,570 flops) and 8 engine chains shift exactly; 8 control outputs known after reset | met |
-| flat timing | slack at least 0 in every mode and corner | func slow +0.068 ns setup, fast +0.045 ns hold, every engine's bus paths included; shift slow -0.0385 ns recovery into engine 2 | open |
+| flat timing | slack at least 0 in every mode and corner | setup +0.0646 ns func slow, +0.774 ns shift slow; hold +0.045 ns fast in both modes; every engine's bus paths and reset paths included | met |
 
 ## Layout of the repository
 
@@ -154,11 +156,11 @@ NumPy for the model and pytest for its tests.
 | `make eco LEVEL=pic_engine` | the kit-update ECO of a level's frozen routed database in `build/LEVEL_eco/` (the engine first, then the top): up to three repair rounds, each after the first on the previous round's extraction |
 | `make check_eco LEVEL=pic_top` | withdrawn cells, changed instances, outline, macros and pins of the ECO against its frozen start |
 | `make handoff` | the hand-off views of the ECO'd design in `build/handoff/` |
-| `make signoff` | both levels to GDS, `signoff run --record` on each, the own checks, then the ECO at both levels, its sign-off and checks, and the hand-off, with independent steps side by side (2 h 50 min on 15 cores, run r35) |
+| `make signoff` | both levels to GDS, `signoff run --record` on each, the own checks, then the ECO at both levels, its sign-off and checks, and the hand-off, with independent steps side by side (3 h 42 min on 15 cores, run r36) |
 | `make four_state`, `make scan_shift` | four-state reset simulation and scan shift through every chain (Icarus, kit cell models) |
 | `make flat_timing` | both levels' final netlists and parasitics in one STA session a mode and corner, with each engine's bus paths |
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order`, `make check_skew_buffers`, `make hold_buffers` | the targets that `signoff` does not measure, the RAKE-edge pin order, and the hold buffers by class |
 
 `.ci/run` installs what the tests need and runs `make test`. On commit
-8cde4da it passed in a fresh clone with an empty `HOME` in 6 minutes
-51 seconds.
+bf3bb96 it passed in a fresh clone with an empty `HOME` in 7 minutes
+34 seconds.
