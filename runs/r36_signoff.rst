@@ -84,9 +84,25 @@ its slack:
          fail setup/func/slow_1p08V_125C: -0.74563 ns (at least 0), u_core.u_combiner.carry_symbol_b[2]$_DFFE_PP_/Q
          to u_core.u_combiner.new_data[46]$_DFFE_PP_/D; 16 of 18211 endpoints miss, by 6.652 ns in all
 
-``signoff run signoff/pic_top_eco.toml --release -j 12`` with the
-constraints of e91cebd (a clone of e91cebd, its own ``--out``) was started
-after the run, at 18:43; its verdict follows below once it has ended.
+After the run, ``signoff run signoff/pic_top_eco.toml --release -j 12``
+was run on the ECO'd top from the clone of e91cebd (its own ``--out``,
+18:42 to 18:58):
+
+.. code-block:: text
+
+   SIGNOFF FAIL pic_top_eco (not signed off): 30 passed; failed: slack, record; not applicable: rebuilt, faults
+
+   FAIL  record       13 of 17 items passed, 0 s
+         fail excepted_endpoints: 2872, recorded as 2864 (within 0.02)
+         fail exceptions: 22, recorded as 20 (within 0.02)
+         fail max_delays_ns: 52.234, recorded as 50.834 (within 1.02)
+         fail setup_slack_ns: -0.74563, recorded as 0.001984 (within 0.145)
+
+With the corrected constraints the constraint check passes (21 of 21). The
+slack miss is the same. The record check compared against the clone's
+``runs/signoff.csv``, which still held run r35's ECO figures, since only
+the frozen top's sign-off had been recorded there. The committed file
+holds r36's figures, against which this check was not run.
 
 .. list-table::
    :header-rows: 1

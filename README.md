@@ -29,7 +29,7 @@ ECO'd top is not signed off:
 | `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` |
 | `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed`, and with `--release` `SIGNOFF PASS pic_engine_eco: 31 passed` |
 | `signoff/pic_top.toml` | in the run `SIGNOFF FAIL pic_top (not signed off): 29 passed; failed: sdc`; on the same database with the constraints of e91cebd `SIGNOFF PASS pic_top: 30 passed` |
-| `signoff/pic_top_eco.toml` | `SIGNOFF FAIL pic_top_eco (not signed off): 29 passed; failed: slack, sdc` (the constraint check as at the top) |
+| `signoff/pic_top_eco.toml` | in the run `SIGNOFF FAIL pic_top_eco (not signed off): 29 passed; failed: slack, sdc`; with `--release` and the constraints of e91cebd `SIGNOFF FAIL pic_top_eco (not signed off): 30 passed; failed: slack, record` (record against a file that still held r35's figures) |
 
 The frozen engine and its ECO sign off. The frozen top passes sign-off
 only on its second run: in the run, its constraint check failed on the
@@ -162,5 +162,5 @@ NumPy for the model and pytest for its tests.
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order`, `make check_skew_buffers`, `make hold_buffers` | the targets that `signoff` does not measure, the RAKE-edge pin order, and the hold buffers by class |
 
 `.ci/run` installs what the tests need and runs `make test`. On commit
-bf3bb96 it passed in a fresh clone with an empty `HOME` in 7 minutes
-34 seconds.
+49cdb28 it passed in a fresh clone with an empty `HOME` in 9 minutes
+1 second.
