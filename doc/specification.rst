@@ -590,6 +590,20 @@ no port-path register past the port-skew guard. In run r34 a
 single round took the top from -0.086 ns to +0.003 ns before its reroute
 and to -0.032 ns after it.
 
+A driver on a failing setup path whose output edge is slower than 0.4 ns
+at the slow corner is treated before sizing. A buffer or inverter with at
+most 8 loads is sized up to drive strength 8. Otherwise the loads with at
+least 0.3 ns of setup slack move behind buffers placed beside the driver,
+in groups of at most 8 loads that lie close together (``sg13g2_buf_8`` for
+a group's share of the net above 150 fF, else ``sg13g2_buf_4``), and the
+critical loads stay on the driver. Where every load is critical, a net of
+more than 8 loads is grouped the same way and a smaller one gets one
+buffer for all its loads. Groups of at most 8 keep every new buffer within
+the cells' fanout limit, because ``repair_design`` splits a net over the
+limit with the weakest buffer left (``sg13g2_buf_2``). In run r36 one
+buffer beside the driver took all the loads of such a net, and each round
+added another buffer and split in series on the same combiner net.
+
 Each round first measures port skew as sign-off does (the clock arrival
 at each port-path register at the slow corner, midway between early and
 late, against the mean arrival of its clock). A register more than

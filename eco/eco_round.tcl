@@ -129,13 +129,129 @@ proc pull_late_port_registers {report} {
   puts $report "clock pins moved up one driver for port skew $moved"
 }
 
+# Slow edges on failing setup paths. A buffer or inverter with 8 loads or fewer is sized up. Otherwise
+# the loads with slack to spare move behind buffers beside the driver, in groups of at most 8 that lie
+# together, and the critical loads stay on the driver. One buffer for a net of more than 8 loads is split
+# for fanout by repair_design with sg13g2_buf_2, and in run r36 each round stacked another such pair on
+# one combiner net.
+set spare_slack 0.3
+set group_size 8
+
+proc sized_up {master} {
+  if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size] && $size < 8} {
+    return sg13g2_${kind}_8
+  }
+  return ""
+}
+
+# loads {pin x y} split in two along the wider spread until no group holds more than group_size
+proc load_groups {loads} {
+  if {[llength $loads] <= $::group_size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+
+proc isolate_slow_loads {report prefix} {
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  set slow_edge 0.4
+  set heavy_load 150e-15
+  set slow {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set startpoint [get_property $path_end startpoint]
+    if {[$startpoint is_top_level_port] && [get_full_name $startpoint] in {scan_en test_mode}} {
+      continue
+    }
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slow_edge} {
+        dict set slow [get_full_name $pin] $pin
+      }
+    }
+  }
+
+  set resized 0
+  set buffers 0
+  dict for {name driver} $slow {
+    set net [get_nets -of_objects $driver]
+    set load_cap [sta::Net_capacitance $net [sta::find_scene slow] max]
+    set critical {}
+    set spare {}
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set entry [list $pin $x $y]
+      if {[get_property $pin slack_max] >= $::spare_slack} {
+        lappend spare $entry
+      } else {
+        lappend critical $entry
+      }
+    }
+    set loads [expr {[llength $critical] + [llength $spare]}]
+    set ports [llength [get_ports -quiet -of_objects $net]]
+    if {[$driver is_top_level_port]} {
+      set box [[[ord::get_db_block] findBTerm [get_full_name $driver]] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set inst NULL
+    } else {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+    }
+    set location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
+
+    # a buffer or inverter driving 8 loads or fewer is sized up
+    set larger [expr {$inst eq "NULL" ? "" : [sized_up [[$inst getMaster] getName]]}]
+    if {$larger ne "" && $loads + $ports <= $::group_size} {
+      puts $report "$name: [[$inst getMaster] getName] sized up to $larger"
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      incr resized
+      continue
+    }
+
+    # the spare loads move behind buffers, or every load where all are critical and too many
+    if {[llength $spare] > 0} {
+      set moved $spare
+    } elseif {$loads + $ports > $::group_size} {
+      set moved $critical
+    } else {
+      set moved {}
+    }
+    if {[llength $moved] == 0} {
+      insert_buffer -net $net -buffer_cell [lindex [get_lib_cells [expr {$load_cap > $heavy_load ? "sg13g2_buf_8" : "sg13g2_buf_4"}]] 0] \
+        -location $location -buffer_name ${prefix}_buffer$buffers -net_name $prefix$buffers
+      puts $report "$name: buffer for all $loads loads ([format %.1f [expr {$load_cap * 1e15}]] fF)"
+      incr buffers
+      continue
+    }
+    foreach group [load_groups $moved] {
+      set share [expr {$load_cap * [llength $group] / $loads}]
+      set cell [expr {$share > $heavy_load ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+      insert_buffer -load_pins [lmap entry $group {lindex $entry 0}] -buffer_cell [lindex [get_lib_cells $cell] 0] \
+        -location $location -buffer_name ${prefix}_buffer$buffers -net_name $prefix$buffers
+      incr buffers
+    }
+    puts $report "$name: [llength $moved] of $loads loads behind [llength [load_groups $moved]] buffers\
+      ([format %.1f [expr {$load_cap * 1e15}]] fF), [llength $critical] critical"
+  }
+  puts $report "slow edges: drivers sized up $resized, load buffers $buffers"
+}
+
 proc eco_round {report before buffer_prefix stage} {
   pull_late_port_registers $report
   remove_fillers
   global_route -start_incremental
 
   buffer_macro_outputs $report
-  buffer_slow_edges $report $buffer_prefix
+  isolate_slow_loads $report $buffer_prefix
   repair_design -slew_margin $::slew_margin
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -sequence "sizeup,swap"
   repair_timing -hold -hold_margin $::eco_hold_margin
