@@ -434,3 +434,48 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0
      - 0
      - 98 of 61,900 instances changed (0.158%)
+   * - r37
+     - ``pic_engine``, 1e26df0 (``make signoff``, clean checkout)
+     - sign-off, ``SIGNOFF PASS pic_engine``
+     - +0.497 shift slow, +0.777 func slow
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - the same database figures as r36
+   * - r37
+     - ``pic_top``, 1e26df0 (``make signoff``, clean checkout)
+     - sign-off, ``SIGNOFF PASS pic_top``
+     - +0.0872 func slow, +0.795 shift slow
+     - 0
+     - +0.0543
+     - not read
+     - 0
+     - clock slew 117.2 ps at typical; port skew 0.3725 ns; global route -1.142 est.
+   * - r37
+     - ``pic_top`` kit-update ECO, 1e26df0
+     - stopped in its first round (old slow-edge step), for the trial of dab049a
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r38
+     - ``pic_engine`` kit-update ECO, dab049a (frozen stages from r37)
+     - sign-off, ``SIGNOFF PASS pic_engine_eco``
+     - +0.452 shift slow, +0.570 func slow
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 6 of 27,865 instances added (0.022%)
+   * - r38
+     - ``pic_top`` kit-update ECO, dab049a (frozen stages from r37)
+     - sign-off, ``SIGNOFF FAIL pic_top_eco`` (a stale pending row only)
+     - +0.0058 func slow, +0.749 shift slow
+     - 0
+     - +0.0410 slow, +0.0496 fast
+     - 0
+     - 0
+     - 85 of 61,947 instances changed (0.137%); port skew 0.4066 ns

@@ -31,31 +31,31 @@ pic_engine_eco,timed_endpoints,11669
 pic_engine_eco,wire_length_um,1.09652e+06
 pic_top,bench_turnaround_cycles,12
 pic_top,bench_window_cycles,16989
-pic_top,cell_area_um2,1.0834e+06
+pic_top,cell_area_um2,1.08349e+06
 pic_top,core_area_um2,9.31244e+06
 pic_top,die_area_um2,9.44419e+06
 pic_top,excepted_endpoints,2872
 pic_top,exceptions,22
-pic_top,hold_slack_ns,0.053647
+pic_top,hold_slack_ns,0.054308
 pic_top,max_delays_ns,52.2338
 pic_top,period_ns,7.2338
-pic_top,power_mw,140.451
-pic_top,setup_slack_ns,0.064612
+pic_top,power_mw,140.47
+pic_top,setup_slack_ns,0.087197
 pic_top,synth_cells,55824
 pic_top,timed_endpoints,38926
-pic_top,wire_length_um,4.61963e+06
+pic_top,wire_length_um,4.62122e+06
 pic_top_eco,bench_turnaround_cycles,12
 pic_top_eco,bench_window_cycles,16989
-pic_top_eco,cell_area_um2,1.08443e+06
+pic_top_eco,cell_area_um2,1.08427e+06
 pic_top_eco,core_area_um2,9.31244e+06
 pic_top_eco,die_area_um2,9.44419e+06
 pic_top_eco,excepted_endpoints,2872
 pic_top_eco,exceptions,22
-pic_top_eco,hold_slack_ns,0.046891
+pic_top_eco,hold_slack_ns,0.041029
 pic_top_eco,max_delays_ns,52.2338
 pic_top_eco,period_ns,7.2338
-pic_top_eco,power_mw,141.657
-pic_top_eco,setup_slack_ns,-0.745626
+pic_top_eco,power_mw,141.672
+pic_top_eco,setup_slack_ns,0.005796
 pic_top_eco,synth_cells,55824
 pic_top_eco,timed_endpoints,38926
-pic_top_eco,wire_length_um,4.6236e+06
+pic_top_eco,wire_length_um,4.62599e+06

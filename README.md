@@ -11,53 +11,54 @@ with four copies of the hardened engine `pic_engine` and 20 SRAMs.
 
 ![pic_top after the kit-update ECO](runs/pic_top_eco.png)
 
-*pic_top after the kit-update ECO (run r35): engines 0 to 2 on the west
+*pic_top after the kit-update ECO (run r38): engines 0 to 2 on the west
 leg, engine 3 mirrored in the southeast corner, the top SRAMs under the
 notch, and the hub logic around the inside corner and up the corridor.*
 
 ## Status and releases
 
 Release 1.0 is tagged `v1.0` (commit a102054, figures from run r34,
-`runs/r34_release_signoff.rst`); it is not signed off. The latest sign-off
-run is r36 (`runs/r36_signoff.rst`): one `make signoff` in a fresh clone
-of commit bf3bb96 with an empty build folder, the checkout not moved. The
-figures below come from r36. No release was tagged from it, since the
-ECO'd top is not signed off:
+`runs/r34_release_signoff.rst`); it is not signed off. Since then:
 
-| configuration | verdict as printed (run r36) |
+- Run r37 (`runs/r37_signoff.rst`): one `make signoff` in a fresh clone of
+  commit 1e26df0 with an empty build folder. Both frozen levels sign off,
+  and every own check of the frozen design passes, flat timing included.
+  Its top ECO, which still had the old slow-edge step, was stopped in its
+  first round.
+- Run r38 (`runs/r38_eco_signoff.rst`): `make signoff` in a fresh clone of
+  commit dab049a, whose ECO sizes up slow buffers and moves a slow net's
+  loads with slack behind buffers in groups of at most 8. Its build folder
+  held copies of r37's frozen engine and top, so make redid only the ECO,
+  the sign-offs, the checks and the hand-off. The ECO'd top met every
+  timing target (setup +0.0058 ns). Its verdict was FAIL only because
+  `signoff/pending` still listed r36's setup miss, and commit f715f8b
+  empties that file.
+
+| configuration | verdict as printed |
 |---|---|
-| `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` |
-| `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed`, and with `--release` `SIGNOFF PASS pic_engine_eco: 31 passed` |
-| `signoff/pic_top.toml` | in the run `SIGNOFF FAIL pic_top (not signed off): 29 passed; failed: sdc`; on the same database with the constraints of e91cebd `SIGNOFF PASS pic_top: 30 passed` |
-| `signoff/pic_top_eco.toml` | in the run `SIGNOFF FAIL pic_top_eco (not signed off): 29 passed; failed: slack, sdc`; with `--release` and the constraints of e91cebd `SIGNOFF FAIL pic_top_eco (not signed off): 30 passed; failed: slack, record` (record against a file that still held r35's figures) |
+| `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` (r37, and again in r38) |
+| `signoff/pic_top.toml` | `SIGNOFF PASS pic_top: 30 passed` (r37, and again in r38) |
+| `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` (r38); with `--release` at f715f8b `SIGNOFF PASS pic_engine_eco: 31 passed` |
+| `signoff/pic_top_eco.toml` | `SIGNOFF FAIL pic_top_eco (not signed off): 30 passed; failed: slack` (r38, the pending row only); with `--release` at f715f8b on r38's database `SIGNOFF PASS pic_top_eco: 32 passed` |
 
-The frozen engine and its ECO sign off. The frozen top passes sign-off
-only on its second run: in the run, its constraint check failed on the
-engines' new reset bound, whose first form selected cells named
-`u_engine*` and so matched a tie cell of the flow (`u_engine3_7811`).
-e91cebd selects the engines' pins instead; since the flow only warns
-there, the database was built with the four engine bounds in force, and
-the second sign-off read it with the corrected file. A `make signoff`
-from a clean checkout of e91cebd or later has not been run. Open
-(`signoff/pending`):
+Every level signs off: the frozen engine and top from one clean
+`make signoff` (r37), and both ECO'd levels under the kit update with the
+release bars applied (r38's databases, commit f715f8b). What is still
+missing for release 1.0 is one `make signoff` from a clean checkout with
+an empty build folder that carries the ECO as well, at the release commit,
+so no new release has been tagged. `signoff/pending` is empty.
 
-- The ECO'd top misses setup under the kit update: -0.7456 ns at func
-  slow in the flow's final report (TNS -6.65 ns). It starts at -0.286 ns
-  (the frozen top keeps +0.065 ns of the 0.2 ns that the specification
-  sets aside for the ECO), and its three rounds make it worse: each
-  round's slow-edge buffer and the fanout split after it add another
-  buffer pair in series on one net of the combiner
-  (`carry_symbol_b` to `new_data`), the last of them an `sg13g2_buf_2`
-  at 0.86 ns.
-
-r36 closed r35's two misses. Flat timing passes in every mode and corner:
-the top now bounds the engines' `rst_n` pins, which reached engine 2 at
-2.26 ns in r35 and at 1.04 ns in r36. The ECO measures port skew as
-sign-off does and moves a late port-path register's branch up the tree.
-On a copy of r35's ECO'd top that took the RAKE word gate's registers
-from 0.5015 ns to 0.425 ns. In r36 no register reached the guard. The
-engine came out of r36 with r35's figures exactly; r35's engine had
-differed from r34's.
+The ECO closes with little to spare. The specification sets aside 0.2 ns
+of setup for it, and the frozen top keeps +0.087 ns. Under the update the
+ECO'd top's worst path, `dec_ready` into the decoder port's clock gate,
+is left with +0.0058 ns. Runs on a new machine are not bit-identical to
+earlier ones: r37's engine equals r36's exactly, but its top came out of
+the same inputs differently (global route -1.142 ns against -0.967 ns,
+final setup +0.087 ns against +0.065 ns). The flow's own summary
+(`6_final.rpt`), timed with `scan_en` and `test_mode` free, reads that
+same endpoint 0.36 ns worse than its report of the func mode and than
+sign-off, so every ECO round sees a setup miss there and all three rounds
+run. The cause has not been traced.
 
 ## RTL freeze
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
@@ -84,10 +85,9 @@ scripts); the bench alone does not see a one-LSB rounding error in it.
 
 ## Targets and results
 
-Figures come from run r36 (see `runs/runs.rst`): the frozen design and its
-kit-update ECO, both built by `make signoff` from commit bf3bb96; the
-frozen top's sign-off figures are those of its second sign-off at e91cebd,
-on the same database, which equal the first's.
+Figures come from runs r37 and r38 (see `runs/runs.rst`): the frozen
+design from r37's `make signoff` at commit 1e26df0, and its kit-update ECO
+from r38's at commit dab049a on r37's frozen databases.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -100,24 +100,24 @@ on the same database, which equal the first's.
 | engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.36 x 914.76 um (1,089,808 um2) | met |
 | engine static IR drop | at most 1.5% (half of 3%) | 0.060%; 0.061% under the update | met |
 | engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0646 ns (func), +0.774 ns (shift); -0.7456 ns (func) under the update | met; open under the update |
-| top hold, every corner, 50 ps | slack at least 0 | +0.0536 ns; +0.049 ns under the update | met |
-| top clock slew at the registers | at most 150 ps at typical | 116.0 ps | met |
-| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.315 ns; under the update no port-path register past the ECO's 0.45 ns guard; no port-path register behind a skew buffer | met |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update | met |
+| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update | met |
+| top clock slew at the registers | at most 150 ps at typical | 117.2 ps | met |
+| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer | met |
 | top slew, capacitance, fanout | within the cells' limits | met | met |
 | top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers | met |
 | top LVS | clean | pass (13 of 13 items) | met |
-| top static IR drop | at most 1.5% | 0.240% | met |
+| top static IR drop | at most 1.5% | 0.239%; 0.242% under the update | met |
 | top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2) | met |
 | channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | met |
-| flow against sign-off | within 30 ps at every mode and corner | equal to 0.1 ps on the top's worst setup and hold (+0.0646, +0.0536 ns) and the ECO'd top's setup (-0.7456 ns) | met |
+| flow against sign-off | within 30 ps at every mode and corner | the flow's report of each mode and corner equals sign-off's to 0.1 ps (top +0.0871 and +0.0543 ns, ECO'd top +0.0058 ns); its own summary, timed with `scan_en` and `test_mode` free, reads one endpoint 0.36 ns worse (see Status) | met |
 | ECO: withdrawn cells | 0 at either level | 0 | met |
-| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 98 of 61,900 (55 added, 43 resized, 0.158%) | met |
+| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 85 of 61,947 (42 added, 43 resized, 0.137%) | met |
 | ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met |
 | coverage | 90% lines and branches | top 99.1% lines, 96.6% branches; engine 100% and 98.8% | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top; survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
 | scan shift, four-state reset | every chain, no unknown control output | 9 chains (19,570 flops) and 8 engine chains shift exactly; 8 control outputs known after reset | met |
-| flat timing | slack at least 0 in every mode and corner | setup +0.0646 ns func slow, +0.774 ns shift slow; hold +0.045 ns fast in both modes; every engine's bus paths and reset paths included | met |
+| flat timing | slack at least 0 in every mode and corner | setup +0.0871 ns func slow, +0.746 ns shift slow; hold +0.045 ns fast in both modes; every engine's bus paths and reset paths included | met |
 
 ## Layout of the repository
 
