@@ -147,7 +147,7 @@ $(BUILD)/6_repair1.odb: $(HASHES)/repair1
 	$(call run_stage,6_route_extract,env EXTRACT_STAGE=6_route $(OPENROAD) flow/common/extract.tcl)
 	$(call run_stage,6_repair1,$(ROUTER) flow/common/repair.tcl)
 
-$(HASHES)/repair: $(BUILD)/6_repair1.odb $(COMMON) flow/common/extract.tcl flow/common/spef.tcl flow/common/repair_steps.tcl flow/common/repair2.tcl $(SDC_FUNC) FORCE
+$(HASHES)/repair: $(BUILD)/6_repair1.odb $(COMMON) flow/common/extract.tcl flow/common/spef.tcl flow/common/repair_steps.tcl flow/common/clock_split.tcl flow/common/repair2.tcl $(SDC_FUNC) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/6_repair.odb: $(HASHES)/repair

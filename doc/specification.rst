@@ -513,9 +513,13 @@ drives more than 8 or has a slow edge at a sink (0.18 ns at the slow
 corner, about 0.11 ns at the typical one, where sign-off allows 0.15 ns).
 A net with a slow edge gets at least two groups, split along its longer
 side, since a single group's buffer stands at the loads' centre and
-shortens no wire. The repair also delays a clock
-gate by a chain of ``sg13g2_buf_2`` where the gate's registers capture
-failing paths and launch paths with more slack than the capture lacks.
+shortens no wire. The second routed repair round and every ECO round look
+again on the previous extraction, because a reroute can lengthen a leaf.
+In run r39 a leaf of four APB read-data registers over 876 um read
+0.171 ns before the first round and 0.243 ns after its reroute. The
+repair also delays a clock gate by a chain of ``sg13g2_buf_2`` where the
+gate's registers capture failing paths and launch paths with more slack
+than the capture lacks.
 In runs r21 and r22 that is the scheduler's amplitude gate (5 buffers)
 and command gate (2 buffers), and in runs r27 and r28 the same gates with
 8 and 3 buffers. The delay moves the gate's registers away from the mean
@@ -555,7 +559,20 @@ databases the global-route estimate read 8 to 12% low on nets above
 50 fF (where hold paths lie). After routing, the repair and the final
 report read the extracted parasitics scaled by sign-off's factors, and the
 final report times every mode and corner in a session of its own. On run
-r28's databases its figures equal sign-off's to 0.1 ps.
+r28's databases its figures equal sign-off's to 0.1 ps. The parasitics are
+read before the constraints, because the port budgets count from the
+register nearest the mean clock arrival, and with unextracted wires
+another register is picked. In run r39 that order was the other way
+round, and the ECO saw +0.018 ns on ``dec_ready`` where sign-off found
+-0.058 ns.
+
+A net whose extracted network does not reach all its loads from the
+driver is routed again in every routed repair and ECO round. OpenRCX
+builds each net's resistor network by its own ordering of the wires, and
+in run r39 it left 84 of the 123 pins of ``engine_stm_res_valid[0]`` apart
+from the driver, while the router, LVS and sign-off's routing check found
+the net whole. OpenSTA's ``report_parasitic_annotation`` names such a net
+as partially annotated.
 
 The kit update raises wire capacitance by 8% on Metal1 to Metal5. Timed
 with every wire's capacitance 8% higher, run r28's routed databases moved
@@ -585,8 +602,8 @@ with the same cells as the flow.
 The ECO repairs each level in up to three rounds on parasitics extracted
 under the update, with margins of 0.03 ns for setup and hold: each round
 after the first works on the previous round's own extraction and is left
-out where that round leaves no setup, hold, slew or capacitance miss and
-no port-path register past the port-skew guard. In run r34 a
+out where that round leaves no setup, hold, slew or capacitance miss, no
+port-path register past the port-skew guard and no net in pieces. In run r34 a
 single round took the top from -0.086 ns to +0.003 ns before its reroute
 and to -0.032 ns after it.
 

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/repair_steps.tcl
+source flow/common/clock_split.tcl
 source eco/kit_update.tcl
 source eco/eco_round.tcl
 

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/repair_steps.tcl
+source flow/common/clock_split.tcl
 source eco/kit_update.tcl
 source eco/eco_round.tcl
 
@@ -24,7 +25,8 @@ set misses [dict create \
   hold_fast [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < 0}] \
   slew [sta::max_slew_violation_count] \
   capacitance [sta::max_capacitance_violation_count] \
-  port_skew [llength [late_port_registers]]]
+  port_skew [llength [late_port_registers]] \
+  pieces [dict size [nets_in_pieces]]]
 puts $report "misses after round [expr {$round - 1}]: $misses"
 if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
   puts $report "no round $round: the database of round [expr {$round - 1}] is saved unchanged"

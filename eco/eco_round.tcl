@@ -246,9 +246,14 @@ proc isolate_slow_loads {report prefix} {
 }
 
 proc eco_round {report before buffer_prefix stage} {
+  set pieces [nets_in_pieces]
+  puts $report "nets in pieces after extraction [dict size $pieces]"
   pull_late_port_registers $report
   remove_fillers
   global_route -start_incremental
+
+  lassign [split_clock_nets [[ord::get_db] findMaster $::cts_root_buffer]] split_count clock_buffers
+  puts $report "clock nets split $split_count, clock buffers $clock_buffers"
 
   buffer_macro_outputs $report
   isolate_slow_loads $report $buffer_prefix
@@ -258,7 +263,7 @@ proc eco_round {report before buffer_prefix stage} {
   puts $report [slack_line "repaired, new nets without wire"]
 
   legalize_changed $before
-  set touched [changed_nets $before]
+  set touched [dict merge [changed_nets $before] $pieces]
   puts $report "nets rerouted [dict size $touched]"
   reroute_nets $touched $stage
 }

@@ -7,7 +7,7 @@ FLAT_ENGINE_SPEF ?= build/pic_engine/6_final_CORNER.spef
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_OUT ?= build/flat_timing
-FLAT_UNANNOTATED_LIMIT ?= 10
+FLAT_UNANNOTATED_LIMIT ?= 0
 # below 1 it tightens every clock, to see the check fail
 FLAT_PERIOD_SCALE ?= 1
 FLAT_THREADS ?= 4

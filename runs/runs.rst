@@ -479,3 +479,39 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0
      - 0
      - 85 of 61,947 instances changed (0.137%); port skew 0.4066 ns
+   * - r39
+     - ``pic_engine``, 4322e55 (``make signoff``, clean checkout)
+     - sign-off, ``SIGNOFF PASS pic_engine``
+     - +0.795 func slow, +0.496 shift slow
+     - 0
+     - +0.044
+     - not read
+     - 0
+     - one register's orientation differs from r37 after the tree
+   * - r39
+     - ``pic_engine`` kit-update ECO, 4322e55
+     - sign-off, ``SIGNOFF PASS pic_engine_eco``
+     - +0.593 func slow, +0.452 shift slow
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 6 of 27,865 instances added (0.022%)
+   * - r39
+     - ``pic_top``, 4322e55 (``make signoff``, clean checkout)
+     - sign-off, ``SIGNOFF FAIL pic_top`` (parasitics, clocks)
+     - +0.0198 func slow, +0.721 shift slow
+     - 0
+     - +0.057
+     - not read
+     - 0
+     - one net in two pieces after extraction; clock slew 154.1 ps at typical; global route -0.812 est.
+   * - r39
+     - ``pic_top`` kit-update ECO, 4322e55
+     - sign-off, ``SIGNOFF FAIL pic_top_eco`` (parasitics, slack, clocks)
+     - -0.058 func slow, +0.673 shift slow
+     - -0.058
+     - +0.069
+     - 0
+     - 0
+     - one round; 74 of 62,039 instances changed (0.119%); clock slew 165.1 ps

@@ -1,7 +1,5 @@
 source flow/common/setup.tcl
 read_design_db $build/$::env(ROUTED_STAGE).odb
-set ::clock_tree_built 1
-read_flow_constraints
 
 # database, DEF and netlist go out before extraction, which drops the router's patches
 global_connect
@@ -22,6 +20,8 @@ foreach corner {slow typ fast} {
 }
 read_spef -corner slow $build/6_final_slow.spef
 read_spef -corner fast $build/6_final_fast.spef
+set ::clock_tree_built 1
+read_flow_constraints
 
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]

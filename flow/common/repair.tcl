@@ -7,6 +7,8 @@ source flow/common/clock_split.tcl
 read_routed 6_route
 set report [open $build/6_repair1.rpt w]
 puts $report [slack_line "routed"]
+set pieces [nets_in_pieces]
+puts $report "nets in pieces after extraction [dict size $pieces]"
 
 set block [ord::get_db_block]
 set before [cell_states]
@@ -189,6 +191,7 @@ foreach net [$block getNets] {
   }
 }
 puts $report "TopMetal2 bands [llength $bands], nets in them $banded"
+set touched [dict merge $touched $pieces]
 
 puts $report "nets rerouted [dict size $touched]"
 reroute_nets $touched 6_repair1

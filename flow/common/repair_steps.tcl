@@ -1,10 +1,41 @@
-# a routed stage with its extracted parasitics, scaled to the sign-off corners by extract.tcl
+# A routed stage with its extracted parasitics, scaled to the sign-off corners by extract.tcl. The
+# parasitics go in first, because the port budgets count from the register nearest the mean clock arrival,
+# and without them another register is picked: in run r39 that moved dec_ready's budget by 0.35 ns, and
+# the ECO found no miss where sign-off found -0.058 ns.
 proc read_routed {stage} {
   read_design_db $::build/$stage.odb
-  set ::clock_tree_built 1
-  read_flow_constraints
   read_spef -corner slow $::build/${stage}_slow.spef
   read_spef -corner fast $::build/${stage}_fast.spef
+  set ::clock_tree_built 1
+  read_flow_constraints
+}
+
+# Nets whose extracted network does not reach every load from the driver. OpenRCX's wire ordering can
+# leave part of a routed net in a piece of its own although the router, LVS and sign-off's routing check
+# find it connected (run r39: 84 of the 123 pins of engine_stm_res_valid[0] at the top), and timing then
+# misses those loads. Such a net is routed again with the round's other changes.
+proc nets_in_pieces {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set lines [split [sta::redirect_string_end] \n]
+  set start [lsearch -glob $lines "Found * partially unannotated drivers."]
+  if {$start < 0} {
+    error "report_parasitic_annotation printed no count of partially annotated drivers"
+  }
+  set nets {}
+  foreach line [lrange $lines [expr {$start + 1}] end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "partially annotated driver or load $name is no pin of the design"
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    dict set nets [$net getName] $net
+  }
+  return $nets
 }
 
 proc slack_line {stage} {
