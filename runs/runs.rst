@@ -515,3 +515,30 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0
      - 0
      - one round; 74 of 62,039 instances changed (0.119%); clock slew 165.1 ps
+   * - r40
+     - ``pic_top``, a2db1bb (r39's route, stages from the first routed repair)
+     - sign-off: 26 groups pass; LVS passes when run again with the engine's report; DRC unfinished
+     - +0.0219 func slow, +0.605 shift slow (flow)
+     - 0
+     - +0.057
+     - not read
+     - not finished
+     - no net in pieces after the first repair; clock slew 110.6 ps at typical
+   * - r40
+     - ``pic_engine`` kit-update ECO, a2db1bb (r39's engine)
+     - sign-off, ``SIGNOFF PASS pic_engine_eco``
+     - +0.593 func slow, +0.452 shift slow
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - the same figures as r39
+   * - r40
+     - ``pic_top`` kit-update ECO, a2db1bb
+     - sign-off of slack, parasitics and clocks, ``SIGNOFF FAIL pic_top_eco`` (slack)
+     - -0.0545 func slow, +0.673 shift slow
+     - -0.0545
+     - +0.053
+     - 0
+     - not run
+     - three rounds; 92 of 62,037 instances changed (0.148%); clock slew 109.3 ps; port skew 0.424 ns

@@ -18,7 +18,8 @@ notch, and the hub logic around the inside corner and up the corridor.*
 ## Status and releases
 
 Release 1.0 is tagged `v1.0` (commit a102054, figures from run r34,
-`runs/r34_release_signoff.rst`); it is not signed off. Since then:
+`runs/r34_release_signoff.rst`); it is not signed off. No later commit has
+been released, and the design is not signed off from one clean run.
 
 - Run r37 (`runs/r37_signoff.rst`): one `make signoff` in a fresh clone of
   commit 1e26df0 with an empty build folder. Both frozen levels sign off,
@@ -26,39 +27,46 @@ Release 1.0 is tagged `v1.0` (commit a102054, figures from run r34,
   Its top ECO, which still had the old slow-edge step, was stopped in its
   first round.
 - Run r38 (`runs/r38_eco_signoff.rst`): `make signoff` in a fresh clone of
-  commit dab049a, whose ECO sizes up slow buffers and moves a slow net's
-  loads with slack behind buffers in groups of at most 8. Its build folder
-  held copies of r37's frozen engine and top, so make redid only the ECO,
-  the sign-offs, the checks and the hand-off. The ECO'd top met every
-  timing target (setup +0.0058 ns). Its verdict was FAIL only because
-  `signoff/pending` still listed r36's setup miss, and commit f715f8b
-  empties that file.
+  commit dab049a, on copies of r37's frozen engine and top. The ECO'd top
+  met every timing target (setup +0.0058 ns), and with `--release` at
+  f715f8b both ECO'd levels printed `SIGNOFF PASS`.
+- Run r39 (`runs/r39_signoff.rst`): one `make signoff` in a fresh clone of
+  commit 4322e55 with an empty build folder, meant as the release run.
+  Both engine configurations sign off, and every own check passed. The top
+  failed at both stages. One net's extraction fell into two pieces, and
+  one clock leaf reached 154.1 ps at typical (165.1 ps under the update).
+  The ECO'd top also missed setup by 0.058 ns, because the ECO's rounds
+  chose the register that the port budgets count from before reading the
+  parasitics, and saw no miss.
+- Commit a2db1bb reads the parasitics before the constraints in every
+  routed stage, routes again any net whose extraction is in pieces, and
+  checks slow clock leaves again in the second routed repair round and in
+  every ECO round. Run r40 (`runs/r40_top_fixes.rst`) ran the changed
+  stages on copies of r39's routed top. The split net and the slow leaf
+  are gone at both stages, and the flow's summary now reads what sign-off
+  reads. The ECO'd top still misses setup, by 0.0545 ns on `dec_ready`
+  into the decoder port's clock gate, a path on which the frozen top keeps
+  only +0.02 ns of the 0.2 ns that the specification sets aside for the
+  ECO. The fix belongs to the frozen design and has not been made.
 
-| configuration | verdict as printed |
-|---|---|
-| `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` (r37, and again in r38) |
-| `signoff/pic_top.toml` | `SIGNOFF PASS pic_top: 30 passed` (r37, and again in r38) |
-| `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` (r38); with `--release` at f715f8b `SIGNOFF PASS pic_engine_eco: 31 passed` |
-| `signoff/pic_top_eco.toml` | `SIGNOFF FAIL pic_top_eco (not signed off): 30 passed; failed: slack` (r38, the pending row only); with `--release` at f715f8b on r38's database `SIGNOFF PASS pic_top_eco: 32 passed` |
+| configuration | r37 and r38 | r39 (clean, 4322e55) | r40 (r39's route, a2db1bb) |
+|---|---|---|---|
+| `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` | not run (r39's engine) |
+| `signoff/pic_top.toml` | `SIGNOFF PASS pic_top: 30 passed` | `SIGNOFF FAIL pic_top (not signed off): 28 passed; failed: parasitics, clocks` | 26 groups passed, parasitics and clocks among them; LVS errored for want of the engine's report in the trial's build folder and passed when run again with it; DRC had not finished when this was written |
+| `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed`; with `--release` at f715f8b `31 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` | ECO redone on r39's engine: `SIGNOFF PASS pic_engine_eco: 31 passed` (no `--record`) |
+| `signoff/pic_top_eco.toml` | with `--release` at f715f8b on r38's database `SIGNOFF PASS pic_top_eco: 32 passed` | `SIGNOFF FAIL pic_top_eco (not signed off): 28 passed; failed: parasitics, slack, clocks` | groups slack, parasitics and clocks only: `SIGNOFF FAIL pic_top_eco (not signed off): 2 passed; failed: slack` (-0.0545 ns) |
 
-Every level signs off: the frozen engine and top from one clean
-`make signoff` (r37), and both ECO'd levels under the kit update with the
-release bars applied (r38's databases, commit f715f8b). What is still
-missing for release 1.0 is one `make signoff` from a clean checkout with
-an empty build folder that carries the ECO as well, at the release commit,
-so no new release has been tagged. `signoff/pending` is empty.
+What is still missing for release 1.0 is one `make signoff` from a clean
+checkout with an empty build folder that gives `SIGNOFF PASS` at all four
+configurations, at the release commit. `signoff/pending` lists the ECO'd
+top's setup miss.
 
-The ECO closes with little to spare. The specification sets aside 0.2 ns
-of setup for it, and the frozen top keeps +0.087 ns. Under the update the
-ECO'd top's worst path, `dec_ready` into the decoder port's clock gate,
-is left with +0.0058 ns. Runs on a new machine are not bit-identical to
-earlier ones: r37's engine equals r36's exactly, but its top came out of
-the same inputs differently (global route -1.142 ns against -0.967 ns,
-final setup +0.087 ns against +0.065 ns). The flow's own summary
-(`6_final.rpt`), timed with `scan_en` and `test_mode` free, reads that
-same endpoint 0.36 ns worse than its report of the func mode and than
-sign-off, so every ECO round sees a setup miss there and all three rounds
-run. The cause has not been traced.
+The specification sets aside 0.2 ns of setup for the ECO, and the frozen
+top keeps only +0.02 to +0.09 ns, depending on the run, on `dec_ready`
+into the decoder port's clock gate. From r37's +0.087 ns the ECO closed
+(r38), and from r39's +0.02 ns it did not. Runs are not repeatable, even on one machine at fixed thread counts: r39's engine
+differs from r37's from the clock tree on (one register's orientation),
+and the top follows (global route -0.812 ns against -1.142 ns).
 
 ## RTL freeze
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
@@ -87,7 +95,10 @@ scripts); the bench alone does not see a one-LSB rounding error in it.
 
 Figures come from runs r37 and r38 (see `runs/runs.rst`): the frozen
 design from r37's `make signoff` at commit 1e26df0, and its kit-update ECO
-from r38's at commit dab049a on r37's frozen databases.
+from r38's at commit dab049a on r37's frozen databases. These are the last
+runs in which every level signed off. Where the later runs r39 (clean, at
+4322e55) and r40 (r39's route with a2db1bb) differ in status, their
+figures are given too.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -100,9 +111,9 @@ from r38's at commit dab049a on r37's frozen databases.
 | engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.36 x 914.76 um (1,089,808 um2) | met |
 | engine static IR drop | at most 1.5% (half of 3%) | 0.060%; 0.061% under the update | met |
 | engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update | met |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. r39: +0.0198 ns, and -0.058 ns under the update; r40: +0.0219 ns, and -0.0545 ns under the update, both on `dec_ready` into the decoder port's clock gate | open under the update |
 | top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update | met |
-| top clock slew at the registers | at most 150 ps at typical | 117.2 ps | met |
+| top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update) | met in r37 and r40 |
 | top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer | met |
 | top slew, capacitance, fanout | within the cells' limits | met | met |
 | top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers | met |
@@ -110,7 +121,7 @@ from r38's at commit dab049a on r37's frozen databases.
 | top static IR drop | at most 1.5% | 0.239%; 0.242% under the update | met |
 | top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2) | met |
 | channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | met |
-| flow against sign-off | within 30 ps at every mode and corner | the flow's report of each mode and corner equals sign-off's to 0.1 ps (top +0.0871 and +0.0543 ns, ECO'd top +0.0058 ns); its own summary, timed with `scan_en` and `test_mode` free, reads one endpoint 0.36 ns worse (see Status) | met |
+| flow against sign-off | within 30 ps at every mode and corner | the flow's report of each mode and corner equals sign-off's to 0.1 ps (top +0.0871 and +0.0543 ns, ECO'd top +0.0058 ns). Its own summary, timed with `scan_en` and `test_mode` free, read `dec_ready` 0.36 ns worse, because it picked the port budgets' reference register before reading the parasitics; since a2db1bb it reads them first (run r40: +0.020 against +0.0219 ns) | met |
 | ECO: withdrawn cells | 0 at either level | 0 | met |
 | ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 85 of 61,947 (42 added, 43 resized, 0.137%) | met |
 | ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met |
@@ -156,7 +167,7 @@ NumPy for the model and pytest for its tests.
 | `make eco LEVEL=pic_engine` | the kit-update ECO of a level's frozen routed database in `build/LEVEL_eco/` (the engine first, then the top): up to three repair rounds, each after the first on the previous round's extraction |
 | `make check_eco LEVEL=pic_top` | withdrawn cells, changed instances, outline, macros and pins of the ECO against its frozen start |
 | `make handoff` | the hand-off views of the ECO'd design in `build/handoff/` |
-| `make signoff` | both levels to GDS, `signoff run --record` on each, the own checks, then the ECO at both levels, its sign-off and checks, and the hand-off, with independent steps side by side (3 h 42 min on 15 cores, run r36) |
+| `make signoff` | both levels to GDS, `signoff run --record` on each, the own checks, then the ECO at both levels, its sign-off and checks, and the hand-off, with independent steps side by side (2 h 59 min on 15 cores, run r39) |
 | `make four_state`, `make scan_shift` | four-state reset simulation and scan shift through every chain (Icarus, kit cell models) |
 | `make flat_timing` | both levels' final netlists and parasitics in one STA session a mode and corner, with each engine's bus paths |
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order`, `make check_skew_buffers`, `make hold_buffers` | the targets that `signoff` does not measure, the RAKE-edge pin order, and the hold buffers by class |
