@@ -173,5 +173,5 @@ NumPy for the model and pytest for its tests.
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order`, `make check_skew_buffers`, `make hold_buffers` | the targets that `signoff` does not measure, the RAKE-edge pin order, and the hold buffers by class |
 
 `.ci/run` installs what the tests need and runs `make test`. On commit
-3e55d6b it passed in a fresh clone with an empty `HOME` in 8 minutes
-15 seconds.
+f6ca846 it passed in a fresh clone with an empty `HOME` in 10 minutes
+5 seconds.
