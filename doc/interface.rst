@@ -253,9 +253,12 @@ Decoder port
    * - 31:21
      - frame symbol number
 
-After processing of window w finishes, its symbols leave in store order
-(users ascending, symbols ascending), end-cut symbols left out, the last
-one with ``dec_last``. A window that sends no symbol sends nothing.
+After processing of window w finishes, its symbols leave in store order,
+the last one with ``dec_last``. Users leave in ascending order, and each
+user's symbols in ascending frame order, the carried symbols that the window
+completes without seeing them first. End-cut symbols and symbols that window
+w - 1 sent are left out (specification, Combiner arithmetic). A window that
+sends no symbol sends nothing.
 
 APB registers
 -------------

@@ -327,28 +327,74 @@ Final symbols (D2). For each component:
 
    zo = sat(floor(Zc / 2^OS), 16)                   OS = OUT_SHIFT
 
-A start-cut symbol whose frame symbol number matches a carried entry of the
-same user (tag = frame symbol number mod 16) adds it, zo = sat(zo + carry,
-16). The decoder receives f = sat(zo, 8) for each component. An
-end-cut symbol is not sent; its zo goes into the carry table and is added
-in the next window, so every symbol reaches the decoder once, despread over
-all its chips. A start-cut symbol without a matching entry is sent with its
-own part alone and counted in ``ERRORS``.
+The decoder receives f = sat(zo, 8) for each component. A symbol that a
+window edge cuts is sent once, by the window that sees its last chip, with
+the part that the window before it despread added. Because a RAKE moves its
+fingers between windows, the symbols of two consecutive windows of a user
+can overlap or leave a gap at the edge, so every window leaves a record of
+what it sent.
 
-Carry table. Each user has three entries of {valid, tag, zo I, zo Q}. In
-the D2 combine of user u, matches are consumed first, then every entry of
-user u is cleared, then its end-cut symbols are written in ascending order.
-A user has at most 1 + ceil(127 / SF) end-cut symbols, three at SF 64.
-The table is cleared by a core reset.
+Edge record. Window w leaves for each user u of its list the frame symbol
+number H_u of its last window symbol, and one carried entry {tag, zo I, zo
+Q} for each end-cut symbol, with tag = frame symbol number mod 16. The
+record is read only by window w + 1 and only for the same user index. A
+user that is not in the list of window w + 1 loses it, and a window with
+no user clears every record. Window symbol f is *at or before* H_u when (H_u
+- f) mod (38,400 / SF) is below 19,200 / SF.
+
+In the D2 combine of window w + 1 each window symbol f of user u is treated
+as follows, by the first row that applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - record of user u
+     - outcome
+   * - end-cut
+     - any
+     - not sent, its zo becomes a carried entry
+   * - start-cut
+     - entry with the tag of f, f at or before H_u
+     - zo = sat(zo + carry, 16), sent, entry consumed
+   * - not cut
+     - entry with the tag of f, f at or before H_u
+     - sent with its own part, entry consumed, because this window saw
+       all its chips
+   * - any other
+     - no entry for f, f at or before H_u
+     - not sent, because window w sent it
+   * - start-cut
+     - none
+     - sent with its own part, one carry miss in ``ERRORS``
+   * - any other
+     - f after H_u, or none
+     - sent with its own part
+
+An entry that no window symbol consumes belongs to a symbol before the
+window's first, which happens when the largest finger delay falls. It is
+sent once with its carried part alone, f = sat(carry, 8), ahead of the
+user's window symbols. Its frame symbol number is H_u - (n - 1 - i) mod (38,400 / SF),
+where n is the number of entries and i is its place among them in ascending
+order.
+
+Carry table. Each user has three entries of {valid, tag, zo I, zo Q} and
+the record {valid, H_u}. In the D2 combine of user u, the entries are
+consumed first, then the unconsumed ones are sent, then the record and every
+entry of user u are replaced by this window's. A user has at most 1 +
+ceil(127 / SF) end-cut symbols, three at SF 64. The table is cleared by a
+core reset.
 
 Symbol store. Window w uses store w mod 2 (256 words of 64 bits, two
-symbol slots a word, slot 2a in bits 31:0 of word a). User u's symbols use
-slots P_u to P_u + S_u - 1 with P_0 = 0 and P_u = P_(u-1) + S_(u-1). A slot
-holds s1 I, s1 Q, s2 I, s2 Q from bit 0 up. The D2 combine overwrites the
-whole slot with the decoder word, or with frame symbol number 2047 for an
-end-cut symbol. The decoder drain sends every slot from 0 to the window's
-last in order, skipping those marked 2047, and marks the last one sent with
-``dec_last``.
+symbol slots a word, slot 2a in bits 31:0 of word a). User u has three
+leading slots P_u to P_u + 2 for its unconsumed entries, then its window
+symbols in slots P_u + 3 to P_u + 2 + S_u, with P_0 = 0 and P_u = P_(u-1) +
+S_(u-1) + 3. A window symbol slot holds s1 I, s1 Q, s2 I, s2 Q from bit 0
+up. The D2 combine overwrites every slot of the user with its decoder word,
+or with frame symbol number 2047 where nothing is sent: an end-cut symbol, a
+symbol already sent, or a leading slot without an unconsumed entry. The
+decoder drain sends every slot from 0 to the window's last in order,
+skipping those marked 2047, and marks the last one sent with ``dec_last``.
 
 Capacity rules
 --------------
@@ -358,22 +404,25 @@ A window's list is accepted when
 * N is 1 to 8 x ``LANES``,
 * every user has SF 64, 128 or 256, an OVSF number below SF, finger 0
   enabled, delays 0 to 255 and a delay spread of at most 127,
-* the window symbols add up to at most 512, sum of S_u <= 512.
+* the store slots add up to at most 512, sum of (S_u + 3) <= 512.
 
 A user has at most 11 window symbols (SF 64, spread 127) and at most 5 in
-one engine, so 32 users need at most 352 slots and the last rule always
-holds within the others. Symbol traffic
-never binds. For a user and a pass each engine receives 1 + 5 symbol beats
-and 12 descriptor beats within the 4 x 128 / ``LANES`` cycles of the
-user's fingers, so the cycle count is
+one engine, so 32 users need at most 448 slots and the last rule always
+holds within the others. Symbol traffic never binds. For a user and a pass
+each engine receives 1 + 5 symbol beats and 12 descriptor beats within the
+4 x 128 / ``LANES`` cycles of the user's fingers, so the cycle count is at
+most
 
 .. code-block:: text
 
    cycles = ceil(16 N x 128 / LANES x 32 / 31) + 81
 
-for every accepted list. A list that breaks a rule gives undefined symbols
-for the users concerned and sets ``ERRORS``; the residual of users that keep
-the rules is still correct.
+for every accepted list. A list that breaks a rule is still processed and
+adds one to the dropped lists of ``ERRORS``. It gives undefined symbols for
+the users concerned, and the residual of users that keep the rules is still
+correct. A list with N = 0 is processed with no user, so the window's
+residual leaves unchanged and nothing is sent to the decoder.
+
 
 Resets
 ------
