@@ -1,4 +1,5 @@
-# flat timing across the levels, one STA session a mode and corner; CORNER in a SPEF path is the session's
+# flat timing across the levels, one STA session a mode and corner; CORNER in a SPEF path is the session's.
+# The defaults are the frozen design, flat_timing_eco takes the ECO'd hierarchy that is handed over.
 FLAT_TOP_NETLIST ?= build/pic_top/6_final.v
 # none serves development on an unrouted top only, with ideal clocks and no sign-off figure
 FLAT_TOP_SPEF ?= build/pic_top/6_final_CORNER.spef
@@ -44,3 +45,10 @@ flat_timing:
 	echo "summary in $(FLAT_OUT)/flat_timing.txt"; \
 	if [ $$status -ne 0 ]; then echo "flat_timing failed"; fi; \
 	exit $$status
+
+# the ECO'd netlists with their SPEF, extracted under the kit update by the ECO's own finish
+.PHONY: flat_timing_eco
+flat_timing_eco:
+	$(MAKE) --no-print-directory flat_timing FLAT_OUT=build/flat_timing_eco \
+	  FLAT_TOP_NETLIST=build/pic_top_eco/6_final.v FLAT_TOP_SPEF=build/pic_top_eco/6_final_CORNER.spef \
+	  FLAT_ENGINE_NETLIST=build/pic_engine_eco/6_final.v FLAT_ENGINE_SPEF=build/pic_engine_eco/6_final_CORNER.spef

@@ -73,7 +73,8 @@ group top_eco \
   "make eco LEVEL=pic_top" \
   "signoff run signoff/pic_top_eco.toml --record -j $top_cores" \
   "make check_eco LEVEL=pic_top" \
-  "make check_skew_buffers LEVEL=pic_top BUILD=build/pic_top_eco HARD_SUFFIX=_eco" &
+  "make check_skew_buffers LEVEL=pic_top BUILD=build/pic_top_eco HARD_SUFFIX=_eco" \
+  "make flat_timing_eco" &
 top_eco=$!
 wait_all $engine_signoff $top_signoff $top_eco
 
