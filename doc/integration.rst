@@ -67,7 +67,7 @@ the south edge. The block's own tree balances the engines' clock pins
 against the hub registers, so the chip tree drives each clock pin as a
 single sink. ``rst_n`` and ``presetn`` are asynchronous, active low and
 synchronised inside; ``rst_n`` must stay low for at least four ``pclk``
-periods.
+periods. ``pclk`` may stop between APB accesses while ``rst_n`` is high.
 
 In ``shift`` both clocks run at 25 MHz with ``scan_en`` and ``test_mode``
 high. Chains 0 to 7 are on ``clk`` and chain 8 on ``pclk``.

@@ -220,13 +220,19 @@ reads one user-table entry per user while the list loads and holds
 ``rake_fin_ready`` low for a few cycles after each user's fourth finger.
 
 A list is taken for the oldest accepted front-end window that has no list
-yet. While there is none, ``rake_fin_ready`` is low at a header. A header
-whose number is not that window's starts a list that is read and dropped
-up to the next header, and counted in ``ERRORS``. A list is loaded into
-finger-table set w mod 2 and symbol store w mod 2, and ``rake_fin_ready``
-stays low while window w - 2 still uses them (processing, or the decoder
-drain of its store). The user-table set that ``CONTROL`` names when the
-header is taken is the one used for the whole window.
+yet. ``rake_fin_first`` is read only where a list is due to start, and a
+word with it inside a list is read as a list word. Between lists
+``rake_fin_ready`` is low for any word while no window waits. Once a window
+waits, a word there other than a header is read and discarded without a
+count, so the rest of a list cut by a core reset is dropped uncounted. A
+header whose number is not that window's starts a list that is read and
+dropped up to the next header, and counted in ``ERRORS``. A list is loaded
+into finger-table set w mod 2 and symbol store w mod 2, and
+``rake_fin_ready`` stays low while window w - 2 still uses them
+(processing, or the decoder drain of its store). A list that breaks a
+capacity rule is still processed and counted in ``ERRORS`` (specification,
+Capacity rules). The user-table set that ``CONTROL`` names when the header
+is taken is the one used for the whole window.
 
 Residual port
 -------------
@@ -264,11 +270,13 @@ APB registers
 -------------
 
 APB is the AMBA 3 protocol with wait states and PSLVERR. Addresses are byte
-addresses of 32-bit registers. ``ID`` and ``STATUS`` are answered in the
-``pclk`` domain. Every other register is in the core domain and reached
-through a request and acknowledge handshake, so an access takes several
-``pclk`` cycles. The slave takes the access from ``apb_psel`` in its setup
-phase and raises ``apb_pready`` from a register, at the earliest in the
+addresses of 32-bit registers. Reads of ``ID`` and ``STATUS``, writes of
+``USER_LO`` and reads of ``USER_HI`` that return the kept word (User table)
+are answered in the ``pclk`` domain. They complete without PSLVERR, also
+while the core is in reset. The other registers are reached in the core
+domain through a request and acknowledge handshake, so an access to them
+takes several ``pclk`` cycles. The slave takes the access from
+``apb_psel`` in its setup phase and raises ``apb_pready`` from a register, at the earliest in the
 access phase, so ``apb_penable`` is not needed by the logic and is only
 checked by an assertion in simulation.
 
@@ -294,7 +302,7 @@ checked by an assertion in simulation.
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 user-table set for the next list; reads also give bit 8, the set of the window in process
+     - bit 0 user-table set for the next list; reads also give bit 8, the set of the window in process, or with none in process that of the last window processed (0 until the first window after a core reset)
    * - 0x014
      - ``STAGE1_WEIGHT``
      - RW
@@ -339,7 +347,7 @@ checked by an assertion in simulation.
      - ``ERRORS``
      - RO
      - 0
-     - bits 15:0 carry misses, 23:16 dropped lists, 31:24 dropped front-end chips, each saturating
+     - bits 15:0 carry misses, 23:16 dropped lists (wrong window number or a broken capacity rule), 31:24 dropped front-end chips, each saturating
    * - 0x800 + 8e
      - ``USER_LO[e]``
      - RW
@@ -387,15 +395,24 @@ Entry e is user e mod 32 of set e / 32.
    * - 63:56
      - zero
 
-A write of ``USER_LO[e]`` is held on the APB side. A write of
-``USER_HI[e]`` writes the whole 64-bit entry, with the low word last
-written to any ``USER_LO``. A read of ``USER_LO[e]`` reads the entry from
-the table and keeps its high word, which the next read of ``USER_HI[e]``
-returns. A write to a set that is in use completes with PSLVERR and
-changes nothing. A set is in use while ``CONTROL`` names it for the next
-list, or while a window whose list took it is not finished. Software
-therefore writes whole entries into the other set and then switches
-``CONTROL``. Reads are accepted at any time.
+A write of ``USER_LO[e]`` only holds the word on the APB side, whether or
+not the set is in use. A write of ``USER_HI[e]`` writes the whole 64-bit
+entry, with the low word last written to any ``USER_LO``. When the set is
+in use this write completes with PSLVERR and changes nothing. A set is in
+use while ``CONTROL`` names it for the next list, or while a window whose
+list took it has not finished processing. Software therefore writes whole
+entries into the other set and then switches ``CONTROL``.
+
+A read of ``USER_LO[e]`` reads the entry from the table and keeps its high
+word. Reads of ``USER_HI[e]`` return the kept word until the next read of
+a ``USER_LO``, even when the entry is written in between, so an entry read
+low word first is never torn. With no kept word of entry e, a read of
+``USER_HI[e]`` reads the entry from the table. Reads are never refused for
+a set in use.
+
+The held ``USER_LO`` word stays through ``presetn`` and through a core
+reset. The kept high word stays through a core reset but not through
+``presetn``, after which the next ``USER_HI`` read reads the entry.
 
 Requests on one resource
 ------------------------
@@ -410,7 +427,7 @@ Requests on one resource
    * - read and write of one bank address
      - never in one cycle; a residual update lands 3 cycles after its read is launched and the next finger reads the chip at least 32 cycles later
    * - APB access and core use of the user table
-     - the core's reads go first; the APB access waits a few cycles; a write to a set in use is refused
+     - the core's reads go first; the APB access waits a few cycles; a ``USER_HI`` write to a set in use is refused
    * - APB write and weights in use
      - staged; applies from the next window start after the write
    * - RAKE list and finger table or store in use
@@ -418,7 +435,7 @@ Requests on one resource
    * - decoder drain and the next list
      - the list of window w + 2 waits for the drain of window w
    * - ``rst_n`` during an APB access
-     - PSLVERR; a write may have taken effect
+     - PSLVERR, and a write may have taken effect, except for the accesses answered in the ``pclk`` domain (``ID``, ``STATUS``, a ``USER_LO`` write, a ``USER_HI`` read of the kept word)
    * - ``rst_n`` during a front-end window or list
      - both are lost; front end resynchronises on ``fe_first``, lists on the window number
    * - ``presetn`` during an APB access

@@ -445,11 +445,13 @@ that was waiting for the core when ``presetn`` fell ends, and the core
 completes or drops it. The first access after ``presetn`` is answered once
 the core side has finished the old one.
 
-The APB side treats the core as out of reset 4 ``pclk`` cycles after its
-own synchronised view of ``rst_n`` rises, and shows it in ``STATUS``. A
-core-side access that starts while the core is in reset, or that is waiting
-when the core reset starts, completes with PSLVERR. The APB side sees the
-fall of ``rst_n`` through its synchroniser, so an access answered within
+The APB side takes ``rst_n`` through a synchroniser of two flip-flops on
+``pclk`` and treats the core as out of reset 4 ``pclk`` cycles after the
+synchroniser's output rises. ``STATUS`` bit 0 therefore rises at the sixth
+or seventh rising ``pclk`` edge after ``rst_n`` rises. A core-side access
+that starts while the core is in reset, or that is waiting when the core
+reset starts, completes with PSLVERR. The APB side sees the fall of
+``rst_n`` through the same synchroniser, so an access answered within
 three ``pclk`` cycles after the fall may complete either way. ``rst_n``
 must stay low for at least four ``pclk`` periods so that the APB side sees
 it.
