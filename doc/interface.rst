@@ -276,9 +276,9 @@ are answered in the ``pclk`` domain. They complete without PSLVERR, also
 while the core is in reset. The other registers are reached in the core
 domain through a request and acknowledge handshake, so an access to them
 takes several ``pclk`` cycles. The slave takes the access from
-``apb_psel`` in its setup phase and raises ``apb_pready`` from a register, at the earliest in the
-access phase, so ``apb_penable`` is not needed by the logic and is only
-checked by an assertion in simulation.
+``apb_psel`` in its setup phase and raises ``apb_pready`` from a register,
+at the earliest in the access phase, so ``apb_penable`` is not needed by
+the logic and is only checked by an assertion in simulation.
 
 .. list-table::
    :header-rows: 1
