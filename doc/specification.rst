@@ -452,7 +452,7 @@ or seventh rising ``pclk`` edge after ``rst_n`` rises. A core-side access
 that starts while the core is in reset, or that is waiting when the core
 reset starts, completes with PSLVERR. The APB side sees the fall of
 ``rst_n`` through the same synchroniser, so an access answered within
-three ``pclk`` cycles after the fall may complete either way. ``rst_n``
+four ``pclk`` cycles after the fall may complete either way. ``rst_n``
 must stay low for at least four ``pclk`` periods so that the APB side sees
 it.
 
