@@ -190,7 +190,8 @@ RAKE list port
 A list gives one window's fingers and first-pass symbols, in this order:
 
 #. the header, with ``rake_fin_first`` high: bits 3:0 window number, bits
-   9:4 user count N (1 to 32), other bits zero;
+   9:4 user count N (0 to 32, where a list with N = 0 is the
+   header alone), other bits zero;
 #. for each user u from 0 to N - 1, its four finger words (finger 0 to 3),
    then ceil(S_u / 4) symbol words.
 
