@@ -190,9 +190,6 @@ module top_apb (
               high_valid <= 1'b1;
               high_entry <= cross_address[6:1];
             end
-            if (!cross_error && cross_write && cross_address[9] && cross_address[6:1] == high_entry) begin
-              high_valid <= 1'b0;
-            end
           end
         end
 
