@@ -799,12 +799,13 @@ module top_combiner
   assign ss_store = store;
 
   // window end with the last D2 store write on the macro pins, which no
-  // drain read can pass because the core goes first at the store
+  // drain read can pass because the core goes first at the store, or at
+  // once for a window with no user
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_done <= 1'b0;
     end else begin
-      win_done <= carry_valid_c && last_symbol_c;
+      win_done <= (carry_valid_c && last_symbol_c) || (win_take && win_users == 6'd0);
     end
   end
 

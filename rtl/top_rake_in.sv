@@ -231,10 +231,12 @@ module top_rake_in
     endcase
   end
 
-  // ready for one word every other cycle, and for a header only while a window waits
+  // Ready for one word every other cycle, and for a header only while a window
+  // waits. A list with no user starts and ends in one cycle, before the window
+  // queue has counted it, so list_request is stale in that cycle.
   logic accepting;
 
-  assign accepting = ((state == HEADER) && (state_next == HEADER) && list_request)
+  assign accepting = ((state == HEADER) && (state_next == HEADER) && list_request && !list_start)
                      || (state_next == FINGER) || (state_next == SYMBOL);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -72,8 +72,9 @@ module top_scheduler
     end
   end
 
-  // window
+  // window, one with no user taken and finished by the combiner alone
   logic        take;
+  logic        run;
   logic        window_active;
   logic        window_buffer;
   logic [6:0]  window_frame;
@@ -83,6 +84,7 @@ module top_scheduler
   logic [27:0] window_last_finger;
 
   assign take = win_ready && !window_active && quiet == 5'd0;
+  assign run = take && win_users != 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,7 +168,7 @@ module top_scheduler
   logic        prep_set;
   logic        prep_buffer;
 
-  assign prep_start = take || advance;
+  assign prep_start = run || advance;
   assign prep_user = take ? 5'd0 : advance_user(pass, user, pass_last, top_user);
   assign prep_set = take ? win_user_set : window_set;
   assign prep_buffer = take ? win_parity : window_buffer;
@@ -656,7 +658,7 @@ module top_scheduler
   logic        started;
 
   assign started = engine_prt_started[0];
-  assign send_window = take;
+  assign send_window = run;
   assign send_user = beat_state == BEAT_USER && geometry_valid;
   assign symbol_send = beat_state == BEAT_SYMBOL && fill_done && (!turnaround_user || decision_valid);
   assign send_finger0 = beat_state == BEAT_FINGER0 && fields_ready && !finger_waiting && !symbol_load;
@@ -686,7 +688,7 @@ module top_scheduler
       end
       case (beat_state)
         BEAT_IDLE: begin
-          if (take) begin
+          if (run) begin
             beat_state <= BEAT_USER;
           end
         end
