@@ -4,24 +4,31 @@ module top_carry_table
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            scan_en,
+  input  logic                            clear,
   input  logic                            rotate,
   input  logic                            commit,
   input  logic [CARRY_ENTRIES-1:0]        commit_valid,
   input  logic [CARRY_ENTRIES-1:0][35:0]  commit_data,
+  input  logic [9:0]                      commit_last,
   output logic [4:0]                      head_user,
   output logic [CARRY_ENTRIES-1:0]        head_valid,
-  output logic [CARRY_ENTRIES-1:0][35:0]  head_data
+  output logic [CARRY_ENTRIES-1:0][35:0]  head_data,
+  output logic                            head_record,
+  output logic [9:0]                      head_last
 );
 
-  // a ring of one entry set per user, so every access is at the head and no
-  // flop needs a read or write multiplexer. position i holds user head - i, a
-  // rotation moves the head to the user below, and a commit replaces the
-  // leaving head user's set on its way to the tail.
+  // a ring of one entry set and edge record per user, so every access is at
+  // the head and no flop needs a read or write multiplexer. position i holds
+  // user head - i, a rotation moves the head to the user below, and a commit
+  // replaces the leaving head user's set on its way to the tail.
   localparam int USERS = MAX_USERS;
 
   logic [USERS-1:0][CARRY_ENTRIES-1:0]       ring_valid;
   logic [USERS-1:0][CARRY_ENTRIES-1:0][35:0] ring_data;
+  logic [USERS-1:0]                          ring_record;
+  logic [USERS-1:0][9:0]                     ring_last;
   logic                                      ring_clk;
+  logic                                      valid_clk;
 
   pic_clock_gate u_ring_gate (
     .clk       (clk),
@@ -30,16 +37,33 @@ module top_carry_table
     .gated_clk (ring_clk)
   );
 
-  always_ff @(posedge ring_clk or negedge rst_n) begin
+  pic_clock_gate u_valid_gate (
+    .clk       (clk),
+    .enable    (rotate || clear),
+    .scan_en   (scan_en),
+    .gated_clk (valid_clk)
+  );
+
+  // A set that rotates past without a commit belongs to a user that the
+  // window does not hold, so its valid bits are cleared on the way and the
+  // set can only be read by the window right after the one that wrote it.
+  // The data shift in from the commit port unmuxed for the same reason.
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_valid <= '0;
+      ring_record <= '0;
+    end else if (clear) begin
+      ring_valid <= '0;
+      ring_record <= '0;
     end else begin
-      ring_valid <= {commit ? commit_valid : ring_valid[0], ring_valid[USERS-1:1]};
+      ring_valid <= {commit ? commit_valid : '0, ring_valid[USERS-1:1]};
+      ring_record <= {commit, ring_record[USERS-1:1]};
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    ring_data <= {commit ? commit_data : ring_data[0], ring_data[USERS-1:1]};
+    ring_data <= {commit_data, ring_data[USERS-1:1]};
+    ring_last <= {commit_last, ring_last[USERS-1:1]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,5 +76,7 @@ module top_carry_table
 
   assign head_valid = ring_valid[0];
   assign head_data = ring_data[0];
+  assign head_record = ring_record[0];
+  assign head_last = ring_last[0];
 
 endmodule

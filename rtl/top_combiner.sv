@@ -539,6 +539,7 @@ module top_combiner
   logic [15:0] carry_quad_b;
   logic [9:0]  frame_symbol_b;
   logic [9:0]  frame_period;
+  logic [9:0]  frame_half;
 
   function automatic logic [15:0] saturate16(input logic [25:0] value);
     if ($signed(value) > 26'sd32767) begin
@@ -555,9 +556,18 @@ module top_combiner
 
   always_comb begin
     case (spreading)
-      SF_64: frame_period = 10'd600;
-      SF_128: frame_period = 10'd300;
-      default: frame_period = 10'd150;
+      SF_64: begin
+        frame_period = 10'd600;
+        frame_half = 10'd300;
+      end
+      SF_128: begin
+        frame_period = 10'd300;
+        frame_half = 10'd150;
+      end
+      default: begin
+        frame_period = 10'd150;
+        frame_half = 10'd75;
+      end
     endcase
   end
 
@@ -582,15 +592,82 @@ module top_combiner
     end
   end
 
-  // carries, matches consumed first, then the user's entries replaced by its end-cut symbols
+  // edge record of the user from the previous window, turned into the
+  // window symbols at or before its last frame symbol H, low <= k < high
   logic [4:0]                             head_user;
   logic [CARRY_ENTRIES-1:0]               head_valid;
   logic [CARRY_ENTRIES-1:0][35:0]         head_data;
+  logic                                   head_record;
+  logic [9:0]                             head_last;
+  logic [3:0]                             edge_step;
+  logic                                   edge_clk;
+  logic [1:0]                             entry_top;
+  logic [10:0]                            edge_difference;
+  logic [10:0]                            edge_first;
+  logic [9:0]                             edge_distance;
+  logic [9:0]                             far_index;
+  logic                                   edge_near;
+  logic [3:0]                             edge_upper;
+  logic [3:0]                             edge_lower;
+  logic [3:0]                             before_low;
+  logic [3:0]                             before_high;
+  logic [9:0]                             lead_frame_first;
+  logic [8:0]                             lead_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_step <= '0;
+    end else begin
+      edge_step <= {edge_step[2:0], user_load && user_pass == PASS_D2};
+    end
+  end
+
+  pic_clock_gate u_edge_gate (
+    .clk       (clk),
+    .enable    (edge_step != 4'd0),
+    .scan_en   (scan_en),
+    .gated_clk (edge_clk)
+  );
+
+  // the entries fill from 0 up, so the highest valid one is n - 1
+  assign entry_top = head_valid[2] ? 2'd2 : head_valid[1] ? 2'd1 : 2'd0;
+  assign far_index = edge_distance - frame_half + 10'd1;
+
+  // One step a cycle while the user's fingers run, each stage reading the
+  // one before, so every register holds its final value after the fourth.
+  always_ff @(posedge edge_clk) begin
+    edge_difference <= {1'b0, head_last} - {1'b0, frame_base};
+    edge_first <= {1'b0, head_last} - 11'(entry_top);
+    lead_slot <= slot - 9'(CARRY_ENTRIES);
+
+    edge_distance <= edge_difference[10] ? 10'(edge_difference + 11'(frame_period)) : edge_difference[9:0];
+    lead_frame_first <= edge_first[10] ? 10'(edge_first + 11'(frame_period)) : edge_first[9:0];
+
+    edge_near <= edge_distance < frame_half;
+    edge_upper <= edge_distance >= 10'd14 ? 4'd15 : 4'(edge_distance + 10'd1);
+    edge_lower <= far_index >= 10'd15 ? 4'd15 : far_index[3:0];
+
+    before_low <= !head_record ? 4'd15 : edge_near ? 4'd0 : edge_lower;
+    before_high <= !head_record ? 4'd0 : edge_near ? edge_upper : 4'd15;
+  end
+
+  // carries, entries consumed first, then the unconsumed ones sent from the
+  // user's leading slots, then the record and entries replaced by this window's
   logic [CARRY_ENTRIES-1:0]               consumed;
   logic [CARRY_ENTRIES-1:0]               hit;
   logic [CARRY_ENTRIES-1:0]               take;
   logic                                   start_symbol;
   logic                                   end_symbol;
+  logic                                   before_symbol;
+  logic                                   held_symbol;
+  logic                                   lead_start;
+  logic                                   lead_valid_b;
+  logic [1:0]                             lead_index_b;
+  logic [9:0]                             lead_frame_b;
+  logic                                   lead_send;
+  logic [15:0]                            lead_real;
+  logic [15:0]                            lead_quad;
+  logic [9:0]                             new_last;
   logic [15:0]                            add_real;
   logic [15:0]                            add_quad;
   logic [CARRY_ENTRIES-1:0]               new_valid;
@@ -600,7 +677,7 @@ module top_combiner
   logic                                   rotate;
   logic                                   carry_clk;
   logic                                   carry_valid_c;
-  logic                                   end_symbol_c;
+  logic                                   held_c;
   logic                                   last_symbol_c;
   logic [8:0]                             carry_slot_c;
   logic [4:0]                             user_c;
@@ -612,6 +689,7 @@ module top_combiner
 
   assign start_symbol = carry_symbol_b < 4'(start_cut);
   assign end_symbol = carry_symbol_b >= end_cut;
+  assign before_symbol = carry_symbol_b >= before_low && carry_symbol_b < before_high;
 
   logic [CARRY_ENTRIES-1:0][15:0] head_real;
   logic [CARRY_ENTRIES-1:0][15:0] head_quad;
@@ -637,16 +715,27 @@ module top_combiner
         add_quad = head_quad[j];
       end
     end
-    if (!(carry_valid_b && start_symbol)) begin
+    if (!(carry_valid_b && before_symbol && !end_symbol)) begin
       take = '0;
+    end
+    if (!(carry_valid_b && before_symbol && start_symbol)) begin
       add_real = '0;
       add_quad = '0;
     end
   end
 
+  // a symbol at or before H that finds no entry was sent by the previous window
+  assign held_symbol = end_symbol || (before_symbol && hit == '0);
+
+  // leading slots 0 to 2, one a cycle after the user's last window symbol
+  assign lead_start = carry_valid_b && carry_symbol_b + 4'd1 == symbols;
+  assign lead_send = lead_valid_b && head_valid[lead_index_b] && !consumed[lead_index_b];
+  assign lead_real = head_real[lead_index_b];
+  assign lead_quad = head_quad[lead_index_b];
+
   pic_clock_gate u_carry_gate (
     .clk       (clk),
-    .enable    (user_load || carry_valid_b),
+    .enable    (user_load || carry_valid_b || lead_valid_b),
     .scan_en   (scan_en),
     .gated_clk (carry_clk)
   );
@@ -662,7 +751,7 @@ module top_combiner
       new_count <= '0;
     end else begin
       consumed <= consumed | take;
-      if (end_symbol) begin
+      if (carry_valid_b && end_symbol) begin
         new_valid[new_count] <= 1'b1;
         new_count <= new_count + 2'd1;
       end
@@ -670,26 +759,49 @@ module top_combiner
   end
 
   always_ff @(posedge carry_clk) begin
-    if (!user_load && end_symbol) begin
+    if (!user_load && carry_valid_b && end_symbol) begin
       new_data[new_count] <= {frame_symbol_b[3:0], carry_quad_b, carry_real_b};
     end
+    if (lead_start) begin
+      new_last <= frame_symbol_b;
+      lead_frame_b <= lead_frame_first;
+      lead_index_b <= 2'd0;
+    end else if (lead_valid_b) begin
+      lead_frame_b <= lead_frame_b + 10'd1 == frame_period ? 10'd0 : lead_frame_b + 10'd1;
+      lead_index_b <= lead_index_b + 2'd1;
+    end
   end
+
+  // window symbol of an unconsumed entry, for the assertion alone
+  logic [10:0] lead_distance;
+  logic [10:0] lead_window;
+
+  assign lead_distance = {1'b0, lead_frame_b} - {1'b0, frame_base};
+  assign lead_window = lead_distance[10] ? lead_distance + 11'(frame_period) : lead_distance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit <= 1'b0;
+      lead_valid_b <= 1'b0;
       expected_user <= '0;
       status_carry_miss <= 1'b0;
     end else begin
-      commit <= carry_valid_b && carry_symbol_b + 4'd1 == symbols;
+      lead_valid_b <= lead_start || (lead_valid_b && lead_index_b != 2'd2);
+      commit <= lead_valid_b && lead_index_b == 2'd2;
       if (win_take) begin
         expected_user <= 5'(win_users - 6'd1);
       end else if (commit) begin
         expected_user <= expected_user - 5'd1;
       end
-      status_carry_miss <= carry_valid_b && start_symbol && hit == '0;
-      assert (!(carry_valid_b && start_symbol && head_user != user))
+      status_carry_miss <= carry_valid_b && start_symbol && !head_record;
+      assert (!((carry_valid_b || lead_valid_b) && head_user != user))
         else $error("carry table head is not the user in combine");
+      assert (!(user_load && (carry_valid_b || lead_valid_b)))
+        else $error("user context loaded during a combine");
+      assert (!(final_take && edge_step != 4'd0))
+        else $error("final symbol before the edge record is read");
+      assert (!(lead_send && lead_window < 11'(symbols) && lead_window < 11'(end_cut)))
+        else $error("carried entry left unconsumed for a symbol of the window");
       assert (!(carry_valid_b && end_symbol && new_count == 2'd3))
         else $error("more end-cut symbols than carry entries");
       assert (!(carry_valid_c && exit_run))
@@ -697,19 +809,27 @@ module top_combiner
     end
   end
 
+  // a window with no user clears every record
+  logic clear;
+
   assign rotate = commit || head_user != expected_user;
+  assign clear = win_take && win_users == 6'd0;
 
   top_carry_table u_carry_table (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .clear        (clear),
     .rotate       (rotate),
     .commit       (commit),
     .commit_valid (new_valid),
     .commit_data  (new_data),
+    .commit_last  (new_last),
     .head_user    (head_user),
     .head_valid   (head_valid),
-    .head_data    (head_data)
+    .head_data    (head_data),
+    .head_record  (head_record),
+    .head_last    (head_last)
   );
 
   // The carry add and the store write follow the match one cycle later, because
@@ -718,18 +838,18 @@ module top_combiner
     if (!rst_n) begin
       carry_valid_c <= 1'b0;
     end else begin
-      carry_valid_c <= carry_valid_b;
+      carry_valid_c <= carry_valid_b || lead_valid_b;
     end
   end
 
   always_ff @(posedge carry_clk) begin
-    end_symbol_c <= end_symbol;
-    last_symbol_c <= carry_symbol_b + 4'd1 == symbols && last;
-    carry_slot_c <= slot + 9'(carry_symbol_b);
+    held_c <= lead_valid_b ? !lead_send : held_symbol;
+    last_symbol_c <= lead_valid_b && lead_index_b == 2'd2 && last;
+    carry_slot_c <= lead_valid_b ? lead_slot + 9'(lead_index_b) : slot + 9'(carry_symbol_b);
     user_c <= user;
-    frame_symbol_c <= frame_symbol_b;
-    carry_real_c <= carry_real_b;
-    carry_quad_c <= carry_quad_b;
+    frame_symbol_c <= lead_valid_b ? lead_frame_b : frame_symbol_b;
+    carry_real_c <= lead_valid_b ? lead_real : carry_real_b;
+    carry_quad_c <= lead_valid_b ? lead_quad : carry_quad_b;
     add_real_c <= add_real;
     add_quad_c <= add_quad;
   end
@@ -756,8 +876,8 @@ module top_combiner
   assign total_quad = 17'(signed'(carry_quad_c)) + 17'(signed'(add_quad_c));
   assign final_real = saturate8(total_real);
   assign final_quad = saturate8(total_quad);
-  assign final_word = end_symbol_c ? {SYMBOL_HELD, user_c, 16'd0}
-                                   : {1'b0, frame_symbol_c, user_c, final_quad, final_real};
+  assign final_word = held_c ? {SYMBOL_HELD, user_c, 16'd0}
+                             : {1'b0, frame_symbol_c, user_c, final_quad, final_real};
 
   // store port, combine writes ahead of symbol fill reads
   logic        write_request;
@@ -805,7 +925,7 @@ module top_combiner
     if (!rst_n) begin
       win_done <= 1'b0;
     end else begin
-      win_done <= (carry_valid_c && last_symbol_c) || (win_take && win_users == 6'd0);
+      win_done <= (carry_valid_c && last_symbol_c) || clear;
     end
   end
 

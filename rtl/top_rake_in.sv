@@ -332,9 +332,10 @@ module top_rake_in
           if (offset_break) rule_break <= 1'b1;
         end
 
+        // window symbols follow the user's leading slots
         COUNT: begin
           count <= count_next;
-          slot <= list_symbols[parity][8:0];
+          slot <= list_symbols[parity][8:0] + 9'(CARRY_ENTRIES);
           finger_index <= '0;
         end
 
