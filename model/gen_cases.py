@@ -5,7 +5,10 @@ import textwrap
 
 import numpy as np
 
-from pic_model import ENGINES, STORE_SLOTS, PicModel, UserEntry, Weights, finger_descriptor, user_writes
+from pic_model import (
+    ENGINES, LEADING_SLOTS, STORE_SLOTS, PicModel, UserEntry, Weights, finger_descriptor, user_geometry,
+    user_writes,
+)
 from scenario import Path, Scenario, UserSpec, random_users
 from tanh_table import TANH_TABLE
 
@@ -134,6 +137,118 @@ def aligned_users(generator, gain_ranges):
     return users
 
 
+def drifting_users(generator, count, windows, wrap_user):
+    """SF 64 users whose fingers move by -2 to +2 chips a window. Each user's window edge lies
+    within two chips of a symbol edge of its latest finger (even users) or of its earliest
+    (odd users), so that the moves cross symbol edges. One user has its frame wrap at the edge
+    between windows 1 and 2."""
+    numbers = generator.choice(1 << 20, count, replace=False) + 0x50000
+    ovsf = generator.choice(np.arange(4, 64), count, replace=False)
+    users = []
+    for u in range(count):
+        spread = int(generator.integers(10, 100))
+        dmin = int(generator.integers(2 * windows, 256 - spread - 2 * windows))
+        start = [dmin, dmin + spread] + [int(d) for d in generator.integers(dmin, dmin + spread + 1, 2)]
+        generator.shuffle(start)
+        delays = [start]
+        for _ in range(windows - 1):
+            delays.append([d + int(generator.integers(-2, 3)) for d in delays[-1]])
+        paths = []
+        for f in range(4):
+            magnitude = np.exp(generator.uniform(np.log(3.0), np.log(12.0)))
+            paths.append(Path(True, int(generator.integers(0, 4)), start[f],
+                              magnitude * np.exp(1j * generator.uniform(0, 2 * np.pi))))
+        anchor = (dmin + spread if u % 2 == 0 else dmin) + int(generator.integers(-2, 3))
+        if u == wrap_user:
+            offset = 38400 - 2 * 512 - 64 + anchor % 64
+        else:
+            offset = 64 * int(generator.integers(4, 590)) + anchor % 64
+        users.append(UserSpec(UserEntry(int(numbers[u]), 64, int(ovsf[u]), offset), 100, paths, delays))
+    return users
+
+
+def report_weights(tanh_shift=8):
+    return Weights(tanh_shift=tanh_shift, out_shift=5, table=[80] * 16)
+
+
+def moving(seed=817):
+    """User 0 moves its largest delay two chips earlier in window 1 and back in window 2,
+    and seven users drift."""
+    generator = np.random.default_rng(seed)
+    first = UserSpec(UserEntry(0x123456, 64, 3, 1028), 100,
+                     [Path(True, 0, 40, 60 + 20j), Path(True, 1, 70, -40 + 50j),
+                      Path(False, 2, 0, 0j), Path(False, 3, 0, 0j)],
+                     [[40, 70, 0, 0], [38, 68, 0, 0], [40, 70, 0, 0]])
+    users = [first] + drifting_users(generator, 7, 3, wrap_user=6)
+    return Scenario(users, 3, report_weights(), seed=seed, noise=4.0)
+
+
+def returns(seed=909):
+    """User 3 leaves the lists of windows 3 and 4, so its start-cut symbols of window 5 have
+    the tags of the parts that it left in window 2."""
+    generator = np.random.default_rng(seed)
+    users = random_users(3, generator, spread=90, gain_range=(8.0, 30.0), first_number=0x60000)
+    for spec in users:
+        spec.entry = UserEntry(spec.entry.number, 64, spec.entry.ovsf, spec.entry.offset)
+    ovsf = next(k for k in range(5, 64) if k not in {spec.entry.ovsf for spec in users})
+    users.append(UserSpec(UserEntry(0x0A5F31, 64, ovsf, 2348), 100,
+                          [Path(True, 0, 10, 44 - 29j), Path(True, 1, 120, -25 + 38j),
+                           Path(False, 2, 0, 0j), Path(True, 3, 36, 31 + 22j)]))
+    return Scenario(users, 8, report_weights(tanh_shift=14), seed=seed, noise=4.0, user_counts=[4, 4, 4, 3, 3, 4, 4, 4])
+
+
+def nouser(seed=1010):
+    """The list of window 1 is its header alone with N = 0."""
+    generator = np.random.default_rng(seed)
+    users = random_users(3, generator, spreading_factors=(64, 128), spread=100, gain_range=(8.0, 30.0),
+                         first_number=0x70000)
+    return Scenario(users, 5, report_weights(tanh_shift=14), seed=seed, noise=4.0, user_counts=[3, 0, 3, 3, 3])
+
+
+def check_moving(outputs):
+    results = [output[2] for output in outputs]
+    first = [result.users[0].geometry for result in results]
+    assert [(g.a, g.b, g.o, g.symbols) for g in first] == [(958, 14, 132, 10), (1472, 23, 68, 9),
+                                                           (1982, 30, 132, 10)]
+    outcomes = {}
+    for result in results[1:]:
+        for state in result.users:
+            for outcome in state.outcomes:
+                outcomes[outcome] = outcomes.get(outcome, 0) + 1
+            outcomes["carried out"] = outcomes.get("carried out", 0) + len(state.carried_out)
+    # user 0 gives one symbol carried out and one sent before, the drifting users the rest
+    for outcome, least in (("completed", 1), ("seen whole", 1), ("sent before", 2), ("carried out", 2)):
+        assert outcomes.get(outcome, 0) >= least, f"{outcome}: {outcomes}"
+    assert "missed" not in outcomes
+    wrapped = [state.geometry for state in results[2].users if state.geometry.b % 600 > 590]
+    assert wrapped, "no user on the frame wrap at window 2"
+    return outcomes
+
+
+def check_returns(outputs):
+    results = [output[2] for output in outputs]
+    assert [len(result.users) for result in results] == [4, 4, 4, 3, 3, 4, 4, 4]
+    left = results[2].users[3]
+    held = [left.geometry.frame_symbol(k) for k in range(left.geometry.symbols) if left.geometry.end_cut(k)]
+    assert held == [58, 59, 60]
+    back = results[5].users[3]
+    cut = [k for k in range(back.geometry.symbols) if back.geometry.start_cut(k)]
+    assert [back.geometry.frame_symbol(k) for k in cut] == [74, 75, 76]
+    assert [back.outcomes[k] for k in cut] == ["missed"] * 3
+    assert results[5].carry_misses == 3
+
+
+def check_nouser(outputs):
+    results = [output[2] for output in outputs]
+    assert [len(result.users) for result in results] == [3, 0, 3, 3, 3]
+    assert results[1].decoder == [] and results[1].dropped_lists == 1
+    fe_words = outputs[1][0]
+    assert results[1].residual_words() == fe_words
+    # every record is cleared, so window 2 misses every start-cut part
+    assert results[2].carry_misses == sum(state.geometry.start_cut(k) for state in results[2].users
+                                          for k in range(state.geometry.symbols)) > 0
+
+
 PAIRING_NUMBER = 4
 
 
@@ -211,17 +326,19 @@ def write_hex(path, values, digits):
     path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def generate(root, name, scenario, last_counts=None):
+def generate(root, name, scenario, last_counts=None, check=None):
     model, outputs = scenario.run()
     if last_counts is not None:
         check_edges(scenario, outputs, last_counts)
+    if check is not None:
+        check(outputs)
     apb = [address << 32 | data for address, data in scenario.apb_writes()]
     fe = []
     rake = []
     res = []
     dec = []
     for w, (fe_words, list_words, result, leaving, decoder) in enumerate(outputs):
-        total = sum(state.geometry.symbols for state in result.users)
+        total = sum(state.geometry.symbols + LEADING_SLOTS for state in result.users)
         assert total <= STORE_SLOTS
         fe += [(w % 16) << 68 | int(chip == 0) << 64 | word for chip, word in enumerate(fe_words)]
         rake += [first << 64 | word for first, word in list_words]
@@ -394,6 +511,9 @@ def write_cases(root):
         "mixsf": generate(root, "mixsf", mixsf()),
         "small": generate(root, "small", small()),
         "pairing": generate_pairing(root, "pairing"),
+        "moving": generate(root, "moving", moving(), check=check_moving),
+        "returns": generate(root, "returns", returns(), check=check_returns),
+        "nouser": generate(root, "nouser", nouser(), check=check_nouser),
     }
     rows = "\n".join("   * - " + name + "\n" + "\n".join(f"     - {value}" for value in counts)
                      for name, counts in table.items())

@@ -16,6 +16,7 @@ USER_SETS = 2
 LOCAL_SYMBOLS = 5
 STORE_SLOTS = 512
 CARRY_ENTRIES = 3
+LEADING_SLOTS = 3
 WINDOWS_PER_FRAME = 75
 MAX_DELAY_SPREAD = 127
 HELD_SYMBOL = 2047
@@ -258,7 +259,7 @@ def decode_list(words, entries, window):
     if header >> 10:
         raise ValueError("header bits 63:10 must be zero")
     count = header >> 4 & 0x3F
-    if not 1 <= count <= MAX_USERS:
+    if count > MAX_USERS:
         raise ValueError(f"user count {count}")
     users = []
     position = 1
@@ -299,6 +300,7 @@ class Registers:
         self.control = 0
         self.staged = Weights()
         self.user_low = 0
+        self.kept_high = None
 
     def set_in_use(self, user_set, sets_in_process=()):
         return user_set == (self.control & 1) or user_set in sets_in_process
@@ -345,8 +347,17 @@ class Registers:
         if ADDRESS_WEIGHT <= address < ADDRESS_WEIGHT + 64 and address % 4 == 0:
             return self.staged.table[(address - ADDRESS_WEIGHT) // 4]
         if ADDRESS_USER <= address < ADDRESS_USER + 8 * USER_SETS * MAX_USERS and address % 4 == 0:
-            entry = self.user_table[(address - ADDRESS_USER) // 8]
-            return entry >> 32 if address % 8 else entry & 0xFFFFFFFF
+            index = (address - ADDRESS_USER) // 8
+            entry = self.user_table[index]
+            if address % 8 == 0:
+                self.kept_high = (index, entry >> 32)
+                return entry & 0xFFFFFFFF
+            # the high word kept by a USER_LO read, even where the entry was written since
+            if self.kept_high is not None and self.kept_high[0] == index:
+                high = self.kept_high[1]
+                self.kept_high = None
+                return high
+            return entry >> 32
         return None
 
 
@@ -472,11 +483,19 @@ def soft_decision(z, gain, z_shift):
 
 
 @dataclass
+class EdgeRecord:
+    window: int
+    last_symbol: int
+    entries: list
+
+
+@dataclass
 class UserState:
     index: int
     entry: UserEntry
     fingers: list
     geometry: Geometry
+    lead_slot: int
     first_slot: int
     s1_i: np.ndarray
     s1_q: np.ndarray
@@ -495,6 +514,8 @@ class UserState:
     zo_q: np.ndarray = None
     final_i: np.ndarray = None
     final_q: np.ndarray = None
+    outcomes: list = None
+    carried_out: list = None
 
 
 @dataclass
@@ -517,6 +538,7 @@ class WindowResult:
     store_final: list
     decoder: list
     carry_misses: int
+    dropped_lists: int
 
     def residual_words(self):
         return [pack_samples(self.residual_i[:, chip], self.residual_q[:, chip])
@@ -524,14 +546,16 @@ class WindowResult:
 
 
 def check_capacity(states):
-    if not 1 <= len(states) <= MAX_USERS:
+    """Refuses a list that breaks a rule, except N = 0, which is processed with no user."""
+    if len(states) > MAX_USERS:
         raise ValueError("user count out of range")
     for state in states:
         if state.entry.ovsf >= state.entry.spreading_factor:
             raise ValueError(f"user {state.index}: OVSF number not below SF")
-    total = sum(state.geometry.symbols for state in states)
+    total = sum(state.geometry.symbols + LEADING_SLOTS for state in states)
     if total > STORE_SLOTS:
-        raise ValueError(f"window symbols {total} above {STORE_SLOTS}")
+        raise ValueError(f"store slots {total} above {STORE_SLOTS}")
+    return len(states) > 0
 
 
 class PicModel:
@@ -541,8 +565,9 @@ class PicModel:
 
     def reset_core(self):
         self.registers.reset_core()
-        self.carry = [[] for _ in range(MAX_USERS)]
+        self.records = [None] * MAX_USERS
         self.carry_misses = 0
+        self.dropped_lists = 0
         self.windows = 0
         self.processed = {}
 
@@ -561,7 +586,7 @@ class PicModel:
         if address == ADDRESS_WINDOWS:
             return self.windows & 0xFFFF
         if address == ADDRESS_ERRORS:
-            return self.carry_misses
+            return self.carry_misses | self.dropped_lists << 16
         if address in (ADDRESS_TURNAROUND, ADDRESS_WINDOW_CYCLES):
             return None
         return self.registers.read(address)
@@ -602,12 +627,13 @@ class PicModel:
             entry = UserEntry.from_word(self.registers.user_table[MAX_USERS * user_set + u])
             geometry = user_geometry(entry, list_user.fingers, w)
             assert len(list_user.symbols_i) == geometry.symbols
-            states.append(UserState(u, entry, list_user.fingers, geometry, slot,
+            states.append(UserState(u, entry, list_user.fingers, geometry, slot, slot + LEADING_SLOTS,
                                     np.asarray(list_user.symbols_i, dtype=np.int64),
                                     np.asarray(list_user.symbols_q, dtype=np.int64)))
-            slot += geometry.symbols
-        check_capacity(states)
-        total_symbols = slot
+            slot += LEADING_SLOTS + geometry.symbols
+        dropped_lists = 0 if check_capacity(states) else 1
+        self.dropped_lists = min(0xFF, self.dropped_lists + dropped_lists)
+        total_slots = slot
         for state in states:
             for f, finger in enumerate(state.fingers):
                 if finger.enable:
@@ -675,15 +701,16 @@ class PicModel:
         for state in reversed(states):
             state.z2_i, state.z2_q = self.despread_user(state, residual_i, residual_q,
                                                         state.a2_i, state.a2_q)
-            carry_misses += self.final_symbols(state, weights.out_shift, store)
+            carry_misses += self.final_symbols(state, weights.out_shift, store, w)
         self.carry_misses = min(0xFFFF, self.carry_misses + carry_misses)
 
-        decoder = [store[slot] for slot in range(total_symbols)
+        decoder = [store[slot] for slot in range(total_slots)
                    if store[slot] >> 21 != HELD_SYMBOL]
 
         result = WindowResult(w, user_set, weights, states, magnitude, energy, energy_every_write,
                               gain, index, stage2_weight, last_finger, residual_i, residual_q,
-                              store_loaded, store_stage1, list(store), decoder, carry_misses)
+                              store_loaded, store_stage1, list(store), decoder, carry_misses,
+                              dropped_lists)
         self.processed[w] = result
         self.windows += 1
         return result
@@ -698,42 +725,75 @@ class PicModel:
             engine_q += w_q
         return combine(state.geometry, engine_i, engine_q)
 
-    def final_symbols(self, state, out_shift, store):
-        """D2 combine of one user: carry, final symbols and store slots. Returns carry misses."""
+    def final_symbols(self, state, out_shift, store, window):
+        """D2 combine of one user: edge record, final symbols and store slots. Returns carry misses."""
         geometry = state.geometry
         u = state.index
+        period = FRAME_CHIPS // geometry.spreading_factor
         zo_i = sat(state.z2_i >> out_shift, 16)
         zo_q = sat(state.z2_q >> out_shift, 16)
 
-        # matches first
-        misses = 0
-        entries = self.carry[u]
-        for k in range(geometry.symbols):
-            if not geometry.start_cut(k):
-                continue
-            tag = geometry.frame_symbol(k) % 16
-            match = next((entry for entry in entries if entry["valid"] and entry["tag"] == tag), None)
-            if match is None:
-                misses += 1
-                continue
-            zo_i[k] = sat(zo_i[k] + match["i"], 16)
-            zo_q[k] = sat(zo_q[k] + match["q"], 16)
-            match["valid"] = False
+        # a record counts only in the window right after the one that wrote it
+        record = self.records[u]
+        if record is not None and record.window != window - 1:
+            record = None
+        entries = record.entries if record is not None else []
+        consumed = [False] * len(entries)
 
-        # then end-cut symbols into the cleared table
-        self.carry[u] = []
+        # window symbols by the outcome table
+        state.outcomes = []
+        for k in range(geometry.symbols):
+            frame_symbol = geometry.frame_symbol(k)
+            before = record is not None and (record.last_symbol - frame_symbol) % period < period // 2
+            match = next((n for n, entry in enumerate(entries)
+                          if before and not consumed[n] and entry["tag"] == frame_symbol % 16), None)
+            if geometry.end_cut(k):
+                outcome = "carried"
+            elif match is not None and geometry.start_cut(k):
+                outcome = "completed"
+                zo_i[k] = sat(zo_i[k] + entries[match]["i"], 16)
+                zo_q[k] = sat(zo_q[k] + entries[match]["q"], 16)
+            elif match is not None:
+                outcome = "seen whole"
+            elif before:
+                outcome = "sent before"
+            elif record is None and geometry.start_cut(k):
+                outcome = "missed"
+            else:
+                outcome = "own"
+            if match is not None:
+                consumed[match] = True
+            state.outcomes.append(outcome)
+        misses = state.outcomes.count("missed")
+        sent = [k for k, outcome in enumerate(state.outcomes) if outcome not in ("carried", "sent before")]
+
         state.final_i = sat(zo_i, 8)
         state.final_q = sat(zo_q, 8)
+        state.zo_i = zo_i
+        state.zo_q = zo_q
+
+        # unconsumed entries in the leading slots
+        for n in range(LEADING_SLOTS):
+            store[state.lead_slot + n] = decoder_word(u, HELD_SYMBOL, 0, 0)
+        state.carried_out = []
+        for n, entry in enumerate(entries):
+            if consumed[n]:
+                continue
+            frame_symbol = (record.last_symbol - (len(entries) - 1 - n)) % period
+            store[state.lead_slot + n] = decoder_word(u, frame_symbol, sat(entry["i"], 8), sat(entry["q"], 8))
+            state.carried_out.append(frame_symbol)
+
+        # window symbol slots and the new record
+        new_entries = []
         for k in range(geometry.symbols):
             frame_symbol = geometry.frame_symbol(k)
             slot = state.first_slot + k
-            if geometry.end_cut(k):
-                self.carry[u].append({"valid": True, "tag": frame_symbol % 16,
-                                      "i": int(zo_i[k]), "q": int(zo_q[k])})
-                store[slot] = decoder_word(u, HELD_SYMBOL, 0, 0)
-            else:
+            if k in sent:
                 store[slot] = decoder_word(u, frame_symbol, int(state.final_i[k]), int(state.final_q[k]))
-        assert len(self.carry[u]) <= CARRY_ENTRIES
-        state.zo_i = zo_i
-        state.zo_q = zo_q
+            else:
+                store[slot] = decoder_word(u, HELD_SYMBOL, 0, 0)
+            if geometry.end_cut(k):
+                new_entries.append({"tag": frame_symbol % 16, "i": int(zo_i[k]), "q": int(zo_q[k])})
+        assert len(new_entries) <= CARRY_ENTRIES
+        self.records[u] = EdgeRecord(window, geometry.frame_symbol(geometry.symbols - 1), new_entries)
         return misses

@@ -23,6 +23,13 @@ class UserSpec:
     entry: UserEntry
     amplitude: float
     paths: list
+    # finger delays of every window where the RAKE moves the fingers, else the paths' own
+    delays: list = None
+
+    def window_delays(self, w):
+        if self.delays is None:
+            return [path.delay for path in self.paths]
+        return list(self.delays[w])
 
 
 @dataclass
@@ -34,13 +41,18 @@ class Scenario:
     noise: float = 4.0
     estimate_noise: float = 0.5
     user_set: int = 1
+    # users in the list of every window, where users N and above are silent
+    user_counts: list = None
     symbol_tables: dict = field(default_factory=dict)
 
-    def fingers(self, u):
-        return [Finger(path.enable, path.sample, path.delay,
+    def listed(self, w):
+        return len(self.users) if self.user_counts is None else self.user_counts[w]
+
+    def fingers(self, u, w=0):
+        return [Finger(path.enable, path.sample, delay,
                        int(np.clip(np.rint(path.gain.real), -128, 127)),
                        int(np.clip(np.rint(path.gain.imag), -128, 127)))
-                for path in self.users[u].paths]
+                for path, delay in zip(self.users[u].paths, self.users[u].window_delays(w))]
 
     def symbol_range(self, u):
         spec = self.users[u]
@@ -69,14 +81,15 @@ class Scenario:
         total_i = np.zeros((SAMPLE_INDICES, WINDOW_CHIPS))
         total_q = np.zeros((SAMPLE_INDICES, WINDOW_CHIPS))
         chips = np.arange(WINDOW_CHIPS)
-        for u, spec in enumerate(self.users):
+        for u in range(self.listed(w)):
+            spec = self.users[u]
             entry = spec.entry
             first, true_i, true_q, _, _ = self.symbols(u)
-            for path in spec.paths:
+            for path, delay in zip(spec.paths, spec.window_delays(w)):
                 if not path.enable:
                     continue
                 # unwrapped chip count of the user, so symbols and frames follow on
-                count = WINDOW_CHIPS * w + entry.offset + chips - path.delay
+                count = WINDOW_CHIPS * w + entry.offset + chips - delay
                 g, v = code_signs(entry.number, entry.ovsf, entry.spreading_factor, count % FRAME_CHIPS)
                 index = count // entry.spreading_factor - first
                 symbol = spec.amplitude * (true_i[index] + 1j * true_q[index])
@@ -96,8 +109,9 @@ class Scenario:
 
     def rake_list(self, w):
         users = []
-        for u, spec in enumerate(self.users):
-            fingers = self.fingers(u)
+        for u in range(self.listed(w)):
+            spec = self.users[u]
+            fingers = self.fingers(u, w)
             geometry = user_geometry(spec.entry, fingers, w)
             first, _, _, estimate_i, estimate_q = self.symbols(u)
             sf = spec.entry.spreading_factor

@@ -1,6 +1,7 @@
 import numpy as np
 
-from pic_model import ADDRESS_ERRORS, UserEntry, Weights, rnd, sat
+import gen_cases
+from pic_model import ADDRESS_ERRORS, ADDRESS_WINDOWS, UserEntry, Weights, rnd, sat
 from scenario import Path, Scenario, UserSpec, random_users
 
 WEIGHTS = Weights(stage1=120, tanh_shift=11, out_shift=0, z_shift=0, table=list(range(96, 160, 4)))
@@ -78,21 +79,94 @@ def test_every_symbol_reaches_the_decoder_once():
     assert all(output[4][-1][0] == 1 and all(last == 0 for last, _ in output[4][:-1]) for output in outputs)
 
 
-def test_changed_delays_count_carry_misses():
+def test_symbol_jump_sends_nothing_twice():
     user = UserSpec(UserEntry(0x0CAFE, 64, 3, 10), 100,
                     [Path(True, 0, 0, 20 + 5j), Path(True, 1, 0, 10 - 5j),
-                     Path(False, 2, 0, 0), Path(False, 3, 0, 0)])
-    scenario = Scenario([user], 2, WEIGHTS, seed=2, noise=2.0)
+                     Path(False, 2, 0, 0), Path(False, 3, 0, 0)],
+                    [[0, 0, 0, 0], [0, 0, 0, 0], [64, 64, 0, 0]])
+    scenario = Scenario([user], 3, WEIGHTS, seed=2, noise=2.0)
     model, outputs = scenario.run()
-    assert [output[2].carry_misses for output in outputs] == [1, 0]
+    assert [output[2].carry_misses for output in outputs] == [1, 0, 0]
 
-    # a later window whose list moves the user by a whole symbol finds no carry
-    model.carry[0][0]["tag"] ^= 1
-    fe = scenario.fe_words(2)
-    words = scenario.list_words(2)
-    result, _, decoder = model.window(fe, words)
-    assert result.carry_misses == 1
-    assert model.carry_misses == 2
-    geometry = result.users[0].geometry
-    start = [k for k in range(geometry.symbols) if geometry.start_cut(k)]
-    assert [word >> 21 for _, word in decoder][:1] == [geometry.frame_symbol(start[0])]
+    # window 2 moves the user a whole symbol later, so it starts with a symbol that window 1 sent
+    # and then sees the whole of the one that window 1 carried
+    previous = outputs[1][2].users[0]
+    state = outputs[2][2].users[0]
+    last = previous.geometry.frame_symbol(previous.geometry.symbols - 1)
+    assert previous.outcomes[-1] == "carried"
+    assert state.geometry.frame_symbol(0) == (last - 1) % 600
+    assert state.outcomes[:2] == ["sent before", "seen whole"]
+    assert (int(state.final_i[1]), int(state.final_q[1])) == (sat(sat(int(state.z2_i[1]), 16), 8),
+                                                              sat(sat(int(state.z2_q[1]), 16), 8))
+    assert [word >> 21 for _, word in outputs[2][4]][0] == last
+
+
+def sent_symbols(outputs):
+    sent = {}
+    for output in outputs:
+        for user, frame_symbol, value_i, value_q in decoded(output[4]):
+            sent.setdefault(user, []).append(frame_symbol)
+    return sent
+
+
+def test_moving_largest_delay_sends_every_edge_symbol_once():
+    model, outputs = gen_cases.moving().run()
+    windows = [decoded(output[4]) for output in outputs]
+    user0 = [[symbol for user, symbol, _, _ in words if user == 0] for words in windows]
+    assert user0 == [list(range(14, 22)), list(range(22, 31)), list(range(31, 38))]
+
+    # symbol 22 leaves in window 1 with its window 0 part alone, 23 and 31 with both parts
+    first, second, third = (output[2].users[0] for output in outputs)
+    assert second.carried_out == [22]
+    assert third.carried_out == [] and third.outcomes[0] == "sent before"
+    words = {(w, symbol): (value_i, value_q) for w, items in enumerate(windows)
+             for user, symbol, value_i, value_q in items if user == 0}
+    assert words[1, 22] == (sat(int(first.zo_i[8]), 8), sat(int(first.zo_q[8]), 8))
+    for state, held, k in ((second, first, 0), (third, second, 1)):
+        own_i = sat(int(state.z2_i[k]) >> 5, 16)
+        own_q = sat(int(state.z2_q[k]) >> 5, 16)
+        carry = held.geometry.symbols - 1
+        expected_i = sat(sat(own_i + int(held.zo_i[carry]), 16), 8)
+        expected_q = sat(sat(own_q + int(held.zo_q[carry]), 16), 8)
+        assert (int(state.final_i[k]), int(state.final_q[k])) == (expected_i, expected_q)
+
+
+def test_drifting_users_send_every_symbol_once():
+    generator = np.random.default_rng(31)
+    users = gen_cases.drifting_users(generator, 8, 10, wrap_user=2)
+    scenario = Scenario(users, 10, WEIGHTS, seed=31)
+    model, outputs = scenario.run()
+    for u, symbols in sent_symbols(outputs).items():
+        first = outputs[0][2].users[u].geometry.frame_symbol(0)
+        expected = [(first + n) % 600 for n in range(len(symbols))]
+        assert symbols == expected, f"user {u}"
+        last = outputs[-1][2].users[u]
+        assert symbols[-1] == last.geometry.frame_symbol(last.outcomes.index("carried") - 1)
+    assert model.carry_misses == outputs[0][2].carry_misses
+    outcomes = [outcome for output in outputs for state in output[2].users for outcome in state.outcomes]
+    assert outcomes.count("sent before") > 0 and outcomes.count("seen whole") > 0
+    assert sum(len(state.carried_out) for output in outputs for state in output[2].users) > 0
+
+
+def test_absent_user_loses_its_record():
+    model, outputs = gen_cases.returns().run()
+    gen_cases.check_returns(outputs)
+    state = outputs[5][2].users[3]
+    for k in range(3):
+        own_i = sat(sat(int(state.z2_i[k]) >> 5, 16), 8)
+        own_q = sat(sat(int(state.z2_q[k]) >> 5, 16), 8)
+        assert (int(state.final_i[k]), int(state.final_q[k])) == (own_i, own_q)
+    words = [word for user, word, _, _ in decoded(outputs[5][4]) if user == 3]
+    assert words[:3] == [74, 75, 76]
+    assert model.apb_read(ADDRESS_ERRORS) & 0xFFFF == sum(output[2].carry_misses for output in outputs)
+
+
+def test_list_without_users():
+    model, outputs = gen_cases.nouser().run()
+    gen_cases.check_nouser(outputs)
+    assert outputs[1][4] == []
+    assert model.apb_read(ADDRESS_ERRORS) >> 16 == 1
+    assert model.apb_read(ADDRESS_WINDOWS) == 5
+    assert len(outputs[3][3]) == 512 and outputs[3][3] == outputs[1][0]
+    symbols = sent_symbols(outputs)
+    assert all(len(set(items)) == len(items) for items in symbols.values())

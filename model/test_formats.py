@@ -78,6 +78,14 @@ def test_user_table_sets_and_control():
     assert model.registers.user_table[33] == 0
     assert model.apb_read(ADDRESS_USER + 8 * 32 + 4) == entry.word() >> 32
 
+    # a USER_HI read returns the high word that the USER_LO read kept, though the entry was written since
+    other = UserEntry(0x654321, 128, 99, 20000)
+    assert model.apb_read(ADDRESS_USER + 8 * 32) == entry.word() & 0xFFFFFFFF
+    assert model.apb_write(ADDRESS_USER + 8 * 32, other.word() & 0xFFFFFFFF)
+    assert model.apb_write(ADDRESS_USER + 8 * 32 + 4, other.word() >> 32)
+    assert model.apb_read(ADDRESS_USER + 8 * 32 + 4) == entry.word() >> 32
+    assert model.apb_read(ADDRESS_USER + 8 * 32 + 4) == other.word() >> 32
+
     assert model.apb_write(ADDRESS_CONTROL, 1)
     assert not model.apb_write(ADDRESS_USER + 8 * 32 + 4, 0)
     assert model.apb_write(ADDRESS_USER + 4, entry.word() >> 32)

@@ -96,11 +96,12 @@ def test_store_slots_follow_symbol_counts():
     result = outputs[0][2]
     slot = 0
     for state in result.users:
-        assert state.first_slot == slot
-        slot += state.geometry.symbols
-    assert slot == sum(user_geometry(spec.entry, scenario.fingers(u), 0).symbols
+        assert (state.lead_slot, state.first_slot) == (slot, slot + 3)
+        assert all(result.store_final[state.lead_slot + n] >> 21 == 2047 for n in range(3))
+        slot += 3 + state.geometry.symbols
+    assert slot == sum(3 + user_geometry(spec.entry, scenario.fingers(u), 0).symbols
                        for u, spec in enumerate(users))
-    assert slot <= 32 * 11
+    assert slot <= 32 * 14
     sent = sum(1 for state in result.users for k in range(state.geometry.symbols)
                if not state.geometry.end_cut(k))
     assert len(result.decoder) == sent
