@@ -77,9 +77,9 @@
       "+test=workload",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=apb_core_reset",
-      "+test=apb_reset",
-      "+test=tables",
+      "+test=apb_core_reset +case=returns",
+      "+test=apb_reset +case=nouser",
+      "+test=tables +case=moving",
       "+test=edges",
       "+test=edges2",
       "+test=lowsf",

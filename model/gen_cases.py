@@ -485,6 +485,12 @@ dropped lists in ``ERRORS`` bits 23:16, and the ``apb`` lines that software
 writes again after the reset. Its windows and carry misses in the table
 below count from the reset.
 
+The finger delays of the moving case change from window to window, user 3
+of the returns case is left out of the lists of windows 3 and 4, and the list
+of window 1 in the nouser case is its header alone with N = 0. The testbench
+expects one dropped list in ``ERRORS`` bits 23:16 for every header with N =
+0.
+
 .. list-table::
    :header-rows: 1
 

@@ -3,7 +3,13 @@ module pic_port_checker (
   input  logic        pclk,
   input  logic        rst_n,
   input  logic        presetn,
+  input  logic        fe_valid,
+  input  logic        fe_first,
+  input  logic [3:0]  fe_window,
   input  logic        fe_ready,
+  input  logic        rake_fin_valid,
+  input  logic        rake_fin_first,
+  input  logic [3:0]  rake_fin_window,
   input  logic        rake_fin_ready,
   input  logic        rake_res_valid,
   input  logic        rake_res_first,
@@ -44,6 +50,17 @@ module pic_port_checker (
   int residual_chips = 0;
   logic window_open = 1'b0;
   logic [4:0] last_user = '0;
+  logic [3:0] waiting_windows [16];
+  int waiting = 0;
+  int sent_window [32][2048];
+  int decoder_window = 0;
+  logic reset_counted = 1'b0;
+
+  initial begin
+    for (int user = 0; user < 32; user++)
+      for (int symbol = 0; symbol < 2048; symbol++)
+        sent_window[user][symbol] = -8;
+  end
 
   // A register whose synchronised reset starts low at time zero takes its reset
   // only at its first clock edge in simulation, so the ports are judged from the
@@ -133,6 +150,39 @@ module pic_port_checker (
           else report($sformatf("decoder user %0d after user %0d without dec_last", dec_data[20:16], last_user));
       window_open = !dec_last;
       last_user = dec_data[20:16];
+    end
+
+    // A (user, frame symbol) pair leaves at most once over two consecutive windows that send
+    // words. A core reset leaves a gap of two windows, so the windows around it are never paired.
+    if (in_reset && !reset_counted)
+      decoder_window = decoder_window + 2;
+    reset_counted = in_reset;
+    if (dec_valid === 1'b1 && dec_ready === 1'b1 && rst_n && !in_reset && dec_data[31:21] !== 11'd2047) begin
+      if (sent_window[dec_data[20:16]][dec_data[31:21]] >= decoder_window - 1)
+        report($sformatf("decoder sent user %0d frame symbol %0d again, last sent %s", dec_data[20:16], dec_data[31:21],
+                         sent_window[dec_data[20:16]][dec_data[31:21]] == decoder_window ? "in this window" : "in the window before"));
+      sent_window[dec_data[20:16]][dec_data[31:21]] = decoder_window;
+      if (dec_last)
+        decoder_window = decoder_window + 1;
+    end
+
+    // list headers taken only while an accepted front-end window has no list, a list with
+    // another number being dropped for that window
+    if (in_reset)
+      waiting = 0;
+    if (fe_valid === 1'b1 && fe_ready === 1'b1 && fe_first === 1'b1 && !in_reset) begin
+      if (waiting < 16)
+        waiting_windows[waiting] = fe_window;
+      waiting = waiting + 1;
+    end
+    if (rake_fin_valid === 1'b1 && rake_fin_first === 1'b1 && rake_fin_ready === 1'b1 && !in_reset) begin
+      assert (waiting > 0)
+        else report($sformatf("list header %0d taken while no accepted window waits for a list", rake_fin_window));
+      if (waiting > 0 && rake_fin_window === waiting_windows[0]) begin
+        for (int i = 0; i < 15; i++)
+          waiting_windows[i] = waiting_windows[i + 1];
+        waiting = waiting - 1;
+      end
     end
   endtask
 

@@ -167,7 +167,13 @@ module pic_tb;
     .pclk(pclk),
     .rst_n(rst_n),
     .presetn(presetn),
+    .fe_valid(fe_valid),
+    .fe_first(fe_first),
+    .fe_window(fe_window),
     .fe_ready(fe_ready),
+    .rake_fin_valid(rake_fin_valid),
+    .rake_fin_first(rake_fin_first),
+    .rake_fin_window(rake_fin_data[3:0]),
     .rake_fin_ready(rake_fin_ready),
     .rake_res_valid(rake_res_valid),
     .rake_res_first(rake_res_first),
@@ -314,6 +320,7 @@ module pic_tb;
     last_window_users = 0;
     headers = 0;
     second_header = rake_count;
+    expected_dropped_lists = '0;
     for (int i = 0; i < rake_count; i++) begin
       if (rake_lines[i][64]) begin
         headers = headers + 1;
@@ -321,6 +328,9 @@ module pic_tb;
           second_header = i;
         if (rake_lines[i][3:0] == last_window)
           last_window_users = int'(rake_lines[i][9:4]);
+        // a list with no user breaks the capacity rules and counts as dropped
+        if (rake_lines[i][9:4] == 0)
+          expected_dropped_lists = expected_dropped_lists + 1;
       end
     end
     $display("case %s: %0d windows, %0d chips, %0d list words, %0d residual chips, %0d decoder words",
@@ -1537,6 +1547,24 @@ module pic_tb;
       value = random_user_entry(state);
       apb_write(ADDRESS_USER + 12'(entry * 8), value[31:0], EXPECT_EITHER, error);
       apb_write(ADDRESS_USER + 12'(entry * 8 + 4), value[63:32], EXPECT_ERROR, error);
+    end
+
+    // USER_HI returns the high word that the USER_LO read kept, though the entry was written in between
+    for (int entry = 2; entry < 32; entry += 4) begin
+      entry_before = {user_high_shadow[entry], user_low_shadow[entry]};
+      apb_read(ADDRESS_USER + 12'(entry * 8), EXPECT_OKAY, read_data, error);
+      if (!error && read_data !== entry_before[31:0])
+        fail($sformatf("USER_LO[%0d] read 0x%08h, expected 0x%08h", entry, read_data, entry_before[31:0]));
+      value = random_user_entry(state);
+      while (value[63:32] == entry_before[63:32])
+        value = random_user_entry(state);
+      apb_write(ADDRESS_USER + 12'(entry * 8), value[31:0], EXPECT_OKAY, error);
+      apb_write(ADDRESS_USER + 12'(entry * 8 + 4), value[63:32], EXPECT_OKAY, error);
+      apb_read(ADDRESS_USER + 12'(entry * 8 + 4), EXPECT_OKAY, read_data, error);
+      if (!error && read_data !== entry_before[63:32])
+        fail($sformatf("USER_HI[%0d] read 0x%08h after the entry was written, expected 0x%08h kept by the USER_LO read",
+                       entry, read_data, entry_before[63:32]));
+      check_user(entry);
     end
 
     // USER_HI takes the low word last written to any USER_LO
