@@ -166,8 +166,8 @@ module pic_port_checker (
         decoder_window = decoder_window + 1;
     end
 
-    // list headers taken only while an accepted front-end window has no list, a list with
-    // another number being dropped for that window
+    // A header is taken only while an accepted front-end window waits for its list. A header
+    // with another number is dropped and leaves that window waiting.
     if (in_reset)
       waiting = 0;
     if (fe_valid === 1'b1 && fe_ready === 1'b1 && fe_first === 1'b1 && !in_reset) begin
