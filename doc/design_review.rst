@@ -5,7 +5,8 @@ The plan of the block was checked against the requirements before design
 work by working concrete cases through it. Each finding below was shown
 with a failing case, and the specification was changed as stated. A second
 set of cases (R-10 to R-15) came from a later reading of the plan and the
-requirements.
+requirements, and R-16 to R-19 from legal input at the ports of the
+finished design.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +92,27 @@ requirements.
      - high
      - Two sets of 32 users. Writes to a set in use are refused, and ``CONTROL`` selects the set that the next list takes.
      - bench run tables
+
+   * - R-16
+     - A RAKE that tracks the multipath moves a user's largest finger delay between windows. When it fell by two chips, the symbol that window 0 carried as end-cut lay before window 1's first symbol, matched nothing and was cleared unsent. When it rose again, window 2 took a symbol that window 1 had sent whole as start-cut and sent it a second time. Eight users drifting by up to two chips a window lost 4 symbols and sent 3 twice in ten windows.
+     - high
+     - Each window leaves an edge record for each user, the frame symbol number of its last symbol beside the carried entries. The next window does not send a symbol that the record shows as sent, and sends an unconsumed entry once from one of three leading store slots of the user.
+     - model tests of the moving case and of eight drifting users; bench case moving (run tables), compared with the model, and the port checker's rule that no user and frame symbol leaves twice in consecutive windows
+   * - R-17
+     - A user absent from two lists came back and its start-cut symbols took the carried parts that it had left four windows earlier, since a match compared only the 4-bit tag, and no carry miss was counted.
+     - high
+     - The edge record and the carried entries of a user are valid for the next window only. A user left out of a list loses them, and a window with no user clears them all.
+     - model test of the absent user; bench case returns (run apb_core_reset), with three carry misses counted in ``ERRORS``
+   * - R-18
+     - A list with N = 0 raised ``rake_fin_ready`` for one cycle with no window waiting, and the next list was taken early and paired with the wrong window. The scheduler also took a window without users and never finished it, so the canceller stopped until a core reset.
+     - high
+     - The list port waits for the window queue to count the empty list. A window with no user is processed without passes, its residual leaves unchanged, nothing is sent to the decoder, and the list counts in ``ERRORS``.
+     - model test of the empty list; bench case nouser (run apb_reset), and the port checker's rule that a header is taken only while an accepted window waits
+   * - R-19
+     - A ``USER_HI`` read after a ``USER_LO`` read returned the new high word when the entry was written in between, so an entry read as two words could be torn.
+     - medium
+     - The kept high word stays until the next ``USER_LO`` read. A write to the entry no longer clears it.
+     - bench run tables: eight entries read, written and read again
 
 Mutant survivors
 ----------------
