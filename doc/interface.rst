@@ -371,7 +371,9 @@ cycle applies from the next window. Reads return the staged values.
 
 ``TURNAROUND`` counts from the cycle in which the last D1 partial sum
 leaves an engine's output register to the cycle in which the last soft
-symbol of the first R2 user is in every engine's input register.
+symbol of the first R2 user is in every engine's input register. A window
+with no user leaves ``TURNAROUND`` as it was and sets ``WINDOW_CYCLES`` to
+1.
 
 User table
 ----------

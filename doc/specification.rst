@@ -339,7 +339,10 @@ number H_u of its last window symbol, and one carried entry {tag, zo I, zo
 Q} for each end-cut symbol, with tag = frame symbol number mod 16. The
 record is read only by window w + 1 and only for the same user index. A
 user that is not in the list of window w + 1 loses it, and a window with
-no user clears every record. Window symbol f is *at or before* H_u when (H_u
+no user clears every record. The record follows the index, so a new user
+that takes an index in the list right after its former user's window
+inherits it, and the RAKE leaves such an index out of one list to start it
+clean. Window symbol f is *at or before* H_u when (H_u
 - f) mod (38,400 / SF) is below 19,200 / SF.
 
 In the D2 combine of window w + 1 each window symbol f of user u is treated
