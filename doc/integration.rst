@@ -96,9 +96,7 @@ The kit update withdraws ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
 ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1``, ``sg13g2_inv_1`` and
 ``sg13g2_buf_16`` and raises wire capacitance by 8% on Metal1 to Metal5.
 The implementation keeps these cells out from synthesis on. The ECO
-(``make eco``) repairs the frozen routed databases under the update: in
-run r38 it changed 6 of the engine's 27,865 instances and 85 of the top's 61,947,
-placed no withdrawn cell, and left the outline, macros and pins as they
-were. Both ECO'd levels meet their timing targets under the update, the
-top with +0.0058 ns of setup at the slow corner (the README gives the
-verdicts).
+(``make eco``) repairs the frozen routed databases under the update, places
+no withdrawn cell, and leaves the outline, macros and pins as they were
+(``make check_eco``). Whether each ECO'd level meets its timing targets is
+given, with the run that measured it, in the README's table of targets.

@@ -72,8 +72,9 @@ and the top follows (global route -0.812 ns against -1.142 ns).
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
 (the scheduler's amplitude saturation, run r11). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Seven changes have been made since, in the scheduler, the
-combiner and the engine's partial-sum register:
+its commit. Ten changes have been made since, in the scheduler, the
+combiner, the carry table, the list port, the APB slave and the engine's
+partial-sum register:
 
 | commit | change | reason |
 |---|---|---|
@@ -84,10 +85,15 @@ combiner and the engine's partial-sum register:
 | a6727cc | the finger-delay minimum and maximum take one word a prep step | run r28's sign-off, `word[6]` into `delay_max[7:5]` (-0.370 ns) |
 | 97ea0f2 | the amplitude product reads registered entries and precomputed multiples of the stage weight | run r29's sign-off (-0.749 ns on `entry_select` into `amplitude_change`), which needed useful skew that broke port skew |
 | cd7f470 | the engine drives `prt_data` to zero between words, and the combiner adds it without gating by `prt_valid` | run r30's sign-off (-0.405 ns), `u_engine2/prt_valid` through a gate whose output crosses the hub into `sum_quad[155]` |
+| 9d0e4ad | a write to an entry no longer clears the kept `USER_HI` word | a `USER_HI` read after a write returned the new high word beside the old low word (design review R-19) |
+| 17129a3 | a list with N = 0 is processed as a window without users | the list port took the next header early and the scheduler never finished the window, so the canceller stopped (R-18) |
+| 7633884 | each window leaves an edge record for each user, valid for the next window only, and unconsumed carries are sent from three leading store slots | moving finger delays lost or repeated edge symbols, and a returning user took stale carries (R-16, R-17) |
 
-Each was checked by the bench against the model. 26d5bfa adds one cycle
-to a window (16,989 cycles); the last four add none, and the turnaround
-stays at 12 cycles. 97ea0f2's multiply was also proved equal to the old
+Each was checked by the bench against the model, the last three with
+cases that fail without them (`moving`, `returns`, `nouser` and the
+`USER_HI` reads of the `tables` run). 26d5bfa adds one cycle to a window,
+the leading slots of 7633884 add three (16,992 cycles at 32 users), and
+the turnaround stays at 12 cycles. 97ea0f2's multiply was also proved equal to the old
 one for every input by a SAT proof in Yosys (outside the repository's
 scripts); the bench alone does not see a one-LSB rounding error in it.
 
