@@ -542,3 +542,30 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0
      - not run
      - three rounds; 92 of 62,037 instances changed (0.148%); clock slew 109.3 ps; port skew 0.424 ns
+   * - r41
+     - ``pic_engine``, 44bb26c (``make signoff``; frozen build taken over from identical inputs)
+     - sign-off, ``SIGNOFF PASS pic_engine``
+     - +0.497 shift slow, +0.777 func slow
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - the same figures as r37
+   * - r41
+     - ``pic_engine`` kit-update ECO, 44bb26c
+     - sign-off, ``SIGNOFF PASS pic_engine_eco``
+     - +0.452 shift slow, +0.570 func slow
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 6 of 27,865 instances added (0.022%)
+   * - r41
+     - ``pic_top``, 44bb26c (repaired hub RTL)
+     - second routed repair round (still running when recorded); not signed off
+     - -0.903 before the round, -0.739 after its sizing, func slow, on ``ss_write_data`` (D2 store write)
+     - -19.9 before, -15.1 after (repair's count)
+     - +0.080 fast after the first round
+     - 2 congested gcells at global route
+     - 0 router violations after ``6_route``
+     - 183,351 instances at global route (fill included); global route -1.043 est. on the D2 store write path

@@ -1,6 +1,6 @@
 name,figure,value
 pic_engine,bench_turnaround_cycles,12
-pic_engine,bench_window_cycles,16989
+pic_engine,bench_window_cycles,16992
 pic_engine,cell_area_um2,418317
 pic_engine,core_area_um2,1.0448e+06
 pic_engine,die_area_um2,1.08981e+06
@@ -9,13 +9,13 @@ pic_engine,exceptions,8
 pic_engine,hold_slack_ns,0.045129
 pic_engine,max_delays_ns,3.6
 pic_engine,period_ns,7.2338
-pic_engine,power_mw,29.2353
+pic_engine,power_mw,29.1951
 pic_engine,setup_slack_ns,0.496552
 pic_engine,synth_cells,22971
 pic_engine,timed_endpoints,11669
 pic_engine,wire_length_um,1.09525e+06
 pic_engine_eco,bench_turnaround_cycles,12
-pic_engine_eco,bench_window_cycles,16989
+pic_engine_eco,bench_window_cycles,16992
 pic_engine_eco,cell_area_um2,418372
 pic_engine_eco,core_area_um2,1.0448e+06
 pic_engine_eco,die_area_um2,1.08981e+06
@@ -24,7 +24,7 @@ pic_engine_eco,exceptions,8
 pic_engine_eco,hold_slack_ns,0.049272
 pic_engine_eco,max_delays_ns,3.6
 pic_engine_eco,period_ns,7.2338
-pic_engine_eco,power_mw,29.4688
+pic_engine_eco,power_mw,29.4283
 pic_engine_eco,setup_slack_ns,0.451935
 pic_engine_eco,synth_cells,22971
 pic_engine_eco,timed_endpoints,11669

@@ -9,64 +9,48 @@ to the secondary RAKE and the final soft symbols to the decoder. It is built
 on IHP SG13G2 (the `ihp-sg13g2` kit) at 138.24 MHz as a top level `pic_top`
 with four copies of the hardened engine `pic_engine` and 20 SRAMs.
 
-![pic_top after the kit-update ECO](runs/pic_top_eco.png)
+![pic_top, routed (run r41)](runs/pic_top_r41_route.png)
 
-*pic_top after the kit-update ECO (run r38): engines 0 to 2 on the west
-leg, engine 3 mirrored in the southeast corner, the top SRAMs under the
-notch, and the hub logic around the inside corner and up the corridor.*
+*pic_top with the repaired hub RTL after detailed routing (run r41):
+engines 0 to 2 on the west leg, engine 3 mirrored in the southeast
+corner, the top SRAMs under the notch, and the hub logic around the inside
+corner and up the corridor.*
 
 ## Status and releases
 
 Release 1.0 is tagged `v1.0` (commit a102054, figures from run r34,
-`runs/r34_release_signoff.rst`); it is not signed off. No later commit has
-been released, and the design is not signed off from one clean run.
+`runs/r34_release_signoff.rst`); it is not signed off, and no later commit
+has been released. The design is not signed off.
 
-- Run r37 (`runs/r37_signoff.rst`): one `make signoff` in a fresh clone of
-  commit 1e26df0 with an empty build folder. Both frozen levels sign off,
-  and every own check of the frozen design passes, flat timing included.
-  Its top ECO, which still had the old slow-edge step, was stopped in its
-  first round.
-- Run r38 (`runs/r38_eco_signoff.rst`): `make signoff` in a fresh clone of
-  commit dab049a, on copies of r37's frozen engine and top. The ECO'd top
-  met every timing target (setup +0.0058 ns), and with `--release` at
-  f715f8b both ECO'd levels printed `SIGNOFF PASS`.
-- Run r39 (`runs/r39_signoff.rst`): one `make signoff` in a fresh clone of
-  commit 4322e55 with an empty build folder, meant as the release run.
-  Both engine configurations sign off, and every own check passed. The top
-  failed at both stages. One net's extraction fell into two pieces, and
-  one clock leaf reached 154.1 ps at typical (165.1 ps under the update).
-  The ECO'd top also missed setup by 0.058 ns, because the ECO's rounds
-  chose the register that the port budgets count from before reading the
-  parasitics, and saw no miss.
-- Commit a2db1bb reads the parasitics before the constraints in every
-  routed stage, routes again any net whose extraction is in pieces, and
-  checks slow clock leaves again in the second routed repair round and in
-  every ECO round. Run r40 (`runs/r40_top_fixes.rst`) ran the changed
-  stages on copies of r39's routed top. The split net and the slow leaf
-  are gone at both stages, and the flow's summary now reads what sign-off
-  reads. The ECO'd top still misses setup, by 0.0545 ns on `dec_ready`
-  into the decoder port's clock gate, a path on which the frozen top keeps
-  only +0.02 ns of the 0.2 ns that the specification sets aside for the
-  ECO. The fix belongs to the frozen design and has not been made.
+The hub RTL was repaired after the last sign-off runs (design review R-16
+to R-19: edge symbols under moving finger delays, stale carries of a
+returning user, lists with N = 0 and the torn `USER_HI` read), so the top
+is being laid out again. Run r41 (`runs/r41_repaired_top.rst`) is the
+`make signoff` of the repaired design. Both engine configurations
+sign off in it, with the figures of runs r37 and r38. The repaired top
+misses setup by about 0.74 ns in its second routed repair round, on the
+D2 store write path (the carry add, the saturation and the store write
+multiplexer in one period ahead of the store's input register), so the
+repaired top does not sign off from this layout. The fix is a register
+between the saturated word and the store write, then a new run of the top
+and its ECO. The run had not finished when this was written, and its later
+steps (the top's sign-off and ECO, flat timing of both hierarchies and the
+hand-off) give no figures here.
 
-| configuration | r37 and r38 | r39 (clean, 4322e55) | r40 (r39's route, a2db1bb) |
-|---|---|---|---|
-| `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` | not run (r39's engine) |
-| `signoff/pic_top.toml` | `SIGNOFF PASS pic_top: 30 passed` | `SIGNOFF FAIL pic_top (not signed off): 28 passed; failed: parasitics, clocks` | 26 groups passed, parasitics and clocks among them; LVS errored for want of the engine's report in the trial's build folder and passed when run again with it; DRC had not finished when this was written |
-| `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed`; with `--release` at f715f8b `31 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` | ECO redone on r39's engine: `SIGNOFF PASS pic_engine_eco: 31 passed` (no `--record`) |
-| `signoff/pic_top_eco.toml` | with `--release` at f715f8b on r38's database `SIGNOFF PASS pic_top_eco: 32 passed` | `SIGNOFF FAIL pic_top_eco (not signed off): 28 passed; failed: parasitics, slack, clocks` | groups slack, parasitics and clocks only: `SIGNOFF FAIL pic_top_eco (not signed off): 2 passed; failed: slack` (-0.0545 ns) |
+| configuration | run r41 (repaired hub RTL) | runs r37 and r38 (hub RTL before the repairs) |
+|---|---|---|
+| `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` |
+| `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` |
+| `signoff/pic_top.toml` | not reached (setup -0.739 ns in the flow's second repair round) | `SIGNOFF PASS pic_top: 30 passed` |
+| `signoff/pic_top_eco.toml` | not reached | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
 
-What is still missing for release 1.0 is one `make signoff` from a clean
-checkout with an empty build folder that gives `SIGNOFF PASS` at all four
-configurations, at the release commit. `signoff/pending` lists the ECO'd
-top's setup miss.
+`signoff/pending` lists what is known to fail: the repaired frozen top's setup at func slow
+(about -0.74 ns), and the ECO'd top's setup at func slow, which run r40
+measured at -0.0545 ns on `dec_ready` before the repairs and which has not
+been measured on the repaired top.
 
-The specification sets aside 0.2 ns of setup for the ECO, and the frozen
-top keeps only +0.02 to +0.09 ns, depending on the run, on `dec_ready`
-into the decoder port's clock gate. From r37's +0.087 ns the ECO closed
-(r38), and from r39's +0.02 ns it did not. Runs are not repeatable, even on one machine at fixed thread counts: r39's engine
-differs from r37's from the clock tree on (one register's orientation),
-and the top follows (global route -0.812 ns against -1.142 ns).
+The kit-update ECO scripts in `eco/` are the ones that run on the new
+layout. No other ECO script, patch or metal change exists.
 
 ## RTL freeze
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
@@ -99,17 +83,17 @@ scripts); the bench alone does not see a one-LSB rounding error in it.
 
 ## Targets and results
 
-Figures come from runs r37 and r38 (see `runs/runs.rst`): the frozen
-design from r37's `make signoff` at commit 1e26df0, and its kit-update ECO
-from r38's at commit dab049a on r37's frozen databases. These are the last
-runs in which every level signed off. Where the later runs r39 (clean, at
-4322e55) and r40 (r39's route with a2db1bb) differ in status, their
-figures are given too.
+The engine's figures and the figures of the RTL come from run r41, on the
+design as it stands. The top's come from runs r37 (frozen, commit 1e26df0)
+and r38 (its kit-update ECO, commit dab049a), the last runs in which every
+level signed off, on the hub RTL before the repairs of R-16 to R-19. Their
+status column gives the status of the repaired top where run r41 measured
+it, and "not measured" where it did not.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| window throughput | 18,432 cycles a window | 16,989 cycles at 32 users, SF 64 (RTL and netlists) | met |
-| stage turnaround | at most 12 cycles | 12 | met |
+| window throughput | 18,432 cycles a window | 16,992 cycles at 32 users, SF 64 (RTL, run r41's bench) | met on the RTL |
+| stage turnaround | at most 12 cycles | 12 (run r41's bench) | met on the RTL |
 | residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency`) | met |
 | engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.497 ns (shift), +0.777 ns (func); +0.452 ns and +0.570 ns under the update | met |
 | engine hold, every corner, 50 ps | slack at least 0 | +0.045 ns; +0.049 ns under the update | met |
@@ -117,24 +101,24 @@ figures are given too.
 | engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.36 x 914.76 um (1,089,808 um2) | met |
 | engine static IR drop | at most 1.5% (half of 3%) | 0.060%; 0.061% under the update | met |
 | engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. r39: +0.0198 ns, and -0.058 ns under the update; r40: +0.0219 ns, and -0.0545 ns under the update, both on `dec_ready` into the decoder port's clock gate | open under the update |
-| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update | met |
-| top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update) | met in r37 and r40 |
-| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer | met |
-| top slew, capacitance, fanout | within the cells' limits | met | met |
-| top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers | met |
-| top LVS | clean | pass (13 of 13 items) | met |
-| top static IR drop | at most 1.5% | 0.239%; 0.242% under the update | met |
-| top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2) | met |
-| channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | met |
-| flow against sign-off | within 30 ps at every mode and corner | the flow's report of each mode and corner equals sign-off's to 0.1 ps (top +0.0871 and +0.0543 ns, ECO'd top +0.0058 ns). Its own summary, timed with `scan_en` and `test_mode` free, read `dec_ready` 0.36 ns worse, because it picked the port budgets' reference register before reading the parasitics; since a2db1bb it reads them first (run r40: +0.020 against +0.0219 ns) | met |
-| ECO: withdrawn cells | 0 at either level | 0 | met |
-| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 85 of 61,947 (42 added, 43 resized, 0.137%) | met |
-| ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met |
-| coverage | 90% lines and branches | top 99.1% lines, 96.6% branches; engine 100% and 98.8% | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top; survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
-| scan shift, four-state reset | every chain, no unknown control output | 9 chains (19,570 flops) and 8 engine chains shift exactly; 8 control outputs known after reset | met |
-| flat timing | slack at least 0 in every mode and corner | setup +0.0871 ns func slow, +0.746 ns shift slow; hold +0.045 ns fast in both modes; every engine's bus paths and reset paths included | met |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Repaired top, run r41: -0.739 ns (func) after the flow's second repair round, on the D2 store write path | not met |
+| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update | met before the repairs; not measured on the repaired top |
+| top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update) | met before the repairs; not measured on the repaired top |
+| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer | met before the repairs; not measured on the repaired top |
+| top slew, capacitance, fanout | within the cells' limits | met | met before the repairs; not measured on the repaired top |
+| top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers | met before the repairs; not measured on the repaired top |
+| top LVS | clean | pass (13 of 13 items) | met before the repairs; not measured on the repaired top |
+| top static IR drop | at most 1.5% | 0.239%; 0.242% under the update | met before the repairs; not measured on the repaired top |
+| top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2) | met before the repairs; not measured on the repaired top |
+| channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | met before the repairs; not measured on the repaired top |
+| flow against sign-off | within 30 ps at every mode and corner | the flow's report of each mode and corner equals sign-off's to 0.1 ps (top +0.0871 and +0.0543 ns, ECO'd top +0.0058 ns). Its own summary, timed with `scan_en` and `test_mode` free, read `dec_ready` 0.36 ns worse, because it picked the port budgets' reference register before reading the parasitics; since a2db1bb it reads them first (run r40: +0.020 against +0.0219 ns) | met before the repairs; not measured on the repaired top |
+| ECO: withdrawn cells | 0 at either level | 0 | met before the repairs; not measured on the repaired top |
+| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 85 of 61,947 (42 added, 43 resized, 0.137%) | met before the repairs; not measured on the repaired top |
+| ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met before the repairs; not measured on the repaired top |
+| coverage | 90% lines and branches | top 99.3% lines, 96.8% branches (repaired RTL, `signoff run --only coverage,mutants` at 44bb26c); engine 100% and 98.8% | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top (repaired RTL, same run); survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
+| scan shift, four-state reset | every chain, no unknown control output | 9 chains (19,570 flops) and 8 engine chains shift exactly; 8 control outputs known after reset | met before the repairs; not measured on the repaired top |
+| flat timing, frozen and ECO'd hierarchy | slack at least 0 in every mode and corner | frozen: setup +0.0871 ns func slow, +0.746 ns shift slow; hold +0.045 ns fast in both modes; every engine's bus paths and reset paths included. The ECO'd hierarchy (`make flat_timing_eco`, SPEF extracted under the update) has not been run yet | met for the frozen design; not measured for the ECO'd hierarchy and the repaired top |
 
 ## Layout of the repository
 
@@ -175,9 +159,9 @@ NumPy for the model and pytest for its tests.
 | `make handoff` | the hand-off views of the ECO'd design in `build/handoff/` |
 | `make signoff` | both levels to GDS, `signoff run --record` on each, the own checks, then the ECO at both levels, its sign-off and checks, and the hand-off, with independent steps side by side (2 h 59 min on 15 cores, run r39) |
 | `make four_state`, `make scan_shift` | four-state reset simulation and scan shift through every chain (Icarus, kit cell models) |
-| `make flat_timing` | both levels' final netlists and parasitics in one STA session a mode and corner, with each engine's bus paths |
+| `make flat_timing`, `make flat_timing_eco` | both levels' final netlists and parasitics in one STA session a mode and corner, with each engine's bus paths; the first on the frozen design, the second on the ECO'd netlists with SPEF extracted under the kit update |
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order`, `make check_skew_buffers`, `make hold_buffers` | the targets that `signoff` does not measure, the RAKE-edge pin order, and the hold buffers by class |
 
 `.ci/run` installs what the tests need and runs `make test`. On commit
-f6ca846 it passed in a fresh clone with an empty `HOME` in 10 minutes
-5 seconds.
+0a257e5 it passed in a fresh clone with an empty `HOME` in 18 minutes 6
+seconds, run at low priority beside a layout run.
