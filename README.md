@@ -94,7 +94,7 @@ it, and "not measured" where it did not.
 |---|---|---|---|
 | window throughput | 18,432 cycles a window | 16,992 cycles at 32 users, SF 64 (RTL, run r41's bench) | met on the RTL |
 | stage turnaround | at most 12 cycles | 12 (run r41's bench) | met on the RTL |
-| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency`) | met |
+| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency` on the repaired RTL at 0a257e5) | met on the RTL |
 | engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.497 ns (shift), +0.777 ns (func); +0.452 ns and +0.570 ns under the update | met |
 | engine hold, every corner, 50 ps | slack at least 0 | +0.045 ns; +0.049 ns under the update | met |
 | engine start utilization | 54% | 54.1% | met |
