@@ -163,5 +163,5 @@ NumPy for the model and pytest for its tests.
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order`, `make check_skew_buffers`, `make hold_buffers` | the targets that `signoff` does not measure, the RAKE-edge pin order, and the hold buffers by class |
 
 `.ci/run` installs what the tests need and runs `make test`. On commit
-0a257e5 it passed in a fresh clone with an empty `HOME` in 18 minutes 6
-seconds, run at low priority beside a layout run.
+88688c4 it passed in a fresh clone with an empty `HOME` in 17 minutes 12
+seconds, beside a layout run.
