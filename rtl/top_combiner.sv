@@ -686,6 +686,11 @@ module top_combiner
   logic [15:0]                            carry_quad_c;
   logic [15:0]                            add_real_c;
   logic [15:0]                            add_quad_c;
+  logic                                   carry_valid_d;
+  logic                                   last_symbol_d;
+  logic [8:0]                             carry_slot_d;
+  logic [31:0]                            final_word_d;
+  logic                                   final_clk;
 
   assign start_symbol = carry_symbol_b < 4'(start_cut);
   assign end_symbol = carry_symbol_b >= end_cut;
@@ -804,7 +809,7 @@ module top_combiner
         else $error("carried entry left unconsumed for a symbol of the window");
       assert (!(carry_valid_b && end_symbol && new_count == 2'd3))
         else $error("more end-cut symbols than carry entries");
-      assert (!(carry_valid_c && exit_run))
+      assert (!(carry_valid_d && exit_run))
         else $error("final symbol write meets a decision write at the store");
     end
   end
@@ -832,8 +837,9 @@ module top_combiner
     .head_last    (head_last)
   );
 
-  // The carry add and the store write follow the match one cycle later, because
-  // the match, the add and the saturation do not fit one period together.
+  // The carry add follows the match one cycle later and the store write one
+  // more, because the match, the add, the saturation and the store write
+  // multiplexer do not fit one period together.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry_valid_c <= 1'b0;
@@ -879,6 +885,28 @@ module top_combiner
   assign final_word = held_c ? {SYMBOL_HELD, user_c, 16'd0}
                              : {1'b0, frame_symbol_c, user_c, final_quad, final_real};
 
+  // saturated word registered ahead of the store write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_valid_d <= 1'b0;
+    end else begin
+      carry_valid_d <= carry_valid_c;
+    end
+  end
+
+  pic_clock_gate u_final_gate (
+    .clk       (clk),
+    .enable    (carry_valid_c),
+    .scan_en   (scan_en),
+    .gated_clk (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    last_symbol_d <= last_symbol_c;
+    carry_slot_d <= carry_slot_c;
+    final_word_d <= final_word;
+  end
+
   // store port, combine writes ahead of symbol fill reads
   logic        write_request;
   logic [8:0]  write_slot;
@@ -886,10 +914,10 @@ module top_combiner
   logic [63:0] write_mask;
 
   always_comb begin
-    write_request = carry_valid_c || exit_run;
-    if (carry_valid_c) begin
-      write_slot = carry_slot_c;
-      write_data = {2{final_word}};
+    write_request = carry_valid_d || exit_run;
+    if (carry_valid_d) begin
+      write_slot = carry_slot_d;
+      write_data = {2{final_word_d}};
       write_mask = write_slot[0] ? {32'hFFFFFFFF, 32'd0} : {32'd0, 32'hFFFFFFFF};
     end else begin
       write_slot = slot + 9'(exit_count);
@@ -925,7 +953,7 @@ module top_combiner
     if (!rst_n) begin
       win_done <= 1'b0;
     end else begin
-      win_done <= (carry_valid_c && last_symbol_c) || clear;
+      win_done <= (carry_valid_d && last_symbol_d) || clear;
     end
   end
 
