@@ -106,10 +106,10 @@ the scheduler's start of the first user (27 cycles, set by filling the first
 user's 11 symbols), the gap between D1 and R2 (27 cycles: the engine's
 partial-sum latency of 9, the arrival of five sums and the 13 cycles of the
 combiner and the first R2 descriptor), and the final combine of the last
-D2 user with its three leading slots and the register ahead of the store
-write (14 cycles). With up to 17 cycles lost where a slot falls on a pass
-change, a window needs at most 16,998 cycles of the 18,432 allowed, which
-leaves 1,434 cycles (8%).
+D2 user with its three leading slots and the registers after the carry add
+and the saturation (15 cycles). With up to 17 cycles lost where a slot falls
+on a pass change, a window needs at most 16,999 cycles of the 18,432
+allowed, which leaves 1,433 cycles (8%).
 
 The stream needs 512 slots a window out of 576, so the load of a window
 never holds processing while the front end and the secondary RAKE keep up.
@@ -419,7 +419,7 @@ most
 
 .. code-block:: text
 
-   cycles = ceil(16 N x 128 / LANES x 32 / 31) + 85
+   cycles = ceil(16 N x 128 / LANES x 32 / 31) + 86
 
 for every accepted list. A list that breaks a rule is still processed and
 adds one to the dropped lists of ``ERRORS``. It gives undefined symbols for

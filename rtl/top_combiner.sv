@@ -687,9 +687,17 @@ module top_combiner
   logic [15:0]                            add_real_c;
   logic [15:0]                            add_quad_c;
   logic                                   carry_valid_d;
+  logic                                   held_d;
   logic                                   last_symbol_d;
   logic [8:0]                             carry_slot_d;
-  logic [31:0]                            final_word_d;
+  logic [4:0]                             user_d;
+  logic [9:0]                             frame_symbol_d;
+  logic [16:0]                            total_real_d;
+  logic [16:0]                            total_quad_d;
+  logic                                   carry_valid_e;
+  logic                                   last_symbol_e;
+  logic [8:0]                             carry_slot_e;
+  logic [31:0]                            final_word_e;
   logic                                   final_clk;
 
   assign start_symbol = carry_symbol_b < 4'(start_cut);
@@ -809,7 +817,7 @@ module top_combiner
         else $error("carried entry left unconsumed for a symbol of the window");
       assert (!(carry_valid_b && end_symbol && new_count == 2'd3))
         else $error("more end-cut symbols than carry entries");
-      assert (!(carry_valid_d && exit_run))
+      assert (!(carry_valid_e && exit_run))
         else $error("final symbol write meets a decision write at the store");
     end
   end
@@ -837,9 +845,10 @@ module top_combiner
     .head_last    (head_last)
   );
 
-  // The carry add follows the match one cycle later and the store write one
-  // more, because the match, the add, the saturation and the store write
-  // multiplexer do not fit one period together.
+  // The carry add follows the match one cycle later, the saturation one more
+  // and the store write one more again, because the match, the add, the
+  // saturation and the wire to the symbol stores do not fit one period
+  // together.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry_valid_c <= 1'b0;
@@ -860,9 +869,35 @@ module top_combiner
     add_quad_c <= add_quad;
   end
 
-  // decoder word or held marker
-  logic [16:0] total_real;
-  logic [16:0] total_quad;
+  // carry add, registered ahead of the saturation
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_valid_d <= 1'b0;
+      carry_valid_e <= 1'b0;
+    end else begin
+      carry_valid_d <= carry_valid_c;
+      carry_valid_e <= carry_valid_d;
+    end
+  end
+
+  pic_clock_gate u_final_gate (
+    .clk       (clk),
+    .enable    (carry_valid_c || carry_valid_d),
+    .scan_en   (scan_en),
+    .gated_clk (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    held_d <= held_c;
+    last_symbol_d <= last_symbol_c;
+    carry_slot_d <= carry_slot_c;
+    user_d <= user_c;
+    frame_symbol_d <= frame_symbol_c;
+    total_real_d <= 17'(signed'(carry_real_c)) + 17'(signed'(add_real_c));
+    total_quad_d <= 17'(signed'(carry_quad_c)) + 17'(signed'(add_quad_c));
+  end
+
+  // decoder word or held marker, registered ahead of the store write
   logic [7:0]  final_real;
   logic [7:0]  final_quad;
   logic [31:0] final_word;
@@ -878,33 +913,15 @@ module top_combiner
     return value[7:0];
   endfunction
 
-  assign total_real = 17'(signed'(carry_real_c)) + 17'(signed'(add_real_c));
-  assign total_quad = 17'(signed'(carry_quad_c)) + 17'(signed'(add_quad_c));
-  assign final_real = saturate8(total_real);
-  assign final_quad = saturate8(total_quad);
-  assign final_word = held_c ? {SYMBOL_HELD, user_c, 16'd0}
-                             : {1'b0, frame_symbol_c, user_c, final_quad, final_real};
-
-  // saturated word registered ahead of the store write
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      carry_valid_d <= 1'b0;
-    end else begin
-      carry_valid_d <= carry_valid_c;
-    end
-  end
-
-  pic_clock_gate u_final_gate (
-    .clk       (clk),
-    .enable    (carry_valid_c),
-    .scan_en   (scan_en),
-    .gated_clk (final_clk)
-  );
+  assign final_real = saturate8(total_real_d);
+  assign final_quad = saturate8(total_quad_d);
+  assign final_word = held_d ? {SYMBOL_HELD, user_d, 16'd0}
+                             : {1'b0, frame_symbol_d, user_d, final_quad, final_real};
 
   always_ff @(posedge final_clk) begin
-    last_symbol_d <= last_symbol_c;
-    carry_slot_d <= carry_slot_c;
-    final_word_d <= final_word;
+    last_symbol_e <= last_symbol_d;
+    carry_slot_e <= carry_slot_d;
+    final_word_e <= final_word;
   end
 
   // store port, combine writes ahead of symbol fill reads
@@ -914,10 +931,10 @@ module top_combiner
   logic [63:0] write_mask;
 
   always_comb begin
-    write_request = carry_valid_d || exit_run;
-    if (carry_valid_d) begin
-      write_slot = carry_slot_d;
-      write_data = {2{final_word_d}};
+    write_request = carry_valid_e || exit_run;
+    if (carry_valid_e) begin
+      write_slot = carry_slot_e;
+      write_data = {2{final_word_e}};
       write_mask = write_slot[0] ? {32'hFFFFFFFF, 32'd0} : {32'd0, 32'hFFFFFFFF};
     end else begin
       write_slot = slot + 9'(exit_count);
@@ -953,7 +970,7 @@ module top_combiner
     if (!rst_n) begin
       win_done <= 1'b0;
     end else begin
-      win_done <= (carry_valid_d && last_symbol_d) || clear;
+      win_done <= (carry_valid_e && last_symbol_e) || clear;
     end
   end
 

@@ -900,7 +900,7 @@ module pic_tb;
       fail($sformatf("last turnaround %0d above the largest %0d", turnaround_value[7:0], turnaround_value[15:8]));
 
     apb_read(ADDRESS_WINDOW_CYCLES, EXPECT_OKAY, window_cycles_value, error);
-    cycle_bound = (16 * last_window_users * (128 / LANES) * 32 + 30) / 31 + 85;
+    cycle_bound = (16 * last_window_users * (128 / LANES) * 32 + 30) / 31 + 86;
     $display("WINDOW_CYCLES %0d for %0d users, bound %0d", window_cycles_value[15:0], last_window_users, cycle_bound);
     if (window_cycles_value[31:16] != 0 || window_cycles_value[15:0] == 0 || window_cycles_value[15:0] > cycle_bound)
       fail($sformatf("WINDOW_CYCLES reads 0x%08h, expected 1 to %0d", window_cycles_value, cycle_bound));
