@@ -24,15 +24,16 @@ Results
 
    SIGNOFF PASS pic_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS pic_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-   pic_top: second routed repair round, setup -0.903 ns before it, -0.739 ns after its sizing
-   (ss_write_data[15]), still running when this record was written
+   pic_top: final database (6_final.rpt) setup -0.518 ns func slow, TNS -3.388 ns
+   (ss_write_data[13]); GDS stopped when the session ended
 
 Both engine configurations sign off with the figures of run r37 and r38
 (setup +0.497 ns shift, +0.777 ns func; +0.452 and +0.570 ns under the
 update; hold +0.045 and +0.049 ns). The engine's ECO added 6 of 27,865
-instances (0.022%). The top's frozen flow had not reached GDS when this
-record was written, and on its worst path it misses setup by about 0.74 ns,
-so the repaired top does not sign off from this layout.
+instances (0.022%). The top's frozen flow wrote its final database at
+22:08, whose report misses setup by 0.518 ns on the D2 store write path;
+its GDS was stopped when the session ended. The repaired top does not sign
+off from this layout.
 
 Top flow
 --------
@@ -85,6 +86,11 @@ Top flow
      - -15.1 (repair's count)
      -
      - 12 endpoints below zero, all ``ss_write_data``
+   * - final database (``6_final.rpt``), rerouted and extracted
+     - -0.518
+     - -3.388
+     - +0.152 slow, +0.061 fast
+     - 183,739 instances; worst endpoint ``ss_write_data[13]``
 
 The worst path at every stage runs from the carry add of the D2 combine
 (``add_quad_c``, ``carry_quad_c``) through the 17-bit add, the 8-bit
@@ -144,17 +150,19 @@ detailed route 2 h 16 min with 8 threads.
      - 21:45
    * - top, second routed repair round
      - 21:45
-     - still running
+     - 22:07
+   * - top, final database and reports
+     - 22:07
+     - 22:11 (GDS stopped at the session's end)
 
 Not run or not finished
 -----------------------
 
-The top's fill, GDS and final timing, its sign-off and own checks, the
-top's ECO with its sign-off and checks, flat timing of both hierarchies,
-``check_ir`` and the hand-off had not run when this record was written.
-None of them can make the top sign off from this layout, since the frozen
-top misses setup by about 0.74 ns on a path that the ECO's 0.2 ns margin
-cannot cover.
+The top's GDS, its sign-off and own checks, the top's ECO with its
+sign-off and checks, flat timing of both hierarchies, ``check_ir`` and the
+hand-off did not run. None of them can make the top sign off from this
+layout, since the frozen top misses setup by 0.518 ns on a path that the
+ECO's 0.2 ns margin cannot cover.
 
 Before the run, the repaired RTL and the new tests passed the bench (16
 of 16 items), coverage (99.3% lines, 96.8% branches) and mutants (29 of 30,

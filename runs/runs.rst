@@ -562,10 +562,28 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 6 of 27,865 instances added (0.022%)
    * - r41
      - ``pic_top``, 44bb26c (repaired hub RTL)
-     - second routed repair round (still running when recorded); not signed off
-     - -0.903 before the round, -0.739 after its sizing, func slow, on ``ss_write_data`` (D2 store write)
-     - -19.9 before, -15.1 after (repair's count)
-     - +0.080 fast after the first round
+     - final database after two routed repair rounds (GDS stopped at the session's end); not signed off
+     - -0.518 on the final database (-0.903 before the second round), func slow, on ``ss_write_data`` (D2 store write)
+     - -3.388 on the final database
+     - +0.061 fast on the final database
      - 2 congested gcells at global route
      - 0 router violations after ``6_route``
      - 183,351 instances at global route (fill included); global route -1.043 est. on the D2 store write path
+   * - r42
+     - ``pic_engine`` and its kit-update ECO, 6812e66 (frozen build taken over from r41's identical inputs)
+     - sign-off, ``SIGNOFF PASS pic_engine`` and ``SIGNOFF PASS pic_engine_eco``
+     - the figures of r41
+     - 0
+     - +0.045; +0.049 under the update
+     - 0
+     - 0
+     - the same figures as r41
+   * - r42
+     - ``pic_top``, 6812e66 (register ahead of the store write)
+     - clock tree; stopped during global route
+     - -1.647 est. at placement, -2.322 after the tree, func slow, into ``final_word_d``
+     - -11.349 est., -16.423
+     - +0.074 fast after the tree
+     - not measured
+     - not run
+     - 64,956 instances after the tree; the add's operands about 1.4 mm apart

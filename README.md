@@ -56,7 +56,7 @@ layout. No other ECO script, patch or metal change exists.
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
 (the scheduler's amplitude saturation, run r11). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Ten changes have been made since, in the scheduler, the
+its commit. Twelve changes have been made since, in the scheduler, the
 combiner, the carry table, the list port, the APB slave and the engine's
 partial-sum register:
 
@@ -72,12 +72,14 @@ partial-sum register:
 | 9d0e4ad | a write to an entry no longer clears the kept `USER_HI` word | a `USER_HI` read after a write returned the new high word beside the old low word (design review R-19) |
 | 17129a3 | a list with N = 0 is processed as a window without users | the list port took the next header early and the scheduler never finished the window, so the canceller stopped (R-18) |
 | 7633884 | each window leaves an edge record for each user, valid for the next window only, and unconsumed carries are sent from three leading store slots | moving finger delays lost or repeated edge symbols, and a returning user took stale carries (R-16, R-17) |
+| 6812e66 | the D2 combine's saturated word is registered ahead of the symbol store write | run r41's routed top, -0.518 ns on `ss_write_data` (the carry add, the saturation and the store write multiplexer in one period) |
+| 27449b5 | the D2 combine's 17-bit sums are registered ahead of the saturation as well | run r42's placement of 6812e66, -1.65 ns into the new register (the add's operands lie about 1.4 mm apart) |
 
-Each was checked by the bench against the model, the last three with
-cases that fail without them (`moving`, `returns`, `nouser` and the
-`USER_HI` reads of the `tables` run). 26d5bfa adds one cycle to a window,
-the leading slots of 7633884 add three (16,992 cycles at 32 users), and
-the turnaround stays at 12 cycles. 97ea0f2's multiply was also proved equal to the old
+Each was checked by the bench against the model, 9d0e4ad, 17129a3 and
+7633884 with cases that fail without them (`moving`, `returns`, `nouser`
+and the `USER_HI` reads of the `tables` run). 26d5bfa adds one cycle to a
+window, the leading slots of 7633884 add three, 6812e66 and 27449b5 one
+each, and the turnaround stays at 12 cycles. 97ea0f2's multiply was also proved equal to the old
 one for every input by a SAT proof in Yosys (outside the repository's
 scripts); the bench alone does not see a one-LSB rounding error in it.
 
