@@ -587,3 +587,21 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - not measured
      - not run
      - 64,956 instances after the tree; the add's operands about 1.4 mm apart
+   * - r43
+     - ``pic_engine`` and its kit-update ECO, 27449b5 (frozen build taken over from r41's identical inputs)
+     - sign-off, ``SIGNOFF PASS pic_engine`` and ``SIGNOFF PASS pic_engine_eco``
+     - the figures of r41
+     - 0
+     - +0.045; +0.049 under the update
+     - 0
+     - 0
+     - the same figures as r41
+   * - r43
+     - ``pic_top``, 27449b5 (carry add and saturated word registered)
+     - final database after two routed repair rounds; sign-off and ECO not finished when recorded
+     - -0.045 on the final database, func slow, on ``total_real_d[16]`` (the carry add's register)
+     - -0.045
+     - +0.052 fast, +0.164 slow
+     - 8 congested gcells at global route
+     - 0 router violations after ``6_route``
+     - 181,823 instances (fill included); placement -0.334 est., tree -0.080, global route -0.717 est.

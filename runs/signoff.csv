@@ -9,7 +9,7 @@ pic_engine,exceptions,8
 pic_engine,hold_slack_ns,0.045129
 pic_engine,max_delays_ns,3.6
 pic_engine,period_ns,7.2338
-pic_engine,power_mw,29.1951
+pic_engine,power_mw,29.1927
 pic_engine,setup_slack_ns,0.496552
 pic_engine,synth_cells,22971
 pic_engine,timed_endpoints,11669
@@ -24,7 +24,7 @@ pic_engine_eco,exceptions,8
 pic_engine_eco,hold_slack_ns,0.049272
 pic_engine_eco,max_delays_ns,3.6
 pic_engine_eco,period_ns,7.2338
-pic_engine_eco,power_mw,29.4283
+pic_engine_eco,power_mw,29.4258
 pic_engine_eco,setup_slack_ns,0.451935
 pic_engine_eco,synth_cells,22971
 pic_engine_eco,timed_endpoints,11669

@@ -1,0 +1,147 @@
+Run r43: the top laid out from the pipelined D2 store write
+===========================================================
+
+Commit 27449b5 registers the D2 combine's 17-bit sums after the carry add
+and the saturated word ahead of the symbol store write (run r42's record
+gives the cause). ``make signoff`` ran in a fresh clone of 27449b5 from
+23:17, on 15 cores. Its build folder started empty except for the engine's
+frozen build, its ECO and the kit update, copied from run r41's build
+folder: the engine's inputs are unchanged, the content hashes of its
+stages matched, and ``make signoff`` only redid the engine's final timing
+reports. Every other step ran in this run.
+
+Results
+-------
+
+.. code-block:: text
+
+   SIGNOFF PASS pic_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pic_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Both engine configurations sign off with the figures of runs r41 and r42.
+The engine's own checks passed (``check_final``, ``check_skew_buffers``,
+``four_state``, ``scan_shift`` and ``check_eco``). The power figure of
+both moved by 2.4 uW, since the top's bench activity changed.
+
+Top flow
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup, func slow (ns)
+     - TNS (ns)
+     - hold (ns)
+     - notes
+   * - placement (estimate, ideal clocks)
+     - -0.334
+     - -0.852
+     - -0.294 fast
+     - 58,103 instances, 61.2% utilization, 13 congested gcells in the estimate; worst ``fill_word[35]`` (symbol store read)
+   * - clock tree
+     - -0.080
+     - -0.271
+     - +0.072 fast
+     - 63,123 instances, 62.1%; worst ``total_real_d[16]`` and ``u_dec_out.u_held_gate`` (-0.08 each)
+   * - global route
+     - -0.717
+     - -76.980
+     - -0.060 fast, +0.034 slow
+     - 8 congested gcells; the estimate reads about 0.6 ns pessimistic here
+   * - detailed route
+     - not reported by the stage
+     -
+     -
+     - 0 violations after the antenna rounds, 7,512 s (8 threads)
+   * - first routed repair round, extracted before it
+     - -0.163
+     - -0.752
+     - +0.019 slow, -0.044 fast
+     - 0 nets in pieces, 9 clock nets split
+   * - after its repair, new nets without wire
+     - -0.233
+     - -0.233
+     - +0.168 slow, +0.080 fast
+     - one endpoint, ``fill_word[33]``; 304 hold buffers; 1,079 nets rerouted
+   * - second routed repair round, repair's own count
+     - -0.746 before, -0.165 after its sizing
+     - -12.8 before, -9.9 after
+     -
+     - 82 endpoints below the repair's target before, 1 after (``engine_cmd_data[140]``)
+   * - second round, rerouted and extracted
+     - -0.330
+     - -3.093
+     - +0.167 slow, +0.051 fast
+     - 182 nets rerouted; 27 macro output buffers, 7 slow-edge buffers
+   * - final database (``6_final.rpt``)
+     - -0.045
+     - -0.045
+     - +0.164 slow, +0.052 fast
+     - 181,823 instances (fill included); one endpoint below zero
+
+The D2 store write path of runs r41 and r42 is gone: at the final database
+``ss_write_data`` and ``final_word_e`` are not among the worst paths. One
+endpoint misses, the top bit of the carry add's new register:
+
+.. code-block:: text
+
+   u_core.u_combiner.total_real_d[16]$_DFF_P_/D (sg13g2_sdfrbpq_1)   10.09   10.13   -0.04 (VIOLATED)
+   u_core.u_combiner.sum_quad[231]$_DFF_P_/D (sg13g2_sdfrbpq_1)      10.49   10.42    0.08 (MET)
+
+The path runs from ``add_real_c[1]`` (launch clock 3.986 ns) through 30
+gates of the 17-bit add, 6.1 ns of logic in all, into ``total_real_d[16]``,
+whose clock comes through the final-word clock gate at 3.418 ns, 0.57 ns
+before the launch clock. The add as synthesised is a carry ripple in
+``and2``/``a21o`` pairs. Sizing in the second round did not recover it.
+The ``dec_ready`` path into ``u_dec_out.u_held_gate``, -0.08 ns after the
+tree, is not among the five worst at the final database.
+
+Timing of the steps
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start
+     - end
+   * - engine (taken over, final timing reports only)
+     - 23:17:27
+     - 23:19:51
+   * - engine sign-off and its checks
+     - 23:19:51
+     - 00:04
+   * - engine ECO (taken over) and its sign-off and check
+     - 23:19:51
+     - 00:08
+   * - top, synthesis to global route
+     - 23:19:51
+     - 00:28
+   * - top, detailed route with antenna rounds
+     - 00:28
+     - 02:33
+   * - top, first routed repair round
+     - 02:33
+     - 03:05
+   * - top, second routed repair round
+     - 03:05
+     - 03:46
+   * - top, final database and reports
+     - 03:46
+     - 03:49, then GDS
+
+Not finished when this record was written
+-----------------------------------------
+
+The top's GDS, its sign-off and own checks, the top's ECO with its
+sign-off and checks, flat timing of both hierarchies (``make flat_timing``
+and ``make flat_timing_eco``), ``check_ir`` and the hand-off were still to
+run when this record was written. The flow's final report has equalled
+sign-off's slack to 0.1 ps in earlier runs, so the frozen top is expected
+to miss setup by about 0.045 ns at func slow; sign-off has not measured it.
+
+Before the run, 27449b5 passed the bench (16 of 16 items), coverage (99.3%
+lines, 96.8% branches) and mutants (29 of 30, 18 of 20 in control, the
+same three survivors 6, 93 and 95) with
+``signoff run --only lock,design,bench,coverage,mutants``.

@@ -9,12 +9,12 @@ to the secondary RAKE and the final soft symbols to the decoder. It is built
 on IHP SG13G2 (the `ihp-sg13g2` kit) at 138.24 MHz as a top level `pic_top`
 with four copies of the hardened engine `pic_engine` and 20 SRAMs.
 
-![pic_top, routed (run r41)](runs/pic_top_r41_route.png)
+![pic_top, routed (run r43)](runs/pic_top_r43_route.png)
 
-*pic_top with the repaired hub RTL after detailed routing (run r41):
-engines 0 to 2 on the west leg, engine 3 mirrored in the southeast
-corner, the top SRAMs under the notch, and the hub logic around the inside
-corner and up the corridor.*
+*pic_top from commit 27449b5 after detailed routing (run r43): engines 0
+to 2 on the west leg, engine 3 mirrored in the southeast corner, the top
+SRAMs under the notch, and the hub logic around the inside corner and up
+the corridor.*
 
 ## Status and releases
 
@@ -24,30 +24,29 @@ has been released. The design is not signed off.
 
 The hub RTL was repaired after the last sign-off runs (design review R-16
 to R-19: edge symbols under moving finger delays, stale carries of a
-returning user, lists with N = 0 and the torn `USER_HI` read), so the top
-is being laid out again. Run r41 (`runs/r41_repaired_top.rst`) is the
-`make signoff` of the repaired design. Both engine configurations
-sign off in it, with the figures of runs r37 and r38. The repaired top
-misses setup by about 0.74 ns in its second routed repair round, on the
-D2 store write path (the carry add, the saturation and the store write
-multiplexer in one period ahead of the store's input register), so the
-repaired top does not sign off from this layout. The fix is a register
-between the saturated word and the store write, then a new run of the top
-and its ECO. The run had not finished when this was written, and its later
-steps (the top's sign-off and ECO, flat timing of both hierarchies and the
-hand-off) give no figures here.
+returning user, lists with N = 0 and the torn `USER_HI` read), and the D2
+combine's store write path was then pipelined (commits 6812e66 and
+27449b5), so the top is being laid out again. Run r43
+(`runs/r43_store_pipeline_top.rst`) is the `make signoff` of 27449b5.
+Both engine configurations sign off in it with the figures of runs r37 and
+r38. The top's final database misses setup by 0.045 ns at func slow on one
+endpoint, the top bit of the D2 carry add's register (`total_real_d[16]`).
+The top's sign-off, its ECO with sign-off, flat timing of both
+hierarchies and the hand-off had not finished when this was written and
+give no figures here.
 
-| configuration | run r41 (repaired hub RTL) | runs r37 and r38 (hub RTL before the repairs) |
+| configuration | run r43 (27449b5) | runs r37 and r38 (hub RTL before the repairs) |
 |---|---|---|
 | `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` |
 | `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` |
-| `signoff/pic_top.toml` | not reached (setup -0.739 ns in the flow's second repair round) | `SIGNOFF PASS pic_top: 30 passed` |
-| `signoff/pic_top_eco.toml` | not reached | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
+| `signoff/pic_top.toml` | not finished; the flow's final report reads setup -0.045 ns (func slow) | `SIGNOFF PASS pic_top: 30 passed` |
+| `signoff/pic_top_eco.toml` | not finished | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
 
-`signoff/pending` lists what is known to fail: the repaired frozen top's setup at func slow
-(about -0.74 ns), and the ECO'd top's setup at func slow, which run r40
-measured at -0.0545 ns on `dec_ready` before the repairs and which has not
-been measured on the repaired top.
+`signoff/pending` lists what is known or expected to fail: the frozen
+top's setup at func slow (-0.045 ns by the flow's final report of run
+r43), and the ECO'd top's setup at func slow, which run r40 measured at
+-0.0545 ns on `dec_ready` before the repairs and which has not been
+measured on 27449b5.
 
 The kit-update ECO scripts in `eco/` are the ones that run on the new
 layout. No other ECO script, patch or metal change exists.
@@ -85,42 +84,42 @@ scripts); the bench alone does not see a one-LSB rounding error in it.
 
 ## Targets and results
 
-The engine's figures and the figures of the RTL come from run r41, on the
-design as it stands. The top's come from runs r37 (frozen, commit 1e26df0)
-and r38 (its kit-update ECO, commit dab049a), the last runs in which every
-level signed off, on the hub RTL before the repairs of R-16 to R-19. Their
-status column gives the status of the repaired top where run r41 measured
-it, and "not measured" where it did not.
+The engine's figures come from run r43 and the RTL's from the bench at
+27449b5, on the design as it stands. The top's come from runs r37 (frozen,
+commit 1e26df0) and r38 (its kit-update ECO, commit dab049a), the last
+runs in which every level signed off, on the hub RTL before the repairs of
+R-16 to R-19. Their status column gives the status of the top at 27449b5
+where run r43 measured it, and "not measured" where it did not.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| window throughput | 18,432 cycles a window | 16,992 cycles at 32 users, SF 64 (RTL, run r41's bench) | met on the RTL |
-| stage turnaround | at most 12 cycles | 12 (run r41's bench) | met on the RTL |
-| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency` on the repaired RTL at 0a257e5) | met on the RTL |
+| window throughput | 18,432 cycles a window | 16,992 cycles between window completions at 32 users, SF 64; `WINDOW_CYCLES` at most 16,993 against the specification's bound of 16,999 (bench at 27449b5) | met on the RTL |
+| stage turnaround | at most 12 cycles | 12 (bench at 27449b5) | met on the RTL |
+| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency` at 27449b5) | met on the RTL |
 | engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.497 ns (shift), +0.777 ns (func); +0.452 ns and +0.570 ns under the update | met |
 | engine hold, every corner, 50 ps | slack at least 0 | +0.045 ns; +0.049 ns under the update | met |
 | engine start utilization | 54% | 54.1% | met |
 | engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.36 x 914.76 um (1,089,808 um2) | met |
 | engine static IR drop | at most 1.5% (half of 3%) | 0.060%; 0.061% under the update | met |
 | engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Repaired top, run r41: -0.739 ns (func) after the flow's second repair round, on the D2 store write path | not met |
-| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update | met before the repairs; not measured on the repaired top |
-| top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update) | met before the repairs; not measured on the repaired top |
-| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer | met before the repairs; not measured on the repaired top |
-| top slew, capacitance, fanout | within the cells' limits | met | met before the repairs; not measured on the repaired top |
-| top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers | met before the repairs; not measured on the repaired top |
-| top LVS | clean | pass (13 of 13 items) | met before the repairs; not measured on the repaired top |
-| top static IR drop | at most 1.5% | 0.239%; 0.242% under the update | met before the repairs; not measured on the repaired top |
-| top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2) | met before the repairs; not measured on the repaired top |
-| channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | met before the repairs; not measured on the repaired top |
-| flow against sign-off | within 30 ps at every mode and corner | the flow's report of each mode and corner equals sign-off's to 0.1 ps (top +0.0871 and +0.0543 ns, ECO'd top +0.0058 ns). Its own summary, timed with `scan_en` and `test_mode` free, read `dec_ready` 0.36 ns worse, because it picked the port budgets' reference register before reading the parasitics; since a2db1bb it reads them first (run r40: +0.020 against +0.0219 ns) | met before the repairs; not measured on the repaired top |
-| ECO: withdrawn cells | 0 at either level | 0 | met before the repairs; not measured on the repaired top |
-| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 85 of 61,947 (42 added, 43 resized, 0.137%) | met before the repairs; not measured on the repaired top |
-| ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met before the repairs; not measured on the repaired top |
-| coverage | 90% lines and branches | top 99.3% lines, 96.8% branches (repaired RTL, `signoff run --only coverage,mutants` at 44bb26c); engine 100% and 98.8% | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top (repaired RTL, same run); survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
-| scan shift, four-state reset | every chain, no unknown control output | 9 chains (19,570 flops) and 8 engine chains shift exactly; 8 control outputs known after reset | met before the repairs; not measured on the repaired top |
-| flat timing, frozen and ECO'd hierarchy | slack at least 0 in every mode and corner | frozen: setup +0.0871 ns func slow, +0.746 ns shift slow; hold +0.045 ns fast in both modes; every engine's bus paths and reset paths included. The ECO'd hierarchy (`make flat_timing_eco`, SPEF extracted under the update) has not been run yet | met for the frozen design; not measured for the ECO'd hierarchy and the repaired top |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Top at 27449b5, run r43: -0.045 ns (func) by the flow's final report, on `total_real_d[16]` | not met |
+| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update. Top at 27449b5, run r43: +0.052 ns fast by the flow's final report | met before the repairs; not measured by sign-off on 27449b5 |
+| top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update) | met before the repairs; not measured on 27449b5 |
+| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer | met before the repairs; not measured on 27449b5 |
+| top slew, capacitance, fanout | within the cells' limits | met | met before the repairs; not measured on 27449b5 |
+| top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers | met before the repairs; not measured on 27449b5 |
+| top LVS | clean | pass (13 of 13 items) | met before the repairs; not measured on 27449b5 |
+| top static IR drop | at most 1.5% | 0.239%; 0.242% under the update | met before the repairs; not measured on 27449b5 |
+| top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2) | met before the repairs; not measured on 27449b5 |
+| channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | met before the repairs; not measured on 27449b5 |
+| flow against sign-off | within 30 ps at every mode and corner | the flow's report of each mode and corner equals sign-off's to 0.1 ps (top +0.0871 and +0.0543 ns, ECO'd top +0.0058 ns). Its own summary, timed with `scan_en` and `test_mode` free, read `dec_ready` 0.36 ns worse, because it picked the port budgets' reference register before reading the parasitics; since a2db1bb it reads them first (run r40: +0.020 against +0.0219 ns) | met before the repairs; not measured on 27449b5 |
+| ECO: withdrawn cells | 0 at either level | 0 | met before the repairs; not measured on 27449b5 |
+| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 85 of 61,947 (42 added, 43 resized, 0.137%) | met before the repairs; not measured on 27449b5 |
+| ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met before the repairs; not measured on 27449b5 |
+| coverage | 90% lines and branches | top 99.3% lines, 96.8% branches (`signoff run --only coverage,mutants` at 27449b5); engine 100% and 98.8% | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top (same run); survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
+| scan shift, four-state reset | every chain, no unknown control output | 9 chains (19,570 flops) and 8 engine chains shift exactly; 8 control outputs known after reset | met before the repairs; not measured on 27449b5 |
+| flat timing, frozen and ECO'd hierarchy | slack at least 0 in every mode and corner | frozen: setup +0.0871 ns func slow, +0.746 ns shift slow; hold +0.045 ns fast in both modes; every engine's bus paths and reset paths included. The ECO'd hierarchy (`make flat_timing_eco`, SPEF extracted under the update) runs in `make signoff` after the top's ECO, which run r43 had not reached when this was written | met for the frozen design; not measured for the ECO'd hierarchy and on 27449b5 |
 
 ## Layout of the repository
 
@@ -165,5 +164,5 @@ NumPy for the model and pytest for its tests.
 | `make check_final`, `make check_ir`, `make update_latency`, `make check_latency`, `make pin_order`, `make check_skew_buffers`, `make hold_buffers` | the targets that `signoff` does not measure, the RAKE-edge pin order, and the hold buffers by class |
 
 `.ci/run` installs what the tests need and runs `make test`. On commit
-88688c4 it passed in a fresh clone with an empty `HOME` in 17 minutes 12
+1666bbe it passed in a fresh clone with an empty `HOME` in 15 minutes 10
 seconds, beside a layout run.
