@@ -131,15 +131,37 @@ Timing of the steps
      - 03:46
      - 03:49, then GDS
 
+The top's ECO
+-------------
+
+``make eco LEVEL=pic_top`` started at 03:52 and stopped at 04:03 in its
+first round's detailed route:
+
+.. code-block:: text
+
+   [ERROR DRT-0222] Pin clkbuf_leaf_9_clk/X is not visited by any guide
+   Error: eco.tcl, 31 DRT-0222
+
+Before the route, the round's setup repair had brought the updated kit's
+-0.426 ns (on ``u_decision.level_quad[10]``) to +0.031 ns by its own
+estimate, with 27 cells sized up, 14 resized and 21 buffers inserted by the
+electrical repair. The ECO's sign-off, ``check_eco``, the ECO'd skew-buffer
+check and ``make flat_timing_eco`` then failed for want of its database.
+
+``clkbuf_leaf_9_clk`` drives only four clock gates of ``u_weights``
+(``g_staged_gate``), which the round's port-skew step may move up one
+driver to ``delaynet_26_clk``, as it does with a late port-path register's
+nearest gate when the upper net has fewer than 8 sinks. That would leave
+the buffer with no load and its net with a single pin, which the router
+cannot connect. This cause was read from the netlist and the script and
+has not been confirmed by a run.
+
 Not finished when this record was written
 -----------------------------------------
 
-The top's GDS, its sign-off and own checks, the top's ECO with its
-sign-off and checks, flat timing of both hierarchies (``make flat_timing``
-and ``make flat_timing_eco``), ``check_ir`` and the hand-off were still to
-run when this record was written. The flow's final report has equalled
-sign-off's slack to 0.1 ps in earlier runs, so the frozen top is expected
-to miss setup by about 0.045 ns at func slow; sign-off has not measured it.
+The top's sign-off (``drc`` and the checks after it), its own checks, flat
+timing of the frozen hierarchy (``make flat_timing``), ``check_ir`` and
+the hand-off were still to run when this record was written.
 
 Before the run, 27449b5 passed the bench (16 of 16 items), coverage (99.3%
 lines, 96.8% branches) and mutants (29 of 30, 18 of 20 in control, the

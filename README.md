@@ -31,22 +31,25 @@ combine's store write path was then pipelined (commits 6812e66 and
 Both engine configurations sign off in it with the figures of runs r37 and
 r38. The top's final database misses setup by 0.045 ns at func slow on one
 endpoint, the top bit of the D2 carry add's register (`total_real_d[16]`).
-The top's sign-off, its ECO with sign-off, flat timing of both
-hierarchies and the hand-off had not finished when this was written and
-give no figures here.
+The top's kit-update ECO stopped in its first round's detailed route
+(DRT-0222, a clock buffer pin with no route guide), so the ECO'd top, its
+sign-off and the flat timing of the ECO'd hierarchy have no result from
+this run. The top's sign-off had passed every group it had finished
+except slack when this was written; flat timing of the frozen hierarchy
+and the hand-off give no figures here.
 
 | configuration | run r43 (27449b5) | runs r37 and r38 (hub RTL before the repairs) |
 |---|---|---|
 | `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` |
 | `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` |
-| `signoff/pic_top.toml` | not finished; the flow's final report reads setup -0.045 ns (func slow) | `SIGNOFF PASS pic_top: 30 passed` |
-| `signoff/pic_top_eco.toml` | not finished | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
+| `signoff/pic_top.toml` | not finished; slack open (38 of 39 items, the flow's final report reads setup -0.045 ns at func slow), 25 other groups passed, drc and the last groups still running | `SIGNOFF PASS pic_top: 30 passed` |
+| `signoff/pic_top_eco.toml` | not reached: `make eco LEVEL=pic_top` stopped with DRT-0222 | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
 
 `signoff/pending` lists what is known or expected to fail: the frozen
 top's setup at func slow (-0.045 ns by the flow's final report of run
 r43), and the ECO'd top's setup at func slow, which run r40 measured at
 -0.0545 ns on `dec_ready` before the repairs and which has not been
-measured on 27449b5.
+measured on 27449b5, whose ECO stopped before its route.
 
 The kit-update ECO scripts in `eco/` are the ones that run on the new
 layout. No other ECO script, patch or metal change exists.
