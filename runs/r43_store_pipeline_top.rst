@@ -17,6 +17,7 @@ Results
 
    SIGNOFF PASS pic_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS pic_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN pic_top (not signed off): 29 passed; open: slack; not applicable: frozen, rebuilt, faults, record
 
 Both engine configurations sign off with the figures of runs r41 and r42.
 The engine's own checks passed (``check_final``, ``check_skew_buffers``,
@@ -159,9 +160,17 @@ has not been confirmed by a run.
 Not finished when this record was written
 -----------------------------------------
 
-The top's sign-off (``drc`` and the checks after it), its own checks, flat
-timing of the frozen hierarchy (``make flat_timing``), ``check_ir`` and
-the hand-off were still to run when this record was written.
+The top's sign-off (03:52 to 05:05) is open on one item,
+``setup/func/slow_1p08V_125C``: -0.044334 ns from ``add_real_c[1]`` to
+``total_real_d[16]``, 1 of 19,316 endpoints, within 1 ps of the flow's
+final report. Every other group passes: hold +0.0525 ns, shift setup
++0.615 ns, clock slew 116.5 ps, port skew 0.399 ns, static IR drop 0.249%,
+0 DRC markers, LVS (13 of 13), 0 router violations. The top's own checks
+after it (``check_final``, ``pin_order``, ``check_skew_buffers``,
+``hold_buffers``, ``update_latency``, ``check_latency``, ``four_state``,
+``scan_shift``) and flat timing of the frozen hierarchy were still running
+when this record was written, and ``check_ir`` and the hand-off had not
+started.
 
 Before the run, 27449b5 passed the bench (16 of 16 items), coverage (99.3%
 lines, 96.8% branches) and mutants (29 of 30, 18 of 20 in control, the

@@ -598,10 +598,10 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - the same figures as r41
    * - r43
      - ``pic_top``, 27449b5 (carry add and saturated word registered)
-     - final database after two routed repair rounds; sign-off and ECO not finished when recorded
-     - -0.045 on the final database, func slow, on ``total_real_d[16]`` (the carry add's register)
-     - -0.045
-     - +0.052 fast, +0.164 slow
+     - sign-off, ``SIGNOFF OPEN pic_top`` (slack); the kit-update ECO stopped with DRT-0222
+     - -0.0443 func slow, on ``total_real_d[16]`` (the carry add's register); +0.615 shift slow
+     - -0.0443
+     - +0.0525
      - 8 congested gcells at global route
-     - 0 router violations after ``6_route``
+     - 0 (sign-off drc)
      - 181,823 instances (fill included); placement -0.334 est., tree -0.080, global route -0.717 est.

@@ -29,25 +29,24 @@ combine's store write path was then pipelined (commits 6812e66 and
 27449b5), so the top is being laid out again. Run r43
 (`runs/r43_store_pipeline_top.rst`) is the `make signoff` of 27449b5.
 Both engine configurations sign off in it with the figures of runs r37 and
-r38. The top's final database misses setup by 0.045 ns at func slow on one
+r38. The top misses setup by 0.044 ns at func slow (sign-off) on one
 endpoint, the top bit of the D2 carry add's register (`total_real_d[16]`).
 The top's kit-update ECO stopped in its first round's detailed route
 (DRT-0222, a clock buffer pin with no route guide), so the ECO'd top, its
 sign-off and the flat timing of the ECO'd hierarchy have no result from
-this run. The top's sign-off had passed every group it had finished
-except slack when this was written; flat timing of the frozen hierarchy
-and the hand-off give no figures here.
+this run. The top's sign-off is open on that one setup item alone, and
+every other group passes; flat timing of the frozen hierarchy and the
+hand-off had not finished when this was written and give no figures here.
 
 | configuration | run r43 (27449b5) | runs r37 and r38 (hub RTL before the repairs) |
 |---|---|---|
 | `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` |
 | `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` |
-| `signoff/pic_top.toml` | not finished; slack open (38 of 39 items, the flow's final report reads setup -0.045 ns at func slow), 25 other groups passed, drc and the last groups still running | `SIGNOFF PASS pic_top: 30 passed` |
+| `signoff/pic_top.toml` | `SIGNOFF OPEN pic_top: 29 passed; open: slack` (setup -0.044334 ns at func slow, 1 of 19,316 endpoints) | `SIGNOFF PASS pic_top: 30 passed` |
 | `signoff/pic_top_eco.toml` | not reached: `make eco LEVEL=pic_top` stopped with DRT-0222 | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
 
-`signoff/pending` lists what is known or expected to fail: the frozen
-top's setup at func slow (-0.045 ns by the flow's final report of run
-r43), and the ECO'd top's setup at func slow, which run r40 measured at
+`signoff/pending` lists what is known to fail: the frozen top's setup
+at func slow (-0.044334 ns by run r43's sign-off), and the ECO'd top's setup at func slow, which run r40 measured at
 -0.0545 ns on `dec_ready` before the repairs and which has not been
 measured on 27449b5, whose ECO stopped before its route.
 
@@ -105,15 +104,15 @@ where run r43 measured it, and "not measured" where it did not.
 | engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.36 x 914.76 um (1,089,808 um2) | met |
 | engine static IR drop | at most 1.5% (half of 3%) | 0.060%; 0.061% under the update | met |
 | engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Top at 27449b5, run r43: -0.045 ns (func) by the flow's final report, on `total_real_d[16]` | not met |
-| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update. Top at 27449b5, run r43: +0.052 ns fast by the flow's final report | met before the repairs; not measured by sign-off on 27449b5 |
-| top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update) | met before the repairs; not measured on 27449b5 |
-| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer | met before the repairs; not measured on 27449b5 |
-| top slew, capacitance, fanout | within the cells' limits | met | met before the repairs; not measured on 27449b5 |
-| top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers | met before the repairs; not measured on 27449b5 |
-| top LVS | clean | pass (13 of 13 items) | met before the repairs; not measured on 27449b5 |
-| top static IR drop | at most 1.5% | 0.239%; 0.242% under the update | met before the repairs; not measured on 27449b5 |
-| top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2) | met before the repairs; not measured on 27449b5 |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Top at 27449b5, run r43's sign-off: -0.0443 ns (func), +0.615 ns (shift), on `total_real_d[16]` | not met |
+| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update. Top at 27449b5, run r43's sign-off: +0.0525 ns | met; not measured under the update on 27449b5 |
+| top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update). Top at 27449b5, run r43's sign-off: 116.5 ps | met; not measured under the update on 27449b5 |
+| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer. Top at 27449b5, run r43's sign-off: 0.399 ns | met; not measured under the update on 27449b5 |
+| top slew, capacitance, fanout | within the cells' limits | met; run r43's sign-off: electrical group passed | met; not measured under the update on 27449b5 |
+| top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers; run r43's sign-off: 0 router violations, antenna and drc groups passed (0 markers) | met; not measured under the update on 27449b5 |
+| top LVS | clean | pass (13 of 13 items); run r43's sign-off: pass (13 of 13) | met; not measured under the update on 27449b5 |
+| top static IR drop | at most 1.5% | 0.239%; 0.242% under the update; run r43's sign-off: 0.249% | met; not measured under the update on 27449b5 |
+| top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2); run r43: the same | met |
 | channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | met before the repairs; not measured on 27449b5 |
 | flow against sign-off | within 30 ps at every mode and corner | the flow's report of each mode and corner equals sign-off's to 0.1 ps (top +0.0871 and +0.0543 ns, ECO'd top +0.0058 ns). Its own summary, timed with `scan_en` and `test_mode` free, read `dec_ready` 0.36 ns worse, because it picked the port budgets' reference register before reading the parasitics; since a2db1bb it reads them first (run r40: +0.020 against +0.0219 ns) | met before the repairs; not measured on 27449b5 |
 | ECO: withdrawn cells | 0 at either level | 0 | met before the repairs; not measured on 27449b5 |
