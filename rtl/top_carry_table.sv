@@ -10,11 +10,13 @@ module top_carry_table
   input  logic [CARRY_ENTRIES-1:0]        commit_valid,
   input  logic [CARRY_ENTRIES-1:0][35:0]  commit_data,
   input  logic [9:0]                      commit_last,
+  input  logic [49:0]                     commit_identity,
   output logic [4:0]                      head_user,
   output logic [CARRY_ENTRIES-1:0]        head_valid,
   output logic [CARRY_ENTRIES-1:0][35:0]  head_data,
   output logic                            head_record,
-  output logic [9:0]                      head_last
+  output logic [9:0]                      head_last,
+  output logic [49:0]                     head_identity
 );
 
   // a ring of one entry set and edge record per user, so every access is at
@@ -27,6 +29,7 @@ module top_carry_table
   logic [USERS-1:0][CARRY_ENTRIES-1:0][35:0] ring_data;
   logic [USERS-1:0]                          ring_record;
   logic [USERS-1:0][9:0]                     ring_last;
+  logic [USERS-1:0][49:0]                    ring_identity;
   logic                                      ring_clk;
   logic                                      valid_clk;
 
@@ -64,6 +67,7 @@ module top_carry_table
   always_ff @(posedge ring_clk) begin
     ring_data <= {commit_data, ring_data[USERS-1:1]};
     ring_last <= {commit_last, ring_last[USERS-1:1]};
+    ring_identity <= {commit_identity, ring_identity[USERS-1:1]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,5 +82,6 @@ module top_carry_table
   assign head_data = ring_data[0];
   assign head_record = ring_record[0];
   assign head_last = ring_last[0];
+  assign head_identity = ring_identity[0];
 
 endmodule

@@ -28,6 +28,7 @@ module top_combiner
   input  logic [1:0]                      user_start_cut,
   input  logic [3:0]                      user_end_cut,
   input  logic [9:0]                      user_frame_symbol,
+  input  logic [49:0]                     user_entry,
 
   input  logic [ENGINES-1:0]              engine_prt_valid,
   input  logic [ENGINES-1:0][63:0]        engine_prt_data,
@@ -67,6 +68,7 @@ module top_combiner
   logic [1:0]              start_cut;
   logic [3:0]              end_cut;
   logic [9:0]              frame_base;
+  logic [49:0]             identity;
   logic [2:0]              reach_load;
   logic [ENGINES-1:0][2:0] first_load;
   logic [10:0]             route_load;
@@ -129,6 +131,7 @@ module top_combiner
     start_cut <= user_start_cut;
     end_cut <= user_end_cut;
     frame_base <= user_frame_symbol;
+    identity <= user_entry;
   end
 
   // The column selects are decoded before their registers and kept as one copy for each half of each
@@ -593,12 +596,16 @@ module top_combiner
   end
 
   // edge record of the user from the previous window, turned into the
-  // window symbols at or before its last frame symbol H, low <= k < high
+  // window symbols at or before its last frame symbol H, low <= k < high.
+  // A record counts only for the entry that wrote it, because a user that
+  // replaces another keeps its index.
   logic [4:0]                             head_user;
   logic [CARRY_ENTRIES-1:0]               head_valid;
   logic [CARRY_ENTRIES-1:0][35:0]         head_data;
   logic                                   head_record;
   logic [9:0]                             head_last;
+  logic [49:0]                            head_identity;
+  logic                                   record_match;
   logic [3:0]                             edge_step;
   logic                                   edge_clk;
   logic [1:0]                             entry_top;
@@ -636,6 +643,7 @@ module top_combiner
   // One step a cycle while the user's fingers run, each stage reading the
   // one before, so every register holds its final value after the fourth.
   always_ff @(posedge edge_clk) begin
+    record_match <= head_record && head_identity == identity;
     edge_difference <= {1'b0, head_last} - {1'b0, frame_base};
     edge_first <= {1'b0, head_last} - 11'(entry_top);
     lead_slot <= slot - 9'(CARRY_ENTRIES);
@@ -647,8 +655,8 @@ module top_combiner
     edge_upper <= edge_distance >= 10'd14 ? 4'd15 : 4'(edge_distance + 10'd1);
     edge_lower <= far_index >= 10'd15 ? 4'd15 : far_index[3:0];
 
-    before_low <= !head_record ? 4'd15 : edge_near ? 4'd0 : edge_lower;
-    before_high <= !head_record ? 4'd0 : edge_near ? edge_upper : 4'd15;
+    before_low <= !record_match ? 4'd15 : edge_near ? 4'd0 : edge_lower;
+    before_high <= !record_match ? 4'd0 : edge_near ? edge_upper : 4'd15;
   end
 
   // carries, entries consumed first, then the unconsumed ones sent from the
@@ -742,7 +750,7 @@ module top_combiner
 
   // leading slots 0 to 2, one a cycle after the user's last window symbol
   assign lead_start = carry_valid_b && carry_symbol_b + 4'd1 == symbols;
-  assign lead_send = lead_valid_b && head_valid[lead_index_b] && !consumed[lead_index_b];
+  assign lead_send = lead_valid_b && record_match && head_valid[lead_index_b] && !consumed[lead_index_b];
   assign lead_real = head_real[lead_index_b];
   assign lead_quad = head_quad[lead_index_b];
 
@@ -806,7 +814,7 @@ module top_combiner
       end else if (commit) begin
         expected_user <= expected_user - 5'd1;
       end
-      status_carry_miss <= carry_valid_b && start_symbol && !head_record;
+      status_carry_miss <= carry_valid_b && start_symbol && !record_match;
       assert (!((carry_valid_b || lead_valid_b) && head_user != user))
         else $error("carry table head is not the user in combine");
       assert (!(user_load && (carry_valid_b || lead_valid_b)))
@@ -829,20 +837,22 @@ module top_combiner
   assign clear = win_take && win_users == 6'd0;
 
   top_carry_table u_carry_table (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .clear        (clear),
-    .rotate       (rotate),
-    .commit       (commit),
-    .commit_valid (new_valid),
-    .commit_data  (new_data),
-    .commit_last  (new_last),
-    .head_user    (head_user),
-    .head_valid   (head_valid),
-    .head_data    (head_data),
-    .head_record  (head_record),
-    .head_last    (head_last)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .clear           (clear),
+    .rotate          (rotate),
+    .commit          (commit),
+    .commit_valid    (new_valid),
+    .commit_data     (new_data),
+    .commit_last     (new_last),
+    .commit_identity (identity),
+    .head_user       (head_user),
+    .head_valid      (head_valid),
+    .head_data       (head_data),
+    .head_record     (head_record),
+    .head_last       (head_last),
+    .head_identity   (head_identity)
   );
 
   // The carry add follows the match one cycle later, the saturation one more
@@ -863,10 +873,19 @@ module top_combiner
     carry_slot_c <= lead_valid_b ? lead_slot + 9'(lead_index_b) : slot + 9'(carry_symbol_b);
     user_c <= user;
     frame_symbol_c <= lead_valid_b ? lead_frame_b : frame_symbol_b;
+  end
+
+  // The add's operands and sums are registered on the ungated clock,
+  // because the gated branches clocked the sum's register 0.57 ns ahead of
+  // its operands in the routed top. Stage d and the saturation read them
+  // only behind carry_valid_c and carry_valid_d.
+  always_ff @(posedge clk) begin
     carry_real_c <= lead_valid_b ? lead_real : carry_real_b;
     carry_quad_c <= lead_valid_b ? lead_quad : carry_quad_b;
     add_real_c <= add_real;
     add_quad_c <= add_quad;
+    total_real_d <= 17'(signed'(carry_real_c)) + 17'(signed'(add_real_c));
+    total_quad_d <= 17'(signed'(carry_quad_c)) + 17'(signed'(add_quad_c));
   end
 
   // carry add, registered ahead of the saturation
@@ -893,8 +912,6 @@ module top_combiner
     carry_slot_d <= carry_slot_c;
     user_d <= user_c;
     frame_symbol_d <= frame_symbol_c;
-    total_real_d <= 17'(signed'(carry_real_c)) + 17'(signed'(add_real_c));
-    total_quad_d <= 17'(signed'(carry_quad_c)) + 17'(signed'(add_quad_c));
   end
 
   // decoder word or held marker, registered ahead of the store write

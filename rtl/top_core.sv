@@ -75,6 +75,7 @@ module top_core
   logic [1:0]              user_start_cut;
   logic [3:0]              user_end_cut;
   logic [9:0]              user_frame_symbol;
+  logic [49:0]             user_entry;
 
   logic                     decision_valid;
   logic [ENGINES-1:0][15:0] decision_symbol;
@@ -128,6 +129,7 @@ module top_core
     .user_start_cut     (user_start_cut),
     .user_end_cut       (user_end_cut),
     .user_frame_symbol  (user_frame_symbol),
+    .user_entry         (user_entry),
     .decision_valid     (decision_valid),
     .decision_symbol    (decision_symbol),
     .turnaround_end     (turnaround_end),
@@ -173,6 +175,7 @@ module top_core
     .user_start_cut        (user_start_cut),
     .user_end_cut          (user_end_cut),
     .user_frame_symbol     (user_frame_symbol),
+    .user_entry            (user_entry),
     .engine_prt_valid      (engine_prt_valid),
     .engine_prt_data       (engine_prt_data),
     .decision_valid        (decision_valid),

@@ -49,6 +49,7 @@ module top_scheduler
   output logic [1:0]                 user_start_cut,
   output logic [3:0]                 user_end_cut,
   output logic [9:0]                 user_frame_symbol,
+  output logic [49:0]                user_entry,
   input  logic                       decision_valid,
   input  logic [ENGINES-1:0][15:0]   decision_symbol,
   output logic                       turnaround_end,
@@ -1014,5 +1015,6 @@ module top_scheduler
   assign user_start_cut = start_cut;
   assign user_end_cut = end_cut;
   assign user_frame_symbol = frame_symbol;
+  assign user_entry = {frame_offset, ovsf, spreading, number};
 
 endmodule
