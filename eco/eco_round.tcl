@@ -121,10 +121,21 @@ proc pull_late_port_registers {report} {
       puts $report "$line not moved: [$upper getName] has $sinks sinks"
       continue
     }
+    set lower [$driver getNet]
     $pin disconnect
     $pin connect $upper
-    puts $report "$line moved from [[$driver getNet] getName] to [$upper getName]"
+    puts $report "$line moved from [$lower getName] to [$upper getName]"
     incr moved
+
+    # A buffer whose last load moved up drives a net of one pin, which the detailed router stops on
+    # (DRT-0222), so it is removed with its net.
+    set loads [lmap iterm [$lower getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$loads eq {}} {
+      set buffer [$driver getInst]
+      puts $report "[$buffer getName] removed with [$lower getName], which has no load left"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $lower
+    }
   }
   puts $report "clock pins moved up one driver for port skew $moved"
 }
