@@ -58,6 +58,23 @@ if {![llength [dict get $flops clk]]} {
   error "no scan flops: scan_replace has not run"
 }
 
+# Registers that drive an engine pin get dont-touch bus repeaters on their Q net, and repair_design
+# stops (RSZ-3006) when such a net must also reach a distant engine's scan input. The flop ahead of the
+# engines in a chain is therefore never one of them.
+set bus {}
+foreach entry [dict get $flops clk] {
+  set inst [lindex $entry 0]
+  set q [[$inst findITerm Q] getNet]
+  if {$q eq "NULL"} {
+    continue
+  }
+  foreach load [$q getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      dict set bus $inst 1
+    }
+  }
+}
+
 # Clock branch of a flop before the tree: the clock gate that drives it, or the root. A scan hop between
 # branches needs hold buffers for their skew, so a chain keeps the flops of one branch together.
 proc branch {inst} {
@@ -111,6 +128,10 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set tail [branch_order [lrange $by_x $half end] 1 0]
   lassign [root_ends [concat $head $tail]] first middle last
   set split [expr {[llength $head] - ([lsearch -exact $head $first] >= 0) - ([lsearch -exact $head $last] >= 0)}]
+  for {set index [expr {$split - 1}]} {$index > 0 && [dict exists $bus [lindex $middle $index]]} {incr index -1} {}
+  if {$index < $split - 1} {
+    set middle [linsert [lreplace $middle $index $index] [expr {$split - 1}] [lindex $middle $index]]
+  }
   lappend chains [concat [list $first] [lrange $middle 0 [expr {$split - 1}]] [lmap engine $engines {list $engine $chain}] \
     [lrange $middle $split end] [list $last]]
 }
