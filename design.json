@@ -75,7 +75,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure +case=replace",
       "+test=core_reset",
       "+test=apb_core_reset +case=returns",
       "+test=apb_reset +case=nouser",

@@ -99,10 +99,10 @@ finished design.
      - Each window leaves an edge record for each user, the frame symbol number of its last symbol beside the carried entries. The next window does not send a symbol that the record shows as sent, and sends an unconsumed entry once from one of three leading store slots of the user.
      - model tests of the moving case and of eight drifting users; bench case moving (run tables), compared with the model, and the port checker's rule that no user and frame symbol leaves twice in consecutive windows
    * - R-17
-     - A user absent from two lists came back and its start-cut symbols took the carried parts that it had left four windows earlier, since a match compared only the 4-bit tag, and no carry miss was counted.
+     - A user absent from two lists came back and its start-cut symbols took the carried parts that it had left four windows earlier, since a match compared only the 4-bit tag, and no carry miss was counted. A user that replaced another at its index after a ``CONTROL`` set switch took the former user's record: window 3 of that case sent two words with the former user's parts, added a third to its own first symbol, sent nothing for seven symbols that lay at or before the former user's H and counted no carry miss. A new SF 256 user after an SF 64 one received words numbered beyond its 150-symbol frame.
      - high
-     - The edge record and the carried entries of a user are valid for the next window only. A user left out of a list loses them, and a window with no user clears them all.
-     - model test of the absent user; bench case returns (run apb_core_reset), with three carry misses counted in ``ERRORS``
+     - The edge record and the carried entries of a user are valid for the next window only. A user left out of a list loses them, and a window with no user clears them all. A record is used only by the user that wrote it, so the carry table keeps the writing entry's 50 used bits beside each record and the next window compares them with its own entry for that index.
+     - model tests of the absent user, of a new user at SF 64 and at SF 256, of an entry the same in both sets and of each entry field; bench case returns (run apb_core_reset), with three carry misses counted in ``ERRORS``, and bench case replace (run backpressure), with set switches after windows 2 and 5 and eleven carry misses
    * - R-18
      - A list with N = 0 raised ``rake_fin_ready`` for one cycle with no window waiting, and the next list was taken early and paired with the wrong window. The scheduler also took a window without users and never finished it, so the canceller stopped until a core reset.
      - high

@@ -404,7 +404,10 @@ entry, with the low word last written to any ``USER_LO``. When the set is
 in use this write completes with PSLVERR and changes nothing. A set is in
 use while ``CONTROL`` names it for the next list, or while a window whose
 list took it has not finished processing. Software therefore writes whole
-entries into the other set and then switches ``CONTROL``.
+entries into the other set and then switches ``CONTROL``. A user whose
+entry changes between two windows starts without the edge symbols of the
+window before, and its start-cut symbols count as carry misses
+(specification, Combiner arithmetic).
 
 A read of ``USER_LO[e]`` reads the entry from the table and keeps its high
 word. Reads of ``USER_HI[e]`` return the kept word until the next read of

@@ -338,13 +338,16 @@ what it sent.
 Edge record. Window w leaves for each user u of its list the frame symbol
 number H_u of its last window symbol, and one carried entry {tag, zo I, zo
 Q} for each end-cut symbol, with tag = frame symbol number mod 16. The
-record is read only by window w + 1 and only for the same user index. A
-user that is not in the list of window w + 1 loses it, and a window with
-no user clears every record. The record follows the index, so a new user
-that takes an index in the list right after its former user's window
-inherits it, and the RAKE leaves such an index out of one list to start it
-clean. Window symbol f is *at or before* H_u when (H_u
-- f) mod (38,400 / SF) is below 19,200 / SF.
+record is used only by the user that wrote it. Window w + 1 reads it only
+for the same user index with an equal user-table entry (the same
+scrambling code number, SF, OVSF code number and frame offset T_u as when
+window w wrote it). A user that is not in the list of window w + 1 loses
+it, and a window with no user clears every record. A user whose entry
+differs in any of these fields is treated as a user that was not in the
+list of window w. Entries are compared by value, so a user whose entry is
+the same in both user-table sets keeps its record when ``CONTROL``
+switches sets. Window symbol f is *at or before* H_u when (H_u - f) mod
+(38,400 / SF) is below 19,200 / SF.
 
 In the D2 combine of window w + 1 each window symbol f of user u is treated
 as follows, by the first row that applies.
@@ -383,7 +386,9 @@ where n is the number of entries and i is its place among them in ascending
 order.
 
 Carry table. Each user has three entries of {valid, tag, zo I, zo Q} and
-the record {valid, H_u}. In the D2 combine of user u, the entries are
+the record {valid, H_u, entry}, where entry holds bits 23:0, 25:24, 39:32
+and 55:40 of the user-table entry that wrote it (50 bits). In the D2
+combine of user u, the entries are
 consumed first, then the unconsumed ones are sent, then the record and every
 entry of user u are replaced by this window's. A user has at most 1 +
 ceil(127 / SF) end-cut symbols, three at SF 64. The table is cleared by a

@@ -205,6 +205,27 @@ def nouser(seed=1010):
     return Scenario(users, 5, report_weights(tanh_shift=14), seed=seed, noise=4.0, user_counts=[3, 0, 3, 3, 3])
 
 
+def replace(seed=1111):
+    """Index 0 holds a new user at SF 64 from window 3 on (set 0) and one at SF 256 from window 6
+    on (set 1, rewritten). Users 1 to 3 are the same in both sets."""
+    generator = np.random.default_rng(seed)
+    users = random_users(3, generator, spread=90, gain_range=(8.0, 30.0), first_number=0x68000)
+    for spec in users:
+        spec.entry = UserEntry(spec.entry.number, 64, spec.entry.ovsf, spec.entry.offset)
+    ovsf = [k for k in range(7, 64) if k not in {spec.entry.ovsf for spec in users}]
+
+    def first_user(entry, gains):
+        return UserSpec(entry, 100, [Path(True, f, delay, gain) for f, (delay, gain) in
+                                     enumerate(zip((10, 120, 64, 30), gains))])
+
+    original = first_user(UserEntry(0x0B1A57, 64, ovsf[0], 10662), (40 - 25j, -30 + 33j, 22 + 18j, -15 - 27j))
+    replacement = first_user(UserEntry(0x0C2D19, 64, ovsf[1], 5662), (-35 + 20j, 28 + 30j, -20 - 24j, 26 - 12j))
+    sf256_user = first_user(UserEntry(0x0E4F63, 256, 4 * ovsf[2] + 1, 20813),
+                            (33 + 28j, -38 - 10j, 17 - 30j, -24 + 21j))
+    return Scenario([original] + users, 8, report_weights(tanh_shift=14), seed=seed, noise=4.0,
+                    switches=[(3, 0, [replacement] + users), (6, 1, [sf256_user] + users)])
+
+
 def check_moving(outputs):
     results = [output[2] for output in outputs]
     first = [result.users[0].geometry for result in results]
@@ -236,6 +257,48 @@ def check_returns(outputs):
     assert [back.geometry.frame_symbol(k) for k in cut] == [74, 75, 76]
     assert [back.outcomes[k] for k in cut] == ["missed"] * 3
     assert results[5].carry_misses == 3
+
+
+def check_replace(outputs):
+    results = [output[2] for output in outputs]
+    assert [len(result.users) for result in results] == [4] * 8
+    assert [result.user_set for result in results] == [1, 1, 1, 0, 0, 0, 1, 1]
+
+    def frame_symbols(state, test):
+        return [state.geometry.frame_symbol(k) for k in range(state.geometry.symbols) if test(k)]
+
+    def sent(w):
+        return [word >> 21 for word in results[w].decoder if word >> 16 & 0x1F == 0]
+
+    # SF 64 user after an SF 64 user
+    left = results[2].users[0]
+    assert left.geometry.frame_symbol(left.geometry.symbols - 1) == 190
+    assert frame_symbols(left, left.geometry.end_cut) == [188, 189, 190]
+    new = results[3].users[0]
+    assert new.entry != left.entry and new.entry.spreading_factor == 64
+    assert frame_symbols(new, lambda k: True) == list(range(110, 121))
+    assert frame_symbols(new, new.geometry.start_cut) == [110, 111, 112]
+    assert frame_symbols(new, new.geometry.end_cut) == [118, 119, 120]
+    assert new.outcomes[:3] == ["missed"] * 3 and new.outcomes[3:8] == ["own"] * 5
+    assert new.carried_out == [] and sent(3) == list(range(110, 118))
+
+    # SF 256 user after an SF 64 user
+    left = results[5].users[0]
+    assert left.geometry.frame_symbol(left.geometry.symbols - 1) == 136
+    assert frame_symbols(left, left.geometry.end_cut) == [134, 135, 136]
+    wide = results[6].users[0]
+    assert wide.entry.spreading_factor == 256
+    assert frame_symbols(wide, lambda k: True) == [92, 93, 94, 95]
+    assert frame_symbols(wide, wide.geometry.start_cut) == [92, 93]
+    assert wide.outcomes == ["missed", "missed", "carried", "carried"]
+    assert wide.carried_out == [] and sent(6) == [92, 93]
+    assert results[7].users[0].outcomes[:2] == ["completed"] * 2
+
+    # users 1 to 3 keep their records across both switches
+    for w in (3, 6):
+        outcomes = [outcome for state in results[w].users[1:] for outcome in state.outcomes]
+        assert "missed" not in outcomes and outcomes.count("completed") >= 3
+    assert [result.carry_misses for result in results[1:]] == [0, 0, 3, 0, 0, 2, 0]
 
 
 def check_nouser(outputs):
@@ -333,6 +396,7 @@ def generate(root, name, scenario, last_counts=None, check=None):
     if check is not None:
         check(outputs)
     apb = [address << 32 | data for address, data in scenario.apb_writes()]
+    traffic = [1 << 48 | window << 44 | address << 32 | data for window, address, data in scenario.traffic_writes()]
     fe = []
     rake = []
     res = []
@@ -345,11 +409,11 @@ def generate(root, name, scenario, last_counts=None, check=None):
         if leaving is not None:
             res += [int(chip == 0) << 64 | word for chip, word in enumerate(leaving)]
         dec += [last << 32 | word for last, word in decoder]
-    counts = [len(apb), len(fe), len(rake), len(res), len(dec), scenario.windows, model.carry_misses]
+    counts = [len(apb) + len(traffic), len(fe), len(rake), len(res), len(dec), scenario.windows, model.carry_misses]
 
     folder = root / name
     folder.mkdir(parents=True, exist_ok=True)
-    write_hex(folder / "apb.hex", apb, 11)
+    write_hex(folder / "apb.hex", apb + traffic, 13 if traffic else 11)
     write_hex(folder / "fe.hex", fe, 18)
     write_hex(folder / "rake.hex", rake, 17)
     write_hex(folder / "res.hex", res, 17)
@@ -456,8 +520,8 @@ out as the interface description gives them.
      - digits
      - line
    * - ``apb.hex``
-     - 11
-     - APB write in the order the testbench must issue it: bits 43:32 byte address, 31:0 data
+     - 11 or 13
+     - APB write in the order the testbench must issue it: bit 48 written during traffic, 47:44 its window, 43:32 byte address, 31:0 data
    * - ``fe.hex``
      - 18
      - front-end chip: bits 71:68 window number, 64 ``fe_first``, 63:0 ``fe_data``
@@ -477,6 +541,11 @@ out as the interface description gives them.
 The user entries are written into set 1, then ``CONTROL`` selects it,
 because set 0 is in use after a reset and refuses writes.
 
+Writes with bit 48 set come last, and only then does ``apb.hex`` have 13
+digits a line. The testbench issues such a write once the header of the
+list of its window has been taken and ``WINDOWS`` shows every earlier window
+processed, and it holds the header of the next list until the write is done.
+
 The pairing case is cut by a core reset in the middle of list 2 and of
 window 3. Its ``apb.hex`` also writes the users into set 0 once ``CONTROL``
 names set 1, and its ``counts.hex`` has five more lines: the ``fe``, ``res``
@@ -490,6 +559,12 @@ of the returns case is left out of the lists of windows 3 and 4, and the list
 of window 1 in the nouser case is its header alone with N = 0. The testbench
 expects one dropped list in ``ERRORS`` bits 23:16 for every header with N =
 0.
+
+In the replace case, entry 0 of set 0 is another user than entry 0 of set
+1, and entries 1 to 3 are the same in both sets. ``CONTROL`` names set 0
+after the list of window 2 has been taken. After the list of window 5, entry
+0 of set 1 is rewritten with a user at SF 256 and ``CONTROL`` names set 1
+again.
 
 .. list-table::
    :header-rows: 1
@@ -520,6 +595,7 @@ def write_cases(root):
         "moving": generate(root, "moving", moving(), check=check_moving),
         "returns": generate(root, "returns", returns(), check=check_returns),
         "nouser": generate(root, "nouser", nouser(), check=check_nouser),
+        "replace": generate(root, "replace", replace(), check=check_replace),
     }
     rows = "\n".join("   * - " + name + "\n" + "\n".join(f"     - {value}" for value in counts)
                      for name, counts in table.items())

@@ -371,10 +371,10 @@ def weight_writes(weights):
     return writes
 
 
-def user_writes(entries, user_set):
-    """APB writes of whole user entries into one set, low word first."""
+def user_writes(entries, user_set, first=0):
+    """APB writes of whole user entries into one set from index first on, low word first."""
     writes = []
-    for u, entry in enumerate(entries):
+    for u, entry in enumerate(entries, first):
         address = ADDRESS_USER + 8 * (MAX_USERS * user_set + u)
         word = entry.word()
         writes.append((address, word & 0xFFFFFFFF))
@@ -485,6 +485,7 @@ def soft_decision(z, gain, z_shift):
 @dataclass
 class EdgeRecord:
     window: int
+    user: UserEntry
     last_symbol: int
     entries: list
 
@@ -733,9 +734,9 @@ class PicModel:
         zo_i = sat(state.z2_i >> out_shift, 16)
         zo_q = sat(state.z2_q >> out_shift, 16)
 
-        # a record counts only in the window right after the one that wrote it
+        # a record counts only in the window right after the one that wrote it, for the same entry
         record = self.records[u]
-        if record is not None and record.window != window - 1:
+        if record is not None and (record.window != window - 1 or record.user != state.entry):
             record = None
         entries = record.entries if record is not None else []
         consumed = [False] * len(entries)
@@ -795,5 +796,5 @@ class PicModel:
             if geometry.end_cut(k):
                 new_entries.append({"tag": frame_symbol % 16, "i": int(zo_i[k]), "q": int(zo_q[k])})
         assert len(new_entries) <= CARRY_ENTRIES
-        self.records[u] = EdgeRecord(window, geometry.frame_symbol(geometry.symbols - 1), new_entries)
+        self.records[u] = EdgeRecord(window, state.entry, geometry.frame_symbol(geometry.symbols - 1), new_entries)
         return misses

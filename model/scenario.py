@@ -43,38 +43,54 @@ class Scenario:
     user_set: int = 1
     # users in the list of every window, where users N and above are silent
     user_counts: list = None
+    # later user tables as (first window, set, users), switched in by CONTROL
+    switches: list = field(default_factory=list)
     symbol_tables: dict = field(default_factory=dict)
 
     def listed(self, w):
         return len(self.users) if self.user_counts is None else self.user_counts[w]
 
+    def stage(self, w):
+        """Set and users of window w."""
+        user_set, users = self.user_set, self.users
+        for first, later_set, later_users in self.switches:
+            if w >= first:
+                user_set, users = later_set, later_users
+        return user_set, users
+
+    def user(self, u, w=0):
+        return self.stage(w)[1][u]
+
     def fingers(self, u, w=0):
+        spec = self.user(u, w)
         return [Finger(path.enable, path.sample, delay,
                        int(np.clip(np.rint(path.gain.real), -128, 127)),
                        int(np.clip(np.rint(path.gain.imag), -128, 127)))
-                for path, delay in zip(self.users[u].paths, self.users[u].window_delays(w))]
+                for path, delay in zip(spec.paths, spec.window_delays(w))]
 
-    def symbol_range(self, u):
-        spec = self.users[u]
+    def symbol_range(self, spec):
         sf = spec.entry.spreading_factor
         first = (spec.entry.offset - 255) // sf
         last = (WINDOW_CHIPS * self.windows + spec.entry.offset + WINDOW_CHIPS) // sf
         return first, last - first + 1
 
-    def symbols(self, u):
+    def symbols(self, u, spec=None):
         """True QPSK signs and first-pass estimates of every symbol that the case touches."""
-        if u not in self.symbol_tables:
-            spec = self.users[u]
-            generator = np.random.default_rng([self.seed, u])
-            first, count = self.symbol_range(u)
+        spec = self.users[u] if spec is None else spec
+        key = (u, spec.entry)
+        if key not in self.symbol_tables:
+            # a user that replaces another at its index gets symbols of its own
+            words = [self.seed, u] if spec.entry == self.users[u].entry else [self.seed, u, spec.entry.number]
+            generator = np.random.default_rng(words)
+            first, count = self.symbol_range(spec)
             true_i = 1 - 2 * generator.integers(0, 2, count)
             true_q = 1 - 2 * generator.integers(0, 2, count)
             spread = self.estimate_noise * spec.amplitude
             estimate_i = np.clip(np.rint(spec.amplitude * true_i + generator.normal(0, spread, count)), -128, 127)
             estimate_q = np.clip(np.rint(spec.amplitude * true_q + generator.normal(0, spread, count)), -128, 127)
-            self.symbol_tables[u] = (first, true_i, true_q,
-                                     estimate_i.astype(np.int64), estimate_q.astype(np.int64))
-        return self.symbol_tables[u]
+            self.symbol_tables[key] = (first, true_i, true_q,
+                                       estimate_i.astype(np.int64), estimate_q.astype(np.int64))
+        return self.symbol_tables[key]
 
     def received(self, w):
         """Quantised received samples (sample index, chip) of window w."""
@@ -82,9 +98,9 @@ class Scenario:
         total_q = np.zeros((SAMPLE_INDICES, WINDOW_CHIPS))
         chips = np.arange(WINDOW_CHIPS)
         for u in range(self.listed(w)):
-            spec = self.users[u]
+            spec = self.user(u, w)
             entry = spec.entry
-            first, true_i, true_q, _, _ = self.symbols(u)
+            first, true_i, true_q, _, _ = self.symbols(u, spec)
             for path, delay in zip(spec.paths, spec.window_delays(w)):
                 if not path.enable:
                     continue
@@ -110,10 +126,10 @@ class Scenario:
     def rake_list(self, w):
         users = []
         for u in range(self.listed(w)):
-            spec = self.users[u]
+            spec = self.user(u, w)
             fingers = self.fingers(u, w)
             geometry = user_geometry(spec.entry, fingers, w)
-            first, _, _, estimate_i, estimate_q = self.symbols(u)
+            first, _, _, estimate_i, estimate_q = self.symbols(u, spec)
             sf = spec.entry.spreading_factor
             start = (WINDOW_CHIPS * w + spec.entry.offset - geometry.dmax) // sf - first
             window_i = estimate_i[start:start + geometry.symbols]
@@ -128,18 +144,48 @@ class Scenario:
         writes = weight_writes(self.weights)
         writes += user_writes([spec.entry for spec in self.users], self.user_set)
         writes.append((ADDRESS_CONTROL, self.user_set))
-        return writes
+        return writes + self.table_writes()[0]
+
+    def traffic_writes(self):
+        """Writes as (window, address, data), issued once the list of that window has been taken."""
+        return self.table_writes()[1]
+
+    def table_writes(self):
+        # The set that CONTROL does not name is free before the first window, so its first
+        # entries go with the configuration. A set that a window has used is written during
+        # traffic, and only where an entry changes.
+        held = {self.user_set: [spec.entry for spec in self.users]}
+        configuration = []
+        traffic = []
+        in_use = self.user_set
+        for first, user_set, users in self.switches:
+            assert user_set != in_use, f"window {first} switches to the set in use"
+            in_use = user_set
+            entries = [spec.entry for spec in users]
+            if user_set not in held:
+                configuration += user_writes(entries, user_set)
+            else:
+                for u, entry in enumerate(entries):
+                    if u >= len(held[user_set]) or held[user_set][u] != entry:
+                        traffic += [(first - 1, address, data) for address, data in user_writes([entry], user_set, u)]
+            held[user_set] = entries
+            traffic.append((first - 1, ADDRESS_CONTROL, user_set))
+        return configuration, traffic
 
     def run(self):
         """Feed every window through a fresh model. Returns the model and per-window outputs."""
         model = PicModel()
         for address, data in self.apb_writes():
             assert model.apb_write(address, data), f"APB write to {address:#x} refused"
+        traffic = self.traffic_writes()
         outputs = []
         for w in range(self.windows):
             fe = self.fe_words(w)
             words = self.list_words(w)
             outputs.append((fe, words) + model.window(fe, words))
+            for window, address, data in traffic:
+                if window == w:
+                    assert model.apb_write(address, data), f"APB write to {address:#x} after list {w} refused"
         return model, outputs
 
 

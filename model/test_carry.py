@@ -1,4 +1,7 @@
+import dataclasses
+
 import numpy as np
+import pytest
 
 import gen_cases
 from pic_model import ADDRESS_ERRORS, ADDRESS_WINDOWS, UserEntry, Weights, rnd, sat
@@ -170,3 +173,79 @@ def test_list_without_users():
     assert len(outputs[3][3]) == 512 and outputs[3][3] == outputs[1][0]
     symbols = sent_symbols(outputs)
     assert all(len(set(items)) == len(items) for items in symbols.values())
+
+
+def own_part(state, k, out_shift=5):
+    return (sat(sat(int(state.z2_i[k]) >> out_shift, 16), 8), sat(sat(int(state.z2_q[k]) >> out_shift, 16), 8))
+
+
+def test_new_user_at_an_index_finds_no_record():
+    model, outputs = gen_cases.replace().run()
+    gen_cases.check_replace(outputs)
+
+    # the user that left index 0 in window 2 is not the one that window 3 lists there
+    state = outputs[3][2].users[0]
+    words = [word for word in decoded(outputs[3][4]) if word[0] == 0]
+    assert [symbol for _, symbol, _, _ in words] == list(range(110, 118))
+    for k, (_, symbol, value_i, value_q) in enumerate(words):
+        assert (value_i, value_q) == own_part(state, k) == (int(state.final_i[k]), int(state.final_q[k]))
+    assert outputs[3][2].carry_misses == 3
+    assert model.apb_read(ADDRESS_ERRORS) & 0xFFFF == sum(output[2].carry_misses for output in outputs)
+
+
+def test_sf256_user_after_an_sf64_user_finds_no_record():
+    model, outputs = gen_cases.replace().run()
+    previous = outputs[5][2].users[0]
+    state = outputs[6][2].users[0]
+    assert (previous.entry.spreading_factor, state.entry.spreading_factor) == (64, 256)
+
+    # nothing of the SF 64 user's carried parts leaves under the new user
+    words = [word for word in decoded(outputs[6][4]) if word[0] == 0]
+    assert [symbol for _, symbol, _, _ in words] == [92, 93]
+    assert all(symbol < 150 for _, symbol, _, _ in words)
+    for k, (_, _, value_i, value_q) in enumerate(words):
+        assert (value_i, value_q) == own_part(state, k)
+    assert outputs[6][2].carry_misses == 2
+
+    # the new user's own record serves the window after
+    following = outputs[7][2].users[0]
+    for k in range(2):
+        own = (sat(int(following.z2_i[k]) >> 5, 16), sat(int(following.z2_q[k]) >> 5, 16))
+        held = (int(state.zo_i[k + 2]), int(state.zo_q[k + 2]))
+        assert (int(following.final_i[k]), int(following.final_q[k])) == (sat(sat(own[0] + held[0], 16), 8),
+                                                                          sat(sat(own[1] + held[1], 16), 8))
+
+
+def test_same_entry_in_both_sets_keeps_its_record():
+    model, outputs = gen_cases.replace().run()
+    for w in (3, 6):
+        assert outputs[w][2].user_set != outputs[w - 1][2].user_set
+        for u in range(1, 4):
+            previous = outputs[w - 1][2].users[u]
+            state = outputs[w][2].users[u]
+            assert state.entry == previous.entry
+            held = {previous.geometry.frame_symbol(k): (int(previous.zo_i[k]), int(previous.zo_q[k]))
+                    for k in range(previous.geometry.symbols) if previous.geometry.end_cut(k)}
+            completed = [k for k, outcome in enumerate(state.outcomes) if outcome == "completed"]
+            assert completed and "missed" not in state.outcomes
+            for k in completed:
+                carry = held[state.geometry.frame_symbol(k)]
+                own = (sat(int(state.z2_i[k]) >> 5, 16), sat(int(state.z2_q[k]) >> 5, 16))
+                assert (int(state.final_i[k]), int(state.final_q[k])) == (sat(sat(own[0] + carry[0], 16), 8),
+                                                                          sat(sat(own[1] + carry[1], 16), 8))
+
+
+@pytest.mark.parametrize("field, value", [("number", 0x0B1A58), ("spreading_factor", 128),
+                                          ("ovsf", 41), ("offset", 10663)])
+def test_one_changed_field_drops_the_record(field, value):
+    first = gen_cases.replace().users[0]
+    changed = UserSpec(dataclasses.replace(first.entry, **{field: value}), first.amplitude, first.paths)
+    kept = Scenario([first], 2, WEIGHTS, seed=5, noise=2.0, switches=[(1, 0, [first])])
+    moved = Scenario([first], 2, WEIGHTS, seed=5, noise=2.0, switches=[(1, 0, [changed])])
+    _, kept_outputs = kept.run()
+    _, moved_outputs = moved.run()
+    assert kept_outputs[1][2].carry_misses == 0
+    state = moved_outputs[1][2].users[0]
+    start_cut = [k for k in range(state.geometry.symbols) if state.geometry.start_cut(k)]
+    assert start_cut and moved_outputs[1][2].carry_misses == len(start_cut)
+    assert state.carried_out == [] and "sent before" not in state.outcomes

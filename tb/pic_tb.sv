@@ -224,7 +224,7 @@ module pic_tb;
   endfunction
 
   // case files
-  logic [43:0] apb_lines [APB_LINES];
+  logic [48:0] apb_lines [APB_LINES];
   logic [71:0] fe_lines [FE_LINES];
   logic [64:0] rake_lines [RAKE_LINES];
   logic [64:0] res_lines [RES_LINES];
@@ -232,6 +232,8 @@ module pic_tb;
   logic [31:0] count_lines [16];
 
   int apb_count = 0;
+  int traffic_write_first = 0;
+  int traffic_write_index = 0;
   int fe_count = 0;
   int rake_count = 0;
   int res_count = 0;
@@ -239,6 +241,7 @@ module pic_tb;
   int window_count = 0;
   logic [15:0] expected_carry_misses = '0;
   int expected_last_words = 0;
+  int window_end_word [64];
   int last_window_users = 0;
   int second_header = 0;
   int window_line [17];
@@ -301,6 +304,17 @@ module pic_tb;
     if ((dec_count > 0 && dec_lines[dec_count - 1] === '1) || (dec_count < DEC_LINES && dec_lines[dec_count] !== '1))
       fail("dec.hex does not hold the counted lines");
 
+    // writes during traffic come last, in window order
+    traffic_write_first = apb_count;
+    for (int i = apb_count - 1; i >= 0 && apb_lines[i][48]; i--)
+      traffic_write_first = i;
+    traffic_write_index = traffic_write_first;
+    for (int i = 0; i < apb_count; i++) begin
+      if (apb_lines[i][48] !== (i >= traffic_write_first) || apb_lines[i][47:44] >= window_count
+          || (i > traffic_write_first && apb_lines[i][47:44] < apb_lines[i - 1][47:44]))
+        fail($sformatf("apb.hex line %0d is out of order: 0x%013h", i + 1, apb_lines[i]));
+    end
+
     // figures derived from the files
     headers = 0;
     for (int i = 0; i < fe_count && headers < 16; i++) begin
@@ -313,9 +327,13 @@ module pic_tb;
       window_line[w] = fe_count;
 
     expected_last_words = 0;
-    for (int i = 0; i < dec_count; i++)
-      if (dec_lines[i][32])
+    for (int i = 0; i < dec_count; i++) begin
+      if (dec_lines[i][32]) begin
+        if (expected_last_words < 64)
+          window_end_word[expected_last_words] = i + 1;
         expected_last_words = expected_last_words + 1;
+      end
+    end
     last_window = fe_lines[fe_count - 1][71:68];
     last_window_users = 0;
     headers = 0;
@@ -395,7 +413,11 @@ module pic_tb;
   end
 
   function automatic logic list_held(input int index, input int list);
-    if (index >= RAKE_LINES || list >= 16 || !rake_lines[index][64] || stream_hold[list] == 0)
+    if (index >= RAKE_LINES || list >= 16 || !rake_lines[index][64])
+      return 1'b0;
+    if (traffic_write_index < apb_count && int'(apb_lines[traffic_write_index][47:44]) < list)
+      return 1'b1;
+    if (stream_hold[list] == 0)
       return 1'b0;
     return window_line[list + 1] < fe_count && fe_index < window_line[list + 1] + stream_hold[list];
   endfunction
@@ -516,6 +538,9 @@ module pic_tb;
       if (dec_last) begin
         if (completions < 64)
           completion_cycle[completions] = dec_cycle;
+        // realign on every window end, so that a window with too few or too many words leaves the later ones judged
+        if (completions < expected_last_words && completions < 64)
+          dec_index = window_end_word[completions];
         completions = completions + 1;
       end
     end
@@ -552,8 +577,9 @@ module pic_tb;
       idle_cycles = 0;
     apb_completions_seen = apb_completions;
     if (idle_cycles > PROGRESS_TIMEOUT || cycles > cycle_limit) begin
-      fail($sformatf("watchdog after %0d cycles: %0d of %0d chips, %0d of %0d list words, %0d of %0d residual chips, %0d of %0d decoder words",
-                     cycles, fe_index, fe_count, rake_index, rake_count, res_index, res_count, dec_index, dec_count));
+      fail($sformatf("watchdog after %0d cycles: %0d of %0d chips, %0d of %0d list words, %0d of %0d residual chips, %0d of %0d decoder words, %0d of %0d apb lines",
+                     cycles, fe_index, fe_count, rake_index, rake_count, res_index, res_count, dec_index, dec_count,
+                     traffic_write_index, apb_count));
       finish_run();
     end
   end
@@ -835,8 +861,30 @@ module pic_tb;
   task automatic load_configuration();
     logic error;
 
-    for (int i = 0; i < apb_count; i++)
+    for (int i = 0; i < traffic_write_first; i++)
       apb_write(apb_lines[i][43:32], apb_lines[i][31:0], EXPECT_OKAY, error);
+  endtask
+
+  // A write during traffic waits for the header of its window's list and for every earlier
+  // window to finish, because a set that such a window took refuses writes until then.
+  task automatic issue_traffic_writes();
+    logic [31:0] windows_value;
+    logic error;
+    int window;
+
+    while (traffic_write_index < apb_count) begin
+      window = int'(apb_lines[traffic_write_index][47:44]);
+      while (rake_list <= window)
+        @(posedge clk);
+      do
+        apb_read(ADDRESS_WINDOWS, EXPECT_OKAY, windows_value, error);
+      while (!error && int'(windows_value[15:0]) < window);
+      $display("writes after list %0d at %0.1f ns, %0d windows processed", window, $realtime, windows_value[15:0]);
+      while (traffic_write_index < apb_count && int'(apb_lines[traffic_write_index][47:44]) == window) begin
+        apb_write(apb_lines[traffic_write_index][43:32], apb_lines[traffic_write_index][31:0], EXPECT_OKAY, error);
+        traffic_write_index = traffic_write_index + 1;
+      end
+    end
   endtask
 
   // traffic
@@ -954,7 +1002,10 @@ module pic_tb;
     set_cycle_limit(stress ? 4 : 1);
     configure();
     enable_traffic();
-    wait_traffic_done();
+    fork
+      issue_traffic_writes();
+      wait_traffic_done();
+    join
     check_case_end(throughput);
   endtask
 
@@ -1717,6 +1768,8 @@ module pic_tb;
       "edges", "edges2", "lowsf", "mixsf", "small": test_case(1'b0, 1'b0);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (traffic_write_index < apb_count)
+      fail($sformatf("test %s left %0d writes of apb.hex unissued", test_name, apb_count - traffic_write_index));
     finish_run();
   end
 
