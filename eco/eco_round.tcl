@@ -15,6 +15,8 @@ set eco_hold_margin 0.03
 # gate clocks it, takes its clock from the input of the buffer that drove it, which gains that buffer's
 # delay (0.13 to 0.18 ns at the slow corner). The driver must be a plain buffer and its input net must stay
 # within the fanout limit of 8. A gate moves with all its registers, so the branch stays balanced inside.
+# A buffer left without a load is removed with its net, because the router stops on a net of one pin
+# (DRT-0222 in run r43, where all four gates on clknet_leaf_9_clk moved up).
 set port_skew_guard 0.45
 
 # the clock pins (STA pins) of the registers captured from a data input or launching to an output through
@@ -107,6 +109,7 @@ proc pull_late_port_registers {report} {
     dict lappend lates $key [list [$register getName] [format %.4f $offset]]
   }
   set moved 0
+  set removed {}
   dict for {key pin} $pins {
     set late [lsort -real -decreasing -index 1 [dict get $lates $key]]
     set line "$key ([llength $late] late port-path registers, the latest [join [lindex $late 0] { at }] ns)"
@@ -127,17 +130,15 @@ proc pull_late_port_registers {report} {
     puts $report "$line moved from [$lower getName] to [$upper getName]"
     incr moved
 
-    # A buffer whose last load moved up drives a net of one pin, which the detailed router stops on
-    # (DRT-0222), so it is removed with its net.
-    set loads [lmap iterm [$lower getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {$loads eq {}} {
-      set buffer [$driver getInst]
-      puts $report "[$buffer getName] removed with [$lower getName], which has no load left"
-      odb::dbInst_destroy $buffer
+    if {[llength [$lower getITerms]] == 1 && [llength [$lower getBTerms]] == 0} {
+      puts $report "[[$driver getInst] getName] removed with [$lower getName], which has no load left"
+      lappend removed [$lower getName]
+      odb::dbInst_destroy [$driver getInst]
       odb::dbNet_destroy $lower
     }
   }
   puts $report "clock pins moved up one driver for port skew $moved"
+  return $removed
 }
 
 # Slow edges on failing setup paths. A buffer or inverter with 8 loads or fewer is sized up. Otherwise
@@ -259,7 +260,9 @@ proc isolate_slow_loads {report prefix} {
 proc eco_round {report before buffer_prefix stage} {
   set pieces [nets_in_pieces]
   puts $report "nets in pieces after extraction [dict size $pieces]"
-  pull_late_port_registers $report
+  foreach name [pull_late_port_registers $report] {
+    dict unset pieces $name
+  }
   remove_fillers
   global_route -start_incremental
 
