@@ -221,9 +221,10 @@ proc isolate_slow_loads {report prefix} {
     set location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
 
     # a buffer or inverter driving 8 loads or fewer is sized up
-    set larger [expr {$inst eq "NULL" ? "" : [sized_up [[$inst getMaster] getName]]}]
+    set master [expr {$inst eq "NULL" ? "" : [[$inst getMaster] getName]}]
+    set larger [expr {$master eq "" ? "" : [sized_up $master]}]
     if {$larger ne "" && $loads + $ports <= $::group_size} {
-      puts $report "$name: [[$inst getMaster] getName] sized up to $larger"
+      puts $report "$name: $master sized up to $larger"
       $inst swapMaster [[ord::get_db] findMaster $larger]
       incr resized
       continue
@@ -237,8 +238,15 @@ proc isolate_slow_loads {report prefix} {
     } else {
       set moved {}
     }
+    # A buffer in series with a few critical loads on a light net only adds its own delay, and each
+    # round stacked one more (run r43's ECO retried: three on one nand3 output, 0.7 ns), so such a
+    # net, and one that a buffer already drives, is left to the sizing repair.
+    if {[llength $moved] == 0 && ($load_cap <= $heavy_load || [regexp {^sg13g2_(buf|inv)_} $master])} {
+      puts $report "$name: $loads critical loads ([format %.1f [expr {$load_cap * 1e15}]] fF) left to sizing"
+      continue
+    }
     if {[llength $moved] == 0} {
-      insert_buffer -net $net -buffer_cell [lindex [get_lib_cells [expr {$load_cap > $heavy_load ? "sg13g2_buf_8" : "sg13g2_buf_4"}]] 0] \
+      insert_buffer -net $net -buffer_cell [lindex [get_lib_cells sg13g2_buf_8] 0] \
         -location $location -buffer_name ${prefix}_buffer$buffers -net_name $prefix$buffers
       puts $report "$name: buffer for all $loads loads ([format %.1f [expr {$load_cap * 1e15}]] fF)"
       incr buffers
