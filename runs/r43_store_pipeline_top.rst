@@ -154,8 +154,63 @@ check and ``make flat_timing_eco`` then failed for want of its database.
 driver to ``delaynet_26_clk``, as it does with a late port-path register's
 nearest gate when the upper net has fewer than 8 sinks. That would leave
 the buffer with no load and its net with a single pin, which the router
-cannot connect. This cause was read from the netlist and the script and
-has not been confirmed by a run.
+cannot connect.
+
+The ECO retried on this database
+--------------------------------
+
+The top's ECO was run again after the run, outside ``make signoff``, on a
+copy of this run's build folder with the scripts of commit 13058f9 (the
+buffer left without a load is removed with its net). Round 1's report
+confirms the cause:
+
+.. code-block:: text
+
+   u_weights.g_staged_gate\[15\].u_gate.u_cell/CLK (8 late port-path registers, ...) moved from clknet_leaf_9_clk to delaynet_26_clk
+   ... (gates 17, 13 and 0 the same)
+   clkbuf_leaf_9_clk removed with clknet_leaf_9_clk, which has no load left
+
+Round 2 moved the same four gates up once more and removed
+``delaybuf_26_clk``. All three rounds routed with 0 violations and no
+DRT-0222, and the ECO reached its GDS and final timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup, func slow (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - frozen start, updated kit
+     - -0.243
+     - -0.773
+     - +0.169 slow, +0.058 fast
+   * - round 1, repair's estimate
+     - +0.031
+     - 0
+     - +0.127 slow, +0.058 fast
+   * - round 1, extracted
+     - -0.861
+     - -1.604
+     - +0.039 slow, +0.051 fast
+   * - round 2, extracted
+     - -0.837
+     - -1.687
+     - +0.041 slow, +0.052 fast
+   * - final database
+     - -1.041
+     - -2.412
+     - +0.040 slow, +0.051 fast
+
+``signoff run signoff/pic_top_eco.toml --only slack`` on that database gave
+``fail setup/func/slow_1p08V_125C: -1.0407 ns``, from ``carry_real_c[1]``
+to ``total_real_d[16]``, 4 of 19,316 endpoints, with hold +0.0353 ns. The
+round's slow-edge step had put a buffer behind the nand3 ``_48847_/Y``,
+whose one load is on that path, in every round, so three buffers stood in
+series (about 0.7 ns); five other light nets got one each. Commit 77203a9
+leaves a net whose loads are all critical and lighter than 150 fF, or that
+a buffer already drives, to the sizing repair. These figures are of a
+retry on this run's database and are not in ``runs/signoff.csv``.
 
 Not finished when this record was written
 -----------------------------------------

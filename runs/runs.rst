@@ -605,3 +605,12 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 8 congested gcells at global route
      - 0 (sign-off drc)
      - 181,823 instances (fill included); placement -0.334 est., tree -0.080, global route -0.717 est.
+   * - r43, ECO retried
+     - ``pic_top`` kit-update ECO on a copy of r43's database, with the ECO scripts of 13058f9
+     - final database and GDS; ``signoff --only slack``: fail on setup func slow
+     - -1.041 func slow, on ``total_real_d[16]`` behind three stacked slow-edge buffers; +0.545 shift slow
+     - -2.412
+     - +0.0353
+     - 0 router violations in every round
+     - not run
+     - DRT-0222 gone (the emptied clock buffer is removed); the buffer stacking led to 77203a9
