@@ -209,8 +209,13 @@ round's slow-edge step had put a buffer behind the nand3 ``_48847_/Y``,
 whose one load is on that path, in every round, so three buffers stood in
 series (about 0.7 ns); five other light nets got one each. Commit 77203a9
 leaves a net whose loads are all critical and lighter than 150 fF, or that
-a buffer already drives, to the sizing repair. These figures are of a
-retry on this run's database and are not in ``runs/signoff.csv``.
+a buffer already drives, to the sizing repair. A second retry with the
+scripts of 77203a9 left six light nets to sizing in round 1, read -0.222
+ns after round 1's extraction (-0.861 before), -0.585 ns after round 2's,
+and ended at -0.495 ns (TNS -0.868) with hold +0.040 ns, again on
+``total_real_d[16]``, which this run's RTL clocks through the final-word
+gate. These figures are of retries on this run's database and are not in
+``runs/signoff.csv``.
 
 Not finished when this record was written
 -----------------------------------------

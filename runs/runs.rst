@@ -614,3 +614,12 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0 router violations in every round
      - not run
      - DRT-0222 gone (the emptied clock buffer is removed); the buffer stacking led to 77203a9
+   * - r43, ECO retried again
+     - ``pic_top`` kit-update ECO on a copy of r43's database, with the ECO scripts of 77203a9
+     - final database and GDS
+     - -0.495 func slow, on ``total_real_d[16]``
+     - -0.868
+     - +0.040 slow
+     - 0 router violations in every round
+     - not run
+     - no slow-edge buffer in series on a light net; -1.041 before
