@@ -79,3 +79,110 @@ Top flow
      - -21.7 before
      -
      - 61 endpoints below the repair's target, worst ``level_real[1]`` of slice 2
+   * - first routed repair round, extracted before it
+     - -0.829
+     - -9.934
+     - -0.090 slow, -0.043 fast
+     - 0 nets in pieces, 13 clock nets split
+   * - after its repair, new nets without wire
+     - -0.332
+     - -0.390
+     - +0.122 slow, +0.080 fast
+     - 1,631 nets rerouted
+   * - first round, rerouted and extracted
+     - -0.543
+     - -3.193
+     - -0.004 slow, -0.033 fast
+     -
+   * - second routed repair round, repair's own count
+     - -0.973 before, -0.857 after its sizing
+     - -29.7 before, -21.7 after
+     -
+     - 71 endpoints below the repair's target before (worst ``u_rake_in.magnitude_step[6]``), 10 after, worst ``level_real[1]`` of slice 2 again; 62 cells sized up, 125 pin swaps, 34 hold buffers
+   * - after its repair, new nets without wire
+     - -0.857
+     - -1.951
+     - +0.117 slow, +0.050 fast
+     - 47 macro output buffers, 23 slow-edge buffers, 589 nets rerouted
+   * - final database (``6_final_timing.txt``)
+     - +0.0638
+     - 0
+     - +0.0725 slow, -0.0040 fast
+     - 180,744 instances (fill included); shift +0.660 slow; hold -0.0040 at fast in both modes
+
+The worst path at global route and after the route runs from
+``sum_real[142]`` through the stage-2 decision of slice 2 into
+``level_real[1]``: 6.2 ns of logic, with the launch clock at 4.602 ns and
+the capture clock at 4.072 ns at global route. The routed repair sizes
+gates and swaps pins but cannot move a clock, so it stopped about 0.86 ns
+short. The decision logic is the same as in run r43, where this path was
+met. Traced on the first repair round's database (slow corner, its own
+extraction), the two clocks share the tree down to ``clkbuf_leaf_0_clk``
+(3.064 ns). The launch branch then passes two delay buffers that the tree
+builder added (``delaybuf_167_clk``, ``delaybuf_168_clk``, 0.29 ns), the
+sum gate ``u_sum_gate`` and five buffer levels of its large tree, and
+reaches ``sum_real[116]`` at 4.377 ns. The capture branch goes straight
+into ``u_slice_gate`` and six levels of the slices' tree, and reaches
+``level_real[1]`` at 3.877 ns. The 0.5 ns between them is what the
+first round's sizing could not recover. After the second round's reroute
+and extraction the path is met (+0.08 ns on ``level_real[4]`` of slice 2
+at the final database), although that round's estimate without wire had
+read -0.857 ns. The round added 47 macro output buffers and 23 slow-edge
+buffers, and which of its changes recovered the path has not been traced.
+The carry add, -0.044 ns in run r43,
+is not among the worst paths in this run.
+
+Timing of the steps
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start
+     - end
+   * - first start (6e4c0a5), stopped in the top's placement
+     - 06:04
+     - 06:23
+   * - engine (taken over) and its sign-off and checks
+     - 06:23
+     - 07:07
+   * - engine ECO and its sign-off and check
+     - 06:23
+     - 07:07
+   * - top, synthesis to global route (synthesis to grid taken over from the first start)
+     - 06:23
+     - 07:13
+   * - top, detailed route with three antenna rounds
+     - 07:13
+     - 09:35
+   * - top, first routed repair round
+     - 09:35
+     - 10:24
+   * - top, second routed repair round
+     - 10:25
+     - 11:11
+
+Not finished when this record was written
+-----------------------------------------
+
+The final database misses hold by 4 ps at the fast corner, in both modes,
+on one register of the carry table's ring, which takes the next
+position's word with no logic between:
+
+.. code-block:: text
+
+   u_core.u_combiner.u_carry_table.ring_identity[712]$_DFF_P_/D (sg13g2_sdfrbpq_1)    1.56    1.55    0.00 (VIOLATED)
+              -0.004   slack (VIOLATED)
+
+The top's sign-off and own checks, the top's kit-update ECO and its
+sign-off, flat timing of the frozen and of the ECO'd hierarchy,
+``check_ir`` and the hand-off were running or still to run when this
+record was written, so none of them has a figure here.
+
+Before the run, 13058f9 passed ``make test`` in a fresh clone with an empty
+``HOME`` (868 s): model tests, the bench (16 of 16 items, the case
+``replace`` included), coverage (99.3% lines, 96.7% branches), mutants
+(29 of 30, 18 of 20 in control, survivors 6, 93 and 95), the engine
+through global placement and the early checks of both levels. ``make
+update_latency`` at the same RTL gave 3 cycles.

@@ -623,3 +623,21 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0 router violations in every round
      - not run
      - no slow-edge buffer in series on a light net; -1.041 before
+   * - r44
+     - ``pic_engine`` and its kit-update ECO, 13058f9 (frozen build taken over from r43's identical inputs)
+     - sign-off, ``SIGNOFF PASS pic_engine`` and ``SIGNOFF PASS pic_engine_eco``
+     - the figures of r41
+     - 0
+     - +0.045; +0.049 under the update
+     - 0
+     - 0
+     - the same figures as r41
+   * - r44
+     - ``pic_top``, 13058f9 (edge records owned by their entry, carry add on the ungated clock)
+     - final database and GDS; sign-off and the kit-update ECO running when this was written
+     - +0.0638 func slow, +0.660 shift slow (flow's final report); -0.829 after detailed route and extraction
+     - 0
+     - -0.0040 fast (``ring_identity[712]``), +0.0725 slow
+     - 0 at global route (29 congested gcells)
+     - 0 router violations
+     - 10,798 flops in synthesis (9,149 in r43); placement -0.359 est., tree -0.215, global route -1.093 est.; first start stopped in placement with RSZ-3006 (mended in baef5a6)

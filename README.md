@@ -9,9 +9,9 @@ to the secondary RAKE and the final soft symbols to the decoder. It is built
 on IHP SG13G2 (the `ihp-sg13g2` kit) at 138.24 MHz as a top level `pic_top`
 with four copies of the hardened engine `pic_engine` and 20 SRAMs.
 
-![pic_top, routed (run r43)](runs/pic_top_r43_route.png)
+![pic_top, routed (run r44)](runs/pic_top_r44_route.png)
 
-*pic_top from commit 27449b5 after detailed routing (run r43): engines 0
+*pic_top from commit 13058f9 after detailed routing (run r44): engines 0
 to 2 on the west leg, engine 3 mirrored in the southeast corner, the top
 SRAMs under the notch, and the hub logic around the inside corner and up
 the corridor.*
@@ -24,31 +24,35 @@ has been released. The design is not signed off.
 
 The hub RTL was repaired after the last sign-off runs (design review R-16
 to R-19: edge symbols under moving finger delays, stale carries of a
-returning user, lists with N = 0 and the torn `USER_HI` read), and the D2
-combine's store write path was then pipelined (commits 6812e66 and
-27449b5), so the top is being laid out again. Run r43
-(`runs/r43_store_pipeline_top.rst`) is the `make signoff` of 27449b5.
-Both engine configurations sign off in it with the figures of runs r37 and
-r38. The top misses setup by 0.044 ns at func slow (sign-off) on one
-endpoint, the top bit of the D2 carry add's register (`total_real_d[16]`).
-The top's kit-update ECO stopped in its first round's detailed route
-(DRT-0222, a clock buffer pin with no route guide), so the ECO'd top, its
-sign-off and the flat timing of the ECO'd hierarchy have no result from
-this run. The top's sign-off is open on that one setup item alone, and
-every other group passes; flat timing of the frozen hierarchy and the
-hand-off had not finished when this was written and give no figures here.
+returning user or of a user that replaced another at its index, lists
+with N = 0 and the torn `USER_HI` read), and the D2 combine's store write
+path was pipelined (commits 6812e66 and 27449b5) and its carry add moved
+to the ungated clock (ecdd9bd), so the top is being laid out again. Run
+r44 (`runs/r44_edge_owner_top.rst`) is the `make signoff` of that RTL
+(13058f9, with the ECO scripts of 77203a9). Both engine configurations
+sign off in it with the figures of runs r37 and r38. The top's routed
+database read -0.829 ns at func slow after extraction, and its two routed
+repair rounds brought the final database to +0.0638 ns setup at func slow
+and +0.660 ns in shift (the flow's final report). Hold is -0.0040 ns at
+the fast corner in both modes, on one register of the carry table's ring.
+The frozen top's sign-off, its kit-update ECO with that ECO's sign-off,
+and flat timing of both hierarchies were running or still to run in that
+run when this was written, and have no figures here.
 
-| configuration | run r43 (27449b5) | runs r37 and r38 (hub RTL before the repairs) |
-|---|---|---|
-| `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` |
-| `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` |
-| `signoff/pic_top.toml` | `SIGNOFF OPEN pic_top: 29 passed; open: slack` (setup -0.044334 ns at func slow, 1 of 19,316 endpoints) | `SIGNOFF PASS pic_top: 30 passed` |
-| `signoff/pic_top_eco.toml` | not reached: `make eco LEVEL=pic_top` stopped with DRT-0222 | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
+| configuration | run r44 (13058f9) | run r43 (27449b5) | runs r37 and r38 (hub RTL before the repairs) |
+|---|---|---|---|
+| `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` |
+| `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` |
+| `signoff/pic_top.toml` | not reached when this was written | `SIGNOFF OPEN pic_top: 29 passed; open: slack` (setup -0.044334 ns at func slow) | `SIGNOFF PASS pic_top: 30 passed` |
+| `signoff/pic_top_eco.toml` | not reached when this was written | not reached: `make eco LEVEL=pic_top` stopped with DRT-0222 | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
 
-`signoff/pending` lists what is known to fail: the frozen top's setup
-at func slow (-0.044334 ns by run r43's sign-off), and the ECO'd top's setup at func slow, which run r40 measured at
--0.0545 ns on `dec_ready` before the repairs and which has not been
-measured on 27449b5, whose ECO stopped before its route.
+`signoff/pending` lists what is known to fail or is not yet measured: the
+frozen top's hold at the fast corner by the flow's final report of run
+r44, and the ECO'd top's setup, which run r44 had not measured. The ECO's DRT-0222
+is mended (13058f9), and a retry of the ECO on run r43's database with the
+scripts of 77203a9 routed every round and ended at -0.495 ns on that
+database's `total_real_d[16]`, a path that ecdd9bd has since moved to the
+ungated clock (`runs/r43_store_pipeline_top.rst`).
 
 The kit-update ECO scripts in `eco/` are the ones that run on the new
 layout. No other ECO script, patch or metal change exists.
@@ -87,26 +91,27 @@ scripts); the bench alone does not see a one-LSB rounding error in it.
 
 ## Targets and results
 
-The engine's figures come from run r43 and the RTL's from the bench at
-27449b5, on the design as it stands. The top's come from runs r37 (frozen,
+The engine's figures come from run r44 and the RTL's from the bench at
+13058f9, on the design as it stands. The top's come from runs r37 (frozen,
 commit 1e26df0) and r38 (its kit-update ECO, commit dab049a), the last
 runs in which every level signed off, on the hub RTL before the repairs of
 R-16 to R-19. Their status column gives the status of the top at 27449b5
-where run r43 measured it, and "not measured" where it did not.
+where run r43 measured it, and "not measured" where it did not. The top
+at 13058f9 (run r44) had no sign-off figure when this was written.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| window throughput | 18,432 cycles a window | 16,992 cycles between window completions at 32 users, SF 64; `WINDOW_CYCLES` at most 16,993 against the specification's bound of 16,999 (bench at 27449b5) | met on the RTL |
-| stage turnaround | at most 12 cycles | 12 (bench at 27449b5) | met on the RTL |
-| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency` at 27449b5) | met on the RTL |
+| window throughput | 18,432 cycles a window | 16,992 cycles between window completions at 32 users, SF 64; `WINDOW_CYCLES` at most 16,993 against the specification's bound of 16,999 (bench at 13058f9) | met on the RTL |
+| stage turnaround | at most 12 cycles | 12 (bench at 13058f9) | met on the RTL |
+| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency` at 13058f9) | met on the RTL |
 | engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.497 ns (shift), +0.777 ns (func); +0.452 ns and +0.570 ns under the update | met |
 | engine hold, every corner, 50 ps | slack at least 0 | +0.045 ns; +0.049 ns under the update | met |
 | engine start utilization | 54% | 54.1% | met |
 | engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.36 x 914.76 um (1,089,808 um2) | met |
 | engine static IR drop | at most 1.5% (half of 3%) | 0.060%; 0.061% under the update | met |
 | engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Top at 27449b5, run r43's sign-off: -0.0443 ns (func), +0.615 ns (shift), on `total_real_d[16]` | not met |
-| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update. Top at 27449b5, run r43's sign-off: +0.0525 ns | met; not measured under the update on 27449b5 |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Top at 27449b5, run r43's sign-off: -0.0443 ns (func), +0.615 ns (shift), on `total_real_d[16]`. Top at 13058f9, run r44's final report from the flow: +0.0638 ns (func), +0.660 ns (shift) | not met at the last sign-off; met by the flow's report on 13058f9 |
+| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update. Top at 27449b5, run r43's sign-off: +0.0525 ns. Top at 13058f9, run r44's final report from the flow: -0.0040 ns at fast in both modes, on the carry table's `ring_identity[712]` | not met by the flow's report on 13058f9; not measured under the update |
 | top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update). Top at 27449b5, run r43's sign-off: 116.5 ps | met; not measured under the update on 27449b5 |
 | top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer. Top at 27449b5, run r43's sign-off: 0.399 ns | met; not measured under the update on 27449b5 |
 | top slew, capacitance, fanout | within the cells' limits | met; run r43's sign-off: electrical group passed | met; not measured under the update on 27449b5 |
@@ -119,7 +124,7 @@ where run r43 measured it, and "not measured" where it did not.
 | ECO: withdrawn cells | 0 at either level | 0 | met before the repairs; not measured on 27449b5 |
 | ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 85 of 61,947 (42 added, 43 resized, 0.137%) | met before the repairs; not measured on 27449b5 |
 | ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met before the repairs; not measured on 27449b5 |
-| coverage | 90% lines and branches | top 99.3% lines, 96.8% branches (`signoff run --only coverage,mutants` at 27449b5); engine 100% and 98.8% | met |
+| coverage | 90% lines and branches | top 99.3% lines, 96.7% branches (`make test` at 13058f9); engine 100% and 98.8% | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top (same run); survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
 | scan shift, four-state reset | every chain, no unknown control output | 9 chains (19,570 flops) and 8 engine chains shift exactly; 8 control outputs known after reset | met before the repairs; not measured on 27449b5 |
 | flat timing, frozen and ECO'd hierarchy | slack at least 0 in every mode and corner | frozen: setup +0.0871 ns func slow, +0.746 ns shift slow; hold +0.045 ns fast in both modes; every engine's bus paths and reset paths included. The ECO'd hierarchy (`make flat_timing_eco`, SPEF extracted under the update) runs in `make signoff` after the top's ECO, which run r43 had not reached when this was written | met for the frozen design; not measured for the ECO'd hierarchy and on 27449b5 |
