@@ -175,10 +175,41 @@ position's word with no logic between:
    u_core.u_combiner.u_carry_table.ring_identity[712]$_DFF_P_/D (sg13g2_sdfrbpq_1)    1.56    1.55    0.00 (VIOLATED)
               -0.004   slack (VIOLATED)
 
-The top's sign-off and own checks, the top's kit-update ECO and its
-sign-off, flat timing of the frozen and of the ECO'd hierarchy,
-``check_ir`` and the hand-off were running or still to run when this
-record was written, so none of them has a figure here.
+The top's sign-off (``signoff run signoff/pic_top.toml --record``, from
+11:17) confirms it, and every group that had finished by 12:45 passed but
+slack:
+
+.. code-block:: text
+
+   FAIL  slack        37 of 40 items passed, 451 s
+         fail hold/func/fast_1p32V_m40C: -0.004014 ns (at least 0), u_core.u_combiner.u_carry_table.ring_identity[762]$_DFF_P_/Q to u_core.u_combiner.u_carry_table.ring_identity[712]$_DFF_P_/D; 1 of 22526 endpoints miss, by 0.004014 ns in all
+         fail hold/shift/fast_1p32V_m40C: -0.004015 ns (at least 0), ...
+         fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row pic_top:slack:setup/func/slow_1p08V_125C: remove the row
+
+Setup at func slow is +0.0638 ns by sign-off, as by the flow, and +0.6603
+ns in shift. The third failing item is the clone's own ``signoff/pending``
+of 13058f9, whose setup row (from run r43) nothing fails under any more.
+The row has since been replaced by the two hold rows. Lock, design, size,
+structure, bench (16 of 16, the case ``replace`` included), crossings,
+grid, antenna, placement, equiv, electrical, parasitics, coverage,
+corners, power, exceptions, clocks, constrained, macros, sdc, routing, ir,
+LVS (13 of 13), gatesim, rtl and mutants passed. DRC was still running at
+12:45, so the run has no ``SIGNOFF`` line here.
+
+The second routed repair's hold step read +0.050 ns at the fast corner
+(worst endpoint) before its reroute, and the final database reads -0.004
+ns on this register pair. A last
+hold repair after the final reroute, as a scripted stage on the routed
+database, is the fix to try.
+
+The top's kit-update ECO (``make eco LEVEL=pic_top``, from 11:17) moved one
+gate up for port skew (``u_dec_out.u_data_gate``), with no buffer left
+without a load. Its first round went from -0.160 ns setup and -0.011 ns
+hold at fast (frozen start, updated kit) to -0.113 ns setup and +0.039 ns
+hold after its reroute and extraction. The second round had finished and
+the third was running at 12:45. The ECO's sign-off, flat timing of the
+frozen and of the ECO'd hierarchy, the top's own checks, ``check_ir`` and
+the hand-off were still to run, so none of them has a figure here.
 
 Before the run, 13058f9 passed ``make test`` in a fresh clone with an empty
 ``HOME`` (868 s): model tests, the bench (16 of 16 items, the case

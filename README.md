@@ -33,22 +33,24 @@ r44 (`runs/r44_edge_owner_top.rst`) is the `make signoff` of that RTL
 sign off in it with the figures of runs r37 and r38. The top's routed
 database read -0.829 ns at func slow after extraction, and its two routed
 repair rounds brought the final database to +0.0638 ns setup at func slow
-and +0.660 ns in shift (the flow's final report). Hold is -0.0040 ns at
-the fast corner in both modes, on one register of the carry table's ring.
-The frozen top's sign-off, its kit-update ECO with that ECO's sign-off,
-and flat timing of both hierarchies were running or still to run in that
-run when this was written, and have no figures here.
+and +0.660 ns in shift. The top's sign-off gives the same setup and a
+hold miss of 4 ps at the fast corner in both modes, on one register pair
+of the carry table's ring (-0.004014 ns), and every other group that had
+finished passed; its DRC was still running. The top's kit-update ECO read
+-0.113 ns setup and +0.039 ns hold after its first round. Its later
+rounds, its sign-off and flat timing of both hierarchies were running or
+still to run when this was written, and have no figures here.
 
 | configuration | run r44 (13058f9) | run r43 (27449b5) | runs r37 and r38 (hub RTL before the repairs) |
 |---|---|---|---|
 | `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` |
 | `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` |
-| `signoff/pic_top.toml` | not reached when this was written | `SIGNOFF OPEN pic_top: 29 passed; open: slack` (setup -0.044334 ns at func slow) | `SIGNOFF PASS pic_top: 30 passed` |
+| `signoff/pic_top.toml` | slack fails on hold at fast, -0.004014 ns (func) and -0.004015 ns (shift), 1 of 22,526 endpoints; every other finished group passed; DRC still running when this was written | `SIGNOFF OPEN pic_top: 29 passed; open: slack` (setup -0.044334 ns at func slow) | `SIGNOFF PASS pic_top: 30 passed` |
 | `signoff/pic_top_eco.toml` | not reached when this was written | not reached: `make eco LEVEL=pic_top` stopped with DRT-0222 | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
 
 `signoff/pending` lists what is known to fail or is not yet measured: the
-frozen top's hold at the fast corner by the flow's final report of run
-r44, and the ECO'd top's setup, which run r44 had not measured. The ECO's DRT-0222
+frozen top's hold at the fast corner by run r44's sign-off, and the ECO'd
+top's setup, which run r44 had not measured when this was written. The ECO's DRT-0222
 is mended (13058f9), and a retry of the ECO on run r43's database with the
 scripts of 77203a9 routed every round and ended at -0.495 ns on that
 database's `total_real_d[16]`, a path that ecdd9bd has since moved to the
@@ -110,8 +112,8 @@ at 13058f9 (run r44) had no sign-off figure when this was written.
 | engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.36 x 914.76 um (1,089,808 um2) | met |
 | engine static IR drop | at most 1.5% (half of 3%) | 0.060%; 0.061% under the update | met |
 | engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Top at 27449b5, run r43's sign-off: -0.0443 ns (func), +0.615 ns (shift), on `total_real_d[16]`. Top at 13058f9, run r44's final report from the flow: +0.0638 ns (func), +0.660 ns (shift) | not met at the last sign-off; met by the flow's report on 13058f9 |
-| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update. Top at 27449b5, run r43's sign-off: +0.0525 ns. Top at 13058f9, run r44's final report from the flow: -0.0040 ns at fast in both modes, on the carry table's `ring_identity[712]` | not met by the flow's report on 13058f9; not measured under the update |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Top at 27449b5, run r43's sign-off: -0.0443 ns (func), +0.615 ns (shift), on `total_real_d[16]`. Top at 13058f9, run r44's sign-off: +0.0638 ns (func), +0.6603 ns (shift) | met on 13058f9 (run r44's sign-off); not measured under the update |
+| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update. Top at 27449b5, run r43's sign-off: +0.0525 ns. Top at 13058f9, run r44's sign-off: -0.004014 ns at fast (func; shift -0.004015 ns), on the carry table's `ring_identity[712]` | not met on 13058f9; not measured under the update |
 | top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update). Top at 27449b5, run r43's sign-off: 116.5 ps | met; not measured under the update on 27449b5 |
 | top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer. Top at 27449b5, run r43's sign-off: 0.399 ns | met; not measured under the update on 27449b5 |
 | top slew, capacitance, fanout | within the cells' limits | met; run r43's sign-off: electrical group passed | met; not measured under the update on 27449b5 |
