@@ -175,12 +175,12 @@ position's word with no logic between:
    u_core.u_combiner.u_carry_table.ring_identity[712]$_DFF_P_/D (sg13g2_sdfrbpq_1)    1.56    1.55    0.00 (VIOLATED)
               -0.004   slack (VIOLATED)
 
-The top's sign-off (``signoff run signoff/pic_top.toml --record``, from
-11:17) confirms it, and every group that had finished by 12:45 passed but
-slack:
+The top's sign-off (``signoff run signoff/pic_top.toml --record``, 11:17
+to 12:45) confirms it, and every group passed but slack:
 
 .. code-block:: text
 
+   SIGNOFF FAIL pic_top (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
    FAIL  slack        37 of 40 items passed, 451 s
          fail hold/func/fast_1p32V_m40C: -0.004014 ns (at least 0), u_core.u_combiner.u_carry_table.ring_identity[762]$_DFF_P_/Q to u_core.u_combiner.u_carry_table.ring_identity[712]$_DFF_P_/D; 1 of 22526 endpoints miss, by 0.004014 ns in all
          fail hold/shift/fast_1p32V_m40C: -0.004015 ns (at least 0), ...
@@ -193,8 +193,13 @@ The row has since been replaced by the two hold rows. Lock, design, size,
 structure, bench (16 of 16, the case ``replace`` included), crossings,
 grid, antenna, placement, equiv, electrical, parasitics, coverage,
 corners, power, exceptions, clocks, constrained, macros, sdc, routing, ir,
-LVS (13 of 13), gatesim, rtl and mutants passed. DRC was still running at
-12:45, so the run has no ``SIGNOFF`` line here.
+LVS (13 of 13), gatesim, rtl, mutants and DRC (3 of 3, 5,276 s) passed.
+With the hold rows in ``signoff/pending`` the result would read OPEN on
+slack rather than FAIL. The top's own checks after it passed:
+``check_final``, ``pin_order``, ``check_skew_buffers``, ``hold_buffers``
+(1,954 hold buffers), ``update_latency`` (3 cycles), ``check_latency``,
+``four_state`` (8 control outputs known after reset) and ``scan_shift`` (9
+chains, 21,770 flops).
 
 The second routed repair's hold step read +0.050 ns at the fast corner
 (worst endpoint) before its reroute, and the final database reads -0.004
@@ -206,10 +211,11 @@ The top's kit-update ECO (``make eco LEVEL=pic_top``, from 11:17) moved one
 gate up for port skew (``u_dec_out.u_data_gate``), with no buffer left
 without a load. Its first round went from -0.160 ns setup and -0.011 ns
 hold at fast (frozen start, updated kit) to -0.113 ns setup and +0.039 ns
-hold after its reroute and extraction. The second round had finished and
-the third was running at 12:45. The ECO's sign-off, flat timing of the
-frozen and of the ECO'd hierarchy, the top's own checks, ``check_ir`` and
-the hand-off were still to run, so none of them has a figure here.
+hold after its reroute and extraction, and its second round to -0.145 ns
+setup (TNS -0.296) and +0.039 ns hold. Its third round was running at
+12:55. The ECO's sign-off, flat timing of the frozen and of the ECO'd
+hierarchy, ``check_ir`` and the hand-off were still to run, so none of
+them has a figure here.
 
 Before the run, 13058f9 passed ``make test`` in a fresh clone with an empty
 ``HOME`` (868 s): model tests, the bench (16 of 16 items, the case

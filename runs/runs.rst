@@ -634,10 +634,10 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - the same figures as r41
    * - r44
      - ``pic_top``, 13058f9 (edge records owned by their entry, carry add on the ungated clock)
-     - sign-off: slack fails on hold at fast, every other finished group passes (DRC running); kit-update ECO in its third round when this was written
+     - sign-off, ``SIGNOFF FAIL pic_top`` (slack: hold at fast, and a stale pending row); kit-update ECO in its third round when this was written
      - +0.0638 func slow, +0.6603 shift slow (sign-off); -0.829 after detailed route and extraction
      - 0
      - -0.004014 fast (``ring_identity[712]``, sign-off), +0.0725 slow
      - 0 at global route (29 congested gcells)
-     - 0 router violations
+     - 0 (sign-off drc)
      - 10,798 flops in synthesis (9,149 in r43); placement -0.359 est., tree -0.215, global route -1.093 est.; first start stopped in placement with RSZ-3006 (mended in baef5a6)

@@ -31,19 +31,19 @@ pic_engine_eco,timed_endpoints,11669
 pic_engine_eco,wire_length_um,1.09652e+06
 pic_top,bench_turnaround_cycles,12
 pic_top,bench_window_cycles,16992
-pic_top,cell_area_um2,1.13334e+06
+pic_top,cell_area_um2,1.27333e+06
 pic_top,core_area_um2,9.31244e+06
 pic_top,die_area_um2,9.44419e+06
-pic_top,excepted_endpoints,2950
+pic_top,excepted_endpoints,2954
 pic_top,exceptions,22
-pic_top,hold_slack_ns,0.052468
+pic_top,hold_slack_ns,-0.004015
 pic_top,max_delays_ns,52.2338
 pic_top,period_ns,7.2338
-pic_top,power_mw,140.773
-pic_top,setup_slack_ns,-0.044334
-pic_top,synth_cells,55327
-pic_top,timed_endpoints,41214
-pic_top,wire_length_um,4.827e+06
+pic_top,power_mw,141.952
+pic_top,setup_slack_ns,0.063835
+pic_top,synth_cells,59140
+pic_top,timed_endpoints,47812
+pic_top,wire_length_um,5.362e+06
 pic_top_eco,bench_turnaround_cycles,12
 pic_top_eco,bench_window_cycles,16989
 pic_top_eco,cell_area_um2,1.08427e+06

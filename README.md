@@ -35,17 +35,17 @@ database read -0.829 ns at func slow after extraction, and its two routed
 repair rounds brought the final database to +0.0638 ns setup at func slow
 and +0.660 ns in shift. The top's sign-off gives the same setup and a
 hold miss of 4 ps at the fast corner in both modes, on one register pair
-of the carry table's ring (-0.004014 ns), and every other group that had
-finished passed; its DRC was still running. The top's kit-update ECO read
--0.113 ns setup and +0.039 ns hold after its first round. Its later
-rounds, its sign-off and flat timing of both hierarchies were running or
-still to run when this was written, and have no figures here.
+of the carry table's ring (-0.004014 ns), and every other group passed,
+DRC and LVS included. The top's kit-update ECO read -0.145 ns setup and
++0.039 ns hold after its second round. Its third round, its sign-off and
+flat timing of both hierarchies were running or still to run when this
+was written, and have no figures here.
 
 | configuration | run r44 (13058f9) | run r43 (27449b5) | runs r37 and r38 (hub RTL before the repairs) |
 |---|---|---|---|
 | `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` |
 | `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` |
-| `signoff/pic_top.toml` | slack fails on hold at fast, -0.004014 ns (func) and -0.004015 ns (shift), 1 of 22,526 endpoints; every other finished group passed; DRC still running when this was written | `SIGNOFF OPEN pic_top: 29 passed; open: slack` (setup -0.044334 ns at func slow) | `SIGNOFF PASS pic_top: 30 passed` |
+| `signoff/pic_top.toml` | `SIGNOFF FAIL pic_top: 29 passed; failed: slack` (hold at fast -0.004014 ns func, -0.004015 ns shift, 1 of 22,526 endpoints; and the clone's stale setup row of `signoff/pending`, since replaced) | `SIGNOFF OPEN pic_top: 29 passed; open: slack` (setup -0.044334 ns at func slow) | `SIGNOFF PASS pic_top: 30 passed` |
 | `signoff/pic_top_eco.toml` | not reached when this was written | not reached: `make eco LEVEL=pic_top` stopped with DRT-0222 | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
 
 `signoff/pending` lists what is known to fail or is not yet measured: the
@@ -114,12 +114,12 @@ at 13058f9 (run r44) had no sign-off figure when this was written.
 | engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
 | top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Top at 27449b5, run r43's sign-off: -0.0443 ns (func), +0.615 ns (shift), on `total_real_d[16]`. Top at 13058f9, run r44's sign-off: +0.0638 ns (func), +0.6603 ns (shift) | met on 13058f9 (run r44's sign-off); not measured under the update |
 | top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update. Top at 27449b5, run r43's sign-off: +0.0525 ns. Top at 13058f9, run r44's sign-off: -0.004014 ns at fast (func; shift -0.004015 ns), on the carry table's `ring_identity[712]` | not met on 13058f9; not measured under the update |
-| top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update). Top at 27449b5, run r43's sign-off: 116.5 ps | met; not measured under the update on 27449b5 |
-| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer. Top at 27449b5, run r43's sign-off: 0.399 ns | met; not measured under the update on 27449b5 |
-| top slew, capacitance, fanout | within the cells' limits | met; run r43's sign-off: electrical group passed | met; not measured under the update on 27449b5 |
-| top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers; run r43's sign-off: 0 router violations, antenna and drc groups passed (0 markers) | met; not measured under the update on 27449b5 |
-| top LVS | clean | pass (13 of 13 items); run r43's sign-off: pass (13 of 13) | met; not measured under the update on 27449b5 |
-| top static IR drop | at most 1.5% | 0.239%; 0.242% under the update; run r43's sign-off: 0.249% | met; not measured under the update on 27449b5 |
+| top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update). Top at 27449b5, run r43's sign-off: 116.5 ps. Top at 13058f9, run r44's sign-off: 128.5 ps | met; not measured under the update on 13058f9 |
+| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer. Top at 27449b5, run r43's sign-off: 0.399 ns. Top at 13058f9, run r44's sign-off: 0.4976 ns (`dec_data[30]`) | met; not measured under the update on 13058f9 |
+| top slew, capacitance, fanout | within the cells' limits | met; run r43's and run r44's sign-off: electrical group passed | met; not measured under the update on 13058f9 |
+| top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers; run r43's and run r44's sign-off: 0 router violations, antenna and drc groups passed (0 markers) | met; not measured under the update on 13058f9 |
+| top LVS | clean | pass (13 of 13 items); run r43's and run r44's sign-off: pass (13 of 13) | met; not measured under the update on 13058f9 |
+| top static IR drop | at most 1.5% | 0.239%; 0.242% under the update; run r43's sign-off: 0.249%; run r44's sign-off: 0.247% | met; not measured under the update on 13058f9 |
 | top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2); run r43: the same | met |
 | channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | met before the repairs; not measured on 27449b5 |
 | flow against sign-off | within 30 ps at every mode and corner | the flow's report of each mode and corner equals sign-off's to 0.1 ps (top +0.0871 and +0.0543 ns, ECO'd top +0.0058 ns). Its own summary, timed with `scan_en` and `test_mode` free, read `dec_ready` 0.36 ns worse, because it picked the port budgets' reference register before reading the parasitics; since a2db1bb it reads them first (run r40: +0.020 against +0.0219 ns) | met before the repairs; not measured on 27449b5 |
@@ -128,7 +128,7 @@ at 13058f9 (run r44) had no sign-off figure when this was written.
 | ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met before the repairs; not measured on 27449b5 |
 | coverage | 90% lines and branches | top 99.3% lines, 96.7% branches (`make test` at 13058f9); engine 100% and 98.8% | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top (same run); survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
-| scan shift, four-state reset | every chain, no unknown control output | 9 chains (19,570 flops) and 8 engine chains shift exactly; 8 control outputs known after reset | met before the repairs; not measured on 27449b5 |
+| scan shift, four-state reset | every chain, no unknown control output | 9 chains (21,770 flops) and 8 engine chains shift exactly; 8 control outputs known after reset (run r44, 13058f9) | met |
 | flat timing, frozen and ECO'd hierarchy | slack at least 0 in every mode and corner | frozen: setup +0.0871 ns func slow, +0.746 ns shift slow; hold +0.045 ns fast in both modes; every engine's bus paths and reset paths included. The ECO'd hierarchy (`make flat_timing_eco`, SPEF extracted under the update) runs in `make signoff` after the top's ECO, which run r43 had not reached when this was written | met for the frozen design; not measured for the ECO'd hierarchy and on 27449b5 |
 
 ## Layout of the repository
