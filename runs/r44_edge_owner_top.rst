@@ -213,9 +213,13 @@ without a load. Its first round went from -0.160 ns setup and -0.011 ns
 hold at fast (frozen start, updated kit) to -0.113 ns setup and +0.039 ns
 hold after its reroute and extraction, and its second round to -0.145 ns
 setup (TNS -0.296) and +0.039 ns hold. Its third round was running at
-12:55. The ECO's sign-off, flat timing of the frozen and of the ECO'd
-hierarchy, ``check_ir`` and the hand-off were still to run, so none of
-them has a figure here.
+12:55. ``make flat_timing`` on the frozen hierarchy failed on the same hold miss
+at the fast corner (-0.0040 ns in both modes) and passed at the slow
+corner, with setup +0.0366 ns in func (``u_engine2``'s output paths, 0.027
+ns below the engine model's figure) and +0.7244 ns in shift, every net
+annotated. The ECO's sign-off, flat timing of the ECO'd hierarchy,
+``check_ir`` and the hand-off were still to run, so none of them has a
+figure here.
 
 Before the run, 13058f9 passed ``make test`` in a fresh clone with an empty
 ``HOME`` (868 s): model tests, the bench (16 of 16 items, the case

@@ -129,7 +129,7 @@ at 13058f9 (run r44) had no sign-off figure when this was written.
 | coverage | 90% lines and branches | top 99.3% lines, 96.7% branches (`make test` at 13058f9); engine 100% and 98.8% | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top (same run); survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
 | scan shift, four-state reset | every chain, no unknown control output | 9 chains (21,770 flops) and 8 engine chains shift exactly; 8 control outputs known after reset (run r44, 13058f9) | met |
-| flat timing, frozen and ECO'd hierarchy | slack at least 0 in every mode and corner | frozen: setup +0.0871 ns func slow, +0.746 ns shift slow; hold +0.045 ns fast in both modes; every engine's bus paths and reset paths included. The ECO'd hierarchy (`make flat_timing_eco`, SPEF extracted under the update) runs in `make signoff` after the top's ECO, which run r43 had not reached when this was written | met for the frozen design; not measured for the ECO'd hierarchy and on 27449b5 |
+| flat timing, frozen and ECO'd hierarchy | slack at least 0 in every mode and corner | run r44 (13058f9), frozen: setup +0.0366 ns func slow (`u_engine2`'s output paths), +0.7244 ns shift slow; hold -0.0040 ns at fast in both modes, on the carry table's ring pair that sign-off also finds. The ECO'd hierarchy (`make flat_timing_eco`, SPEF extracted under the update) runs in `make signoff` after the top's ECO, which run r44 had not finished when this was written. Before the repairs (r37, frozen): setup +0.0871 ns, hold +0.045 ns | not met on 13058f9 (hold by 4 ps); not measured for the ECO'd hierarchy |
 
 ## Layout of the repository
 
