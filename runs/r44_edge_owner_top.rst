@@ -212,8 +212,12 @@ gate up for port skew (``u_dec_out.u_data_gate``), with no buffer left
 without a load. Its first round went from -0.160 ns setup and -0.011 ns
 hold at fast (frozen start, updated kit) to -0.113 ns setup and +0.039 ns
 hold after its reroute and extraction, and its second round to -0.145 ns
-setup (TNS -0.296) and +0.039 ns hold. Its third round was running at
-12:55. ``make flat_timing`` on the frozen hierarchy failed on the same hold miss
+setup (TNS -0.296) and +0.039 ns hold. Its third round, final database
+and GDS were done by 13:12, with the final database at -0.116 ns setup (TNS -0.212, worst
+``sum_real[153]``, then ``sum_real[155]`` and ``level_real[4]`` of slice 2)
+and +0.039 ns hold at fast, by the flow's final report. The engine's ECO
+ran again inside the top's finish with the scripts of 77203a9 and gave
+the same database. ``make flat_timing`` on the frozen hierarchy failed on the same hold miss
 at the fast corner (-0.0040 ns in both modes) and passed at the slow
 corner, with setup +0.0366 ns in func (``u_engine2``'s output paths, 0.027
 ns below the engine model's figure) and +0.7244 ns in shift, every net

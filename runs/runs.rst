@@ -641,3 +641,12 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0 at global route (29 congested gcells)
      - 0 (sign-off drc)
      - 10,798 flops in synthesis (9,149 in r43); placement -0.359 est., tree -0.215, global route -1.093 est.; first start stopped in placement with RSZ-3006 (mended in baef5a6)
+   * - r44
+     - ``pic_top`` kit-update ECO, 13058f9 with the ECO scripts of 77203a9
+     - final database and GDS; sign-off not run when this was written
+     - -0.116 func slow, on ``sum_real[153]`` (flow's final report)
+     - -0.212
+     - +0.039 fast, +0.079 slow
+     - 0 router violations in every round
+     - not run
+     - frozen start under the update -0.160; rounds 1 and 2 -0.113 and -0.145 after extraction; one gate moved up for port skew

@@ -36,21 +36,23 @@ repair rounds brought the final database to +0.0638 ns setup at func slow
 and +0.660 ns in shift. The top's sign-off gives the same setup and a
 hold miss of 4 ps at the fast corner in both modes, on one register pair
 of the carry table's ring (-0.004014 ns), and every other group passed,
-DRC and LVS included. The top's kit-update ECO read -0.145 ns setup and
-+0.039 ns hold after its second round. Its third round, its sign-off and
-flat timing of both hierarchies were running or still to run when this
-was written, and have no figures here.
+DRC and LVS included. Flat timing of the frozen hierarchy finds the same
+hold miss and +0.0366 ns setup. The top's kit-update ECO clears the hold
+miss (+0.039 ns at fast) but ends at -0.116 ns setup at func slow on the
+stage-2 sum registers by the flow's final report. Its sign-off, flat
+timing of the ECO'd hierarchy and the hand-off had not run when this was
+written, and have no figures here.
 
 | configuration | run r44 (13058f9) | run r43 (27449b5) | runs r37 and r38 (hub RTL before the repairs) |
 |---|---|---|---|
 | `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` |
 | `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` |
 | `signoff/pic_top.toml` | `SIGNOFF FAIL pic_top: 29 passed; failed: slack` (hold at fast -0.004014 ns func, -0.004015 ns shift, 1 of 22,526 endpoints; and the clone's stale setup row of `signoff/pending`, since replaced) | `SIGNOFF OPEN pic_top: 29 passed; open: slack` (setup -0.044334 ns at func slow) | `SIGNOFF PASS pic_top: 30 passed` |
-| `signoff/pic_top_eco.toml` | not reached when this was written | not reached: `make eco LEVEL=pic_top` stopped with DRT-0222 | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
+| `signoff/pic_top_eco.toml` | not run when this was written; the ECO's final database reads setup -0.116 ns (func slow) and hold +0.039 ns (fast) by the flow | not reached: `make eco LEVEL=pic_top` stopped with DRT-0222 | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
 
 `signoff/pending` lists what is known to fail or is not yet measured: the
-frozen top's hold at the fast corner by run r44's sign-off, and the ECO'd
-top's setup, which run r44 had not measured when this was written. The ECO's DRT-0222
+frozen top's hold at the fast corner by run r44's sign-off and by flat
+timing, and the ECO'd top's setup by the flow's final report of its ECO. The ECO's DRT-0222
 is mended (13058f9), and a retry of the ECO on run r43's database with the
 scripts of 77203a9 routed every round and ended at -0.495 ns on that
 database's `total_real_d[16]`, a path that ecdd9bd has since moved to the
