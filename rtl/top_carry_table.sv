@@ -8,6 +8,7 @@ module top_carry_table
   input  logic                            rotate,
   input  logic                            commit,
   input  logic [CARRY_ENTRIES-1:0]        commit_valid,
+  input  logic                            commit_record,
   input  logic [CARRY_ENTRIES-1:0][35:0]  commit_data,
   input  logic [9:0]                      commit_last,
   input  logic [49:0]                     commit_identity,
@@ -60,7 +61,7 @@ module top_carry_table
       ring_record <= '0;
     end else begin
       ring_valid <= {commit ? commit_valid : '0, ring_valid[USERS-1:1]};
-      ring_record <= {commit, ring_record[USERS-1:1]};
+      ring_record <= {commit && commit_record, ring_record[USERS-1:1]};
     end
   end
 

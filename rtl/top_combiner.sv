@@ -681,6 +681,7 @@ module top_combiner
   logic [CARRY_ENTRIES-1:0]               new_valid;
   logic [CARRY_ENTRIES-1:0][35:0]         new_data;
   logic [1:0]                             new_count;
+  logic                                   new_overflow;
   logic                                   commit;
   logic                                   rotate;
   logic                                   carry_clk;
@@ -761,26 +762,35 @@ module top_combiner
     .gated_clk (carry_clk)
   );
 
+  // An end-cut symbol that finds every entry filled belongs to a user whose
+  // delay spread breaks the rule: that user leaves no record and no entry,
+  // so the next window takes it as a user that was not in the list.
   always_ff @(posedge carry_clk or negedge rst_n) begin
     if (!rst_n) begin
       consumed <= '0;
       new_valid <= '0;
       new_count <= '0;
+      new_overflow <= 1'b0;
     end else if (user_load) begin
       consumed <= '0;
       new_valid <= '0;
       new_count <= '0;
+      new_overflow <= 1'b0;
     end else begin
       consumed <= consumed | take;
       if (carry_valid_b && end_symbol) begin
-        new_valid[new_count] <= 1'b1;
-        new_count <= new_count + 2'd1;
+        if (new_valid[CARRY_ENTRIES-1]) begin
+          new_overflow <= 1'b1;
+        end else begin
+          new_valid[new_count] <= 1'b1;
+          new_count <= new_count + 2'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge carry_clk) begin
-    if (!user_load && carry_valid_b && end_symbol) begin
+    if (!user_load && carry_valid_b && end_symbol && !new_valid[CARRY_ENTRIES-1]) begin
       new_data[new_count] <= {frame_symbol_b[3:0], carry_quad_b, carry_real_b};
     end
     if (lead_start) begin
@@ -823,8 +833,8 @@ module top_combiner
         else $error("final symbol before the edge record is read");
       assert (!(lead_send && lead_window < 11'(symbols) && lead_window < 11'(end_cut)))
         else $error("carried entry left unconsumed for a symbol of the window");
-      assert (!(carry_valid_b && end_symbol && new_count == 2'd3))
-        else $error("more end-cut symbols than carry entries");
+      assert (!(carry_valid_b && end_symbol && new_valid[CARRY_ENTRIES-1]))
+        else $error("more end-cut symbols than carry entries: the list breaks the delay-spread rule");
       assert (!(carry_valid_e && exit_run))
         else $error("final symbol write meets a decision write at the store");
     end
@@ -843,7 +853,8 @@ module top_combiner
     .clear           (clear),
     .rotate          (rotate),
     .commit          (commit),
-    .commit_valid    (new_valid),
+    .commit_valid    (new_overflow ? '0 : new_valid),
+    .commit_record   (!new_overflow),
     .commit_data     (new_data),
     .commit_last     (new_last),
     .commit_identity (identity),
