@@ -17,5 +17,5 @@ SDC_SHIFT := constraints/pic_top.shift.sdc
 
 ROUTE_THREADS := 8
 
-# timing repair after routing, on extracted parasitics
-ROUTED_STAGE := 6_repair
+# timing repair after routing on extracted parasitics, then hold once more
+ROUTED_STAGE := 6_hold
