@@ -84,7 +84,7 @@
       "+test=edges2",
       "+test=lowsf",
       "+test=mixsf",
-      "+test=small",
+      "+test=small +then=spread",
       "+test=window_pairing"
     ]
   },

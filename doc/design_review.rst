@@ -5,8 +5,8 @@ The plan of the block was checked against the requirements before design
 work by working concrete cases through it. Each finding below was shown
 with a failing case, and the specification was changed as stated. A second
 set of cases (R-10 to R-15) came from a later reading of the plan and the
-requirements, and R-16 to R-19 from legal input at the ports of the
-finished design.
+requirements, and R-16 to R-20 from input at the ports of the finished
+design.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +113,11 @@ finished design.
      - medium
      - The kept high word stays until the next ``USER_LO`` read. A write to the entry no longer clears it.
      - bench run tables: eight entries read, written and read again
+   * - R-20
+     - A user whose delay spread broke the rule (fingers at 2, 85, 201 and 120 chips) had four end-cut symbols, and five at a spread of 214. The fill count of its three carry entries wrapped while its record still ended at the last window symbol, so the next window, within the rules, sent the carried part of 567 under number 568 from a leading slot, withheld 570, and stopped on the combiner's assertion of an unconsumed entry.
+     - low
+     - A user with more end-cut symbols than carry entries leaves no record and no entry. Its next window treats it as a user that was not in the list, and the symbols that only the rule-breaking window cut are lost.
+     - model tests of four and five end-cut symbols; bench case spread (run small), with the dut's assertions on from the window after the rule-breaking one
 
 Mutant survivors
 ----------------

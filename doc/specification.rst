@@ -391,8 +391,11 @@ and 55:40 of the user-table entry that wrote it (50 bits). In the D2
 combine of user u, the entries are
 consumed first, then the unconsumed ones are sent, then the record and every
 entry of user u are replaced by this window's. A user has at most 1 +
-ceil(127 / SF) end-cut symbols, three at SF 64. The table is cleared by a
-core reset.
+ceil(127 / SF) end-cut symbols, three at SF 64. A user with more, which
+only a delay spread above 127 gives, leaves no record and no entry, so the
+next window treats it as a user that was not in the list and the symbols
+that this window cut and the next one does not see are lost. The table is
+cleared by a core reset.
 
 Symbol store. Window w uses store w mod 2 (256 words of 64 bits, two
 symbol slots a word, slot 2a in bits 31:0 of word a). User u has three

@@ -226,6 +226,80 @@ def replace(seed=1111):
                     switches=[(3, 0, [replacement] + users), (6, 1, [sf256_user] + users)])
 
 
+def spread():
+    """User 0 breaks the delay-spread rule in window 1 with four end-cut symbols, and index 0 holds
+    another user from window 3 on (set 0), which breaks it in window 4 with five. Every stage-2
+    weight is zero and user 0 alone uses sample index 0, so that the other users' symbols and
+    residual samples stay defined in those windows."""
+    def user(entry, gains, delays, samples=(0, 0, 0, 0)):
+        return UserSpec(entry, 100, [Path(True, sample, delay, gain)
+                                     for sample, delay, gain in zip(samples, delays[0], gains)], delays)
+
+    # gains of one phase, so that fingers on one delay add up
+    four = user(UserEntry(0x05A3C1, 64, 9, 35487), (17 + 9j, 14 + 12j, 19 + 6j, 12 + 13j),
+                [[2, 85, 100, 120], [2, 85, 201, 120], [96] * 4])
+    # offset 5898 moved back by three windows, so that window 4 holds frame symbols 96 to 108
+    five = user(UserEntry(0x05B2D7, 64, 22, 5898 - 3 * 512), (-8 + 18j, -11 + 15j, -5 + 17j, -12 + 12j),
+                [[2, 84, 100, 120]] * 4 + [[2, 84, 216, 120], [75] * 4])
+    others = [user(UserEntry(0x0613A9, 64, 41, 14222), (29 + 14j, -16 + 31j, 22 - 20j, -25 - 11j),
+                   [[30, 70, 110, 45]] * 6, samples=(1, 2, 3, 1)),
+              user(UserEntry(0x06C4E2, 128, 77, 23105), (-31 + 18j, 24 + 23j, 17 - 27j, -20 - 22j),
+                   [[5, 60, 130, 90]] * 6, samples=(2, 3, 1, 3))]
+    weights = Weights(stage1=128, tanh_shift=14, out_shift=5, z_shift=6, table=[0] * 16)
+    return Scenario([four] + others, 6, weights, seed=1212, noise=4.0,
+                    switches=[(3, 0, [five] + others)])
+
+
+def check_spread(outputs):
+    results = [output[2] for output in outputs]
+    assert [len(result.users) for result in results] == [3] * 6
+    assert [result.dropped_lists for result in results] == [0, 1, 0, 0, 1, 0]
+
+    def frame_symbols(state, test=lambda k: True):
+        return [state.geometry.frame_symbol(k) for k in range(state.geometry.symbols) if test(k)]
+
+    def sent(w):
+        return [word >> 21 for word in results[w].decoder if word >> 16 & 0x1F == 0]
+
+    # four end-cut symbols, then a window that starts on the second of them
+    broken = results[1].users[0]
+    assert broken.spread_break and frame_symbols(broken) == list(range(559, 571))
+    assert frame_symbols(broken, broken.geometry.end_cut) == [567, 568, 569, 570]
+    after = results[2].users[0]
+    assert frame_symbols(after) == list(range(568, 577))
+    assert frame_symbols(after, after.geometry.start_cut) == [568]
+    assert after.outcomes == ["missed"] + ["own"] * 7 + ["carried"] and after.carried_out == []
+    assert sent(2) == list(range(568, 576))
+
+    # a new user at index 0 in window 3, five end-cut symbols in window 4, then a window that
+    # starts on the third of them
+    assert results[3].users[0].carried_out == [] and "missed" in results[3].users[0].outcomes
+    broken = results[4].users[0]
+    assert broken.spread_break and frame_symbols(broken) == list(range(96, 109))
+    assert frame_symbols(broken, broken.geometry.end_cut) == [104, 105, 106, 107, 108]
+    after = results[5].users[0]
+    assert frame_symbols(after) == list(range(106, 115))
+    assert after.outcomes == ["missed"] + ["own"] * 7 + ["carried"] and after.carried_out == []
+    assert sent(5) == list(range(106, 114))
+
+    # undefined values are user 0's window symbols of the two windows alone
+    for w, result in enumerate(results):
+        users = [word >> 16 & 0x1F for word in result.decoder]
+        flagged = [user for user, undefined in zip(users, result.undefined_words) if undefined]
+        assert flagged == ([0] * len(sent(w)) if w in (1, 4) else [])
+        assert result.undefined_samples == ({0} if w in (1, 4) else set())
+
+    # every frame symbol once, and the end-cut symbols that no later window covers never
+    for first, last, lost in ((0, 3, [567]), (3, 6, [104, 105])):
+        symbols = [symbol for w in range(first, last) for symbol in sent(w)]
+        assert len(set(symbols)) == len(symbols)
+        assert sorted(set(range(symbols[0], symbols[-1] + 1)) - set(symbols)) == lost
+    for u in (1, 2):
+        symbols = [word >> 21 for result in results for word in result.decoder if word >> 16 & 0x1F == u]
+        assert len(set(symbols)) == len(symbols)
+    return [result.carry_misses for result in results]
+
+
 def check_moving(outputs):
     results = [output[2] for output in outputs]
     first = [result.users[0].geometry for result in results]
@@ -401,14 +475,22 @@ def generate(root, name, scenario, last_counts=None, check=None):
     rake = []
     res = []
     dec = []
+    results = [output[2] for output in outputs]
+    # the carry misses of a user that breaks the spread rule are undefined in that window, so the user
+    # must find a record there
+    assert not any(state.spread_break and "missed" in state.outcomes for result in results for state in result.users)
     for w, (fe_words, list_words, result, leaving, decoder) in enumerate(outputs):
         total = sum(state.geometry.symbols + LEADING_SLOTS for state in result.users)
         assert total <= STORE_SLOTS
         fe += [(w % 16) << 68 | int(chip == 0) << 64 | word for chip, word in enumerate(fe_words)]
-        rake += [first << 64 | word for first, word in list_words]
+        # a list whose users break a rule is marked on its header
+        broken = int(bool(result.dropped_lists and result.users))
+        rake += [(broken if first else 0) << 65 | first << 64 | word for first, word in list_words]
         if leaving is not None:
-            res += [int(chip == 0) << 64 | word for chip, word in enumerate(leaving)]
-        dec += [last << 32 | word for last, word in decoder]
+            undefined = sum(1 << sample for sample in results[w - 2].undefined_samples)
+            res += [undefined << 65 | int(chip == 0) << 64 | word for chip, word in enumerate(leaving)]
+        dec += [undefined << 33 | last << 32 | word
+                for (last, word), undefined in zip(decoder, result.undefined_words)]
     counts = [len(apb) + len(traffic), len(fe), len(rake), len(res), len(dec), scenario.windows, model.carry_misses]
 
     folder = root / name
@@ -416,11 +498,10 @@ def generate(root, name, scenario, last_counts=None, check=None):
     write_hex(folder / "apb.hex", apb + traffic, 13 if traffic else 11)
     write_hex(folder / "fe.hex", fe, 18)
     write_hex(folder / "rake.hex", rake, 17)
-    write_hex(folder / "res.hex", res, 17)
+    write_hex(folder / "res.hex", res, 18 if any(line >> 65 for line in res) else 17)
     write_hex(folder / "dec.hex", dec, 9)
     write_hex(folder / "counts.hex", counts, 8)
 
-    results = [output[2] for output in outputs]
     print(f"{name}: {' '.join(str(count) for count in counts)},"
           f" gain {[result.gain for result in results]},"
           f" weight index {[result.weight_index for result in results]}", file=sys.stderr)
@@ -527,13 +608,13 @@ out as the interface description gives them.
      - front-end chip: bits 71:68 window number, 64 ``fe_first``, 63:0 ``fe_data``
    * - ``rake.hex``
      - 17
-     - RAKE list word: bit 64 ``rake_fin_first``, 63:0 ``rake_fin_data``
+     - RAKE list word: bit 65 set on the header of a list with a user that breaks a capacity rule, 64 ``rake_fin_first``, 63:0 ``rake_fin_data``
    * - ``res.hex``
-     - 17
-     - expected residual chip: bit 64 ``rake_res_first``, 63:0 ``rake_res_data``
+     - 17 or 18
+     - expected residual chip: bits 68:65 set for each sample index that is undefined, 64 ``rake_res_first``, 63:0 ``rake_res_data``
    * - ``dec.hex``
      - 9
-     - expected decoder word: bit 32 ``dec_last``, 31:0 ``dec_data``
+     - expected decoder word: bit 33 set where I and Q are undefined, 32 ``dec_last``, 31:0 ``dec_data``
    * - ``counts.hex``
      - 8
      - lines of apb, fe, rake, res and dec, then windows, then the expected ``ERRORS`` bits 15:0
@@ -558,13 +639,26 @@ The finger delays of the moving case change from window to window, user 3
 of the returns case is left out of the lists of windows 3 and 4, and the list
 of window 1 in the nouser case is its header alone with N = 0. The testbench
 expects one dropped list in ``ERRORS`` bits 23:16 for every header with N =
-0.
+0 or with bit 65 set.
 
 In the replace case, entry 0 of set 0 is another user than entry 0 of set
 1, and entries 1 to 3 are the same in both sets. ``CONTROL`` names set 0
 after the list of window 2 has been taken. After the list of window 5, entry
 0 of set 1 is rewritten with a user at SF 256 and ``CONTROL`` names set 1
 again.
+
+In the spread case, user 0 breaks the delay-spread rule in windows 1 and 4.
+Window 1 cuts four of its symbols at the end (frame symbols 567 to 570), and
+its window 2 starts at 568. After the list of window 2, ``CONTROL`` names set
+0, whose entry 0 is another user. That user cuts five symbols at the end of
+window 4 (104 to 108), and its window 5 starts at 106. Both lists count as
+dropped. The symbols of a user that breaks a rule are undefined, so user 0's
+window symbols in windows 1 and 4 are compared by user and frame symbol
+number alone, and sample index 0, which user 0 alone uses, is undefined in the
+residual of window 1. Every stage-2 weight is zero, because the window energy
+is undefined too. The testbench switches the dut's assertions off while such a
+window is processed, and runs the case after small from a core reset
+(``+then=spread``).
 
 .. list-table::
    :header-rows: 1
@@ -596,6 +690,7 @@ def write_cases(root):
         "returns": generate(root, "returns", returns(), check=check_returns),
         "nouser": generate(root, "nouser", nouser(), check=check_nouser),
         "replace": generate(root, "replace", replace(), check=check_replace),
+        "spread": generate(root, "spread", spread(), check=check_spread),
     }
     rows = "\n".join("   * - " + name + "\n" + "\n".join(f"     - {value}" for value in counts)
                      for name, counts in table.items())

@@ -170,14 +170,21 @@ def window_start(entry, window):
     return (WINDOW_CHIPS * (window % WINDOWS_PER_FRAME) + entry.offset) % FRAME_CHIPS
 
 
-def user_geometry(entry, fingers, window):
+def breaks_spread(fingers):
+    delays = [finger.delay for finger in fingers if finger.enable]
+    return max(delays) - min(delays) > MAX_DELAY_SPREAD
+
+
+def user_geometry(entry, fingers, window, wide=False):
+    """Window symbols of a user. With wide, a delay spread above 127 chips is taken, and the
+    sizes that the spread rule bounds are then left unchecked."""
     delays = [finger.delay for finger in fingers if finger.enable]
     if not fingers[0].enable:
         raise ValueError("finger 0 must be enabled")
     sf = entry.spreading_factor
     dmin = min(delays)
     dmax = max(delays)
-    if dmax - dmin > MAX_DELAY_SPREAD:
+    if dmax - dmin > MAX_DELAY_SPREAD and not wide:
         raise ValueError("delay spread above 127 chips")
     q0 = window_start(entry, window)
     a = q0 - dmax
@@ -190,11 +197,13 @@ def user_geometry(entry, fingers, window):
     geometry = Geometry(sf, q0, dmin, dmax, a, b, o, symbols, k_first, k_last, counts)
 
     assert dmax <= o < dmax + sf
+    end_cut = [k for k in range(symbols) if geometry.end_cut(k)]
+    assert not any(geometry.start_cut(k) for k in end_cut)
+    if dmax - dmin > MAX_DELAY_SPREAD:
+        return geometry
     assert symbols <= 11, f"user has {symbols} window symbols"
     assert all(1 <= count <= LOCAL_SYMBOLS for count in counts), f"n_e {counts}"
-    end_cut = [k for k in range(symbols) if geometry.end_cut(k)]
     assert len(end_cut) <= CARRY_ENTRIES, f"{len(end_cut)} end-cut symbols"
-    assert not any(geometry.start_cut(k) for k in end_cut)
     return geometry
 
 
@@ -266,7 +275,7 @@ def decode_list(words, entries, window):
     for u in range(count):
         fingers = [Finger.from_word(words[position + f][1]) for f in range(FINGERS_PER_USER)]
         position += FINGERS_PER_USER
-        symbols = user_geometry(entries[u], fingers, window).symbols
+        symbols = user_geometry(entries[u], fingers, window, wide=True).symbols
         symbols_i = np.zeros(symbols, dtype=np.int64)
         symbols_q = np.zeros(symbols, dtype=np.int64)
         for k in range(symbols):
@@ -517,6 +526,8 @@ class UserState:
     final_q: np.ndarray = None
     outcomes: list = None
     carried_out: list = None
+    # delay spread above 127 chips, so the engines' work on the user is undefined
+    spread_break: bool = False
 
 
 @dataclass
@@ -540,6 +551,10 @@ class WindowResult:
     decoder: list
     carry_misses: int
     dropped_lists: int
+    # what a list that breaks the spread rule leaves undefined: samples of the residual, and
+    # decoder words whose I and Q are undefined while their user and frame symbol are not
+    undefined_samples: set = field(default_factory=set)
+    undefined_words: list = field(default_factory=list)
 
     def residual_words(self):
         return [pack_samples(self.residual_i[:, chip], self.residual_q[:, chip])
@@ -547,7 +562,8 @@ class WindowResult:
 
 
 def check_capacity(states):
-    """Refuses a list that breaks a rule, except N = 0, which is processed with no user."""
+    """Refuses a list that breaks a rule, except N = 0, which is processed with no user, and a
+    delay spread above 127 chips. Returns whether the list keeps every rule."""
     if len(states) > MAX_USERS:
         raise ValueError("user count out of range")
     for state in states:
@@ -556,7 +572,7 @@ def check_capacity(states):
     total = sum(state.geometry.symbols + LEADING_SLOTS for state in states)
     if total > STORE_SLOTS:
         raise ValueError(f"store slots {total} above {STORE_SLOTS}")
-    return len(states) > 0
+    return len(states) > 0 and not any(state.spread_break for state in states)
 
 
 class PicModel:
@@ -626,18 +642,19 @@ class PicModel:
         slot = 0
         for u, list_user in enumerate(rake_list.users):
             entry = UserEntry.from_word(self.registers.user_table[MAX_USERS * user_set + u])
-            geometry = user_geometry(entry, list_user.fingers, w)
+            geometry = user_geometry(entry, list_user.fingers, w, wide=True)
             assert len(list_user.symbols_i) == geometry.symbols
             states.append(UserState(u, entry, list_user.fingers, geometry, slot, slot + LEADING_SLOTS,
                                     np.asarray(list_user.symbols_i, dtype=np.int64),
-                                    np.asarray(list_user.symbols_q, dtype=np.int64)))
+                                    np.asarray(list_user.symbols_q, dtype=np.int64),
+                                    spread_break=breaks_spread(list_user.fingers)))
             slot += LEADING_SLOTS + geometry.symbols
         dropped_lists = 0 if check_capacity(states) else 1
         self.dropped_lists = min(0xFF, self.dropped_lists + dropped_lists)
         total_slots = slot
         for state in states:
             for f, finger in enumerate(state.fingers):
-                if finger.enable:
+                if finger.enable and not state.spread_break:
                     state.chips[f] = FingerChips(state.entry, state.geometry, finger, w)
 
         store = [0] * STORE_SLOTS
@@ -697,27 +714,41 @@ class PicModel:
             for chips in state.chips.values():
                 subtract_finger(residual_i, residual_q, chips, change_i, change_q)
 
+        # A user that breaks the spread rule leaves its own symbols and the samples that its fingers
+        # write undefined, and the window energy with them. Stage 2 of every user then depends on
+        # that energy unless every stage-2 weight is zero.
+        undefined_users = [state for state in states if state.spread_break]
+        if undefined_users and any(weights.table):
+            undefined_users = states
+        undefined_samples = {finger.sample for state in undefined_users for finger in state.fingers if finger.enable}
+        undefined_slots = set()
+
         # D2
         carry_misses = 0
         for state in reversed(states):
             state.z2_i, state.z2_q = self.despread_user(state, residual_i, residual_q,
                                                         state.a2_i, state.a2_q)
-            carry_misses += self.final_symbols(state, weights.out_shift, store, w)
+            carry_misses += self.final_symbols(state, weights.out_shift, store, w,
+                                               state not in undefined_users, undefined_slots)
         self.carry_misses = min(0xFFFF, self.carry_misses + carry_misses)
 
-        decoder = [store[slot] for slot in range(total_slots)
-                   if store[slot] >> 21 != HELD_SYMBOL]
+        sent_slots = [slot for slot in range(total_slots) if store[slot] >> 21 != HELD_SYMBOL]
+        decoder = [store[slot] for slot in sent_slots]
 
         result = WindowResult(w, user_set, weights, states, magnitude, energy, energy_every_write,
                               gain, index, stage2_weight, last_finger, residual_i, residual_q,
                               store_loaded, store_stage1, list(store), decoder, carry_misses,
-                              dropped_lists)
+                              dropped_lists, undefined_samples,
+                              [slot in undefined_slots for slot in sent_slots])
         self.processed[w] = result
         self.windows += 1
         return result
 
     @staticmethod
     def despread_user(state, residual_i, residual_q, amplitude_i, amplitude_q):
+        if state.spread_break:
+            return (np.zeros(state.geometry.symbols, dtype=np.int64),
+                    np.zeros(state.geometry.symbols, dtype=np.int64))
         engine_i = np.zeros((ENGINES, LOCAL_SYMBOLS), dtype=np.int64)
         engine_q = np.zeros((ENGINES, LOCAL_SYMBOLS), dtype=np.int64)
         for chips in state.chips.values():
@@ -726,13 +757,19 @@ class PicModel:
             engine_q += w_q
         return combine(state.geometry, engine_i, engine_q)
 
-    def final_symbols(self, state, out_shift, store, window):
-        """D2 combine of one user: edge record, final symbols and store slots. Returns carry misses."""
+    def final_symbols(self, state, out_shift, store, window, defined=True, undefined_slots=None):
+        """D2 combine of one user: edge record, final symbols and store slots. Returns carry misses.
+
+        Where the user's own parts are not defined, the slots whose values they reach are added
+        to undefined_slots.
+        """
         geometry = state.geometry
         u = state.index
         period = FRAME_CHIPS // geometry.spreading_factor
         zo_i = sat(state.z2_i >> out_shift, 16)
         zo_q = sat(state.z2_q >> out_shift, 16)
+        if undefined_slots is None:
+            undefined_slots = set()
 
         # a record counts only in the window right after the one that wrote it, for the same entry
         record = self.records[u]
@@ -743,17 +780,20 @@ class PicModel:
 
         # window symbols by the outcome table
         state.outcomes = []
+        value_defined = []
         for k in range(geometry.symbols):
             frame_symbol = geometry.frame_symbol(k)
             before = record is not None and (record.last_symbol - frame_symbol) % period < period // 2
             match = next((n for n, entry in enumerate(entries)
                           if before and not consumed[n] and entry["tag"] == frame_symbol % 16), None)
+            known = defined
             if geometry.end_cut(k):
                 outcome = "carried"
             elif match is not None and geometry.start_cut(k):
                 outcome = "completed"
                 zo_i[k] = sat(zo_i[k] + entries[match]["i"], 16)
                 zo_q[k] = sat(zo_q[k] + entries[match]["q"], 16)
+                known = defined and entries[match]["defined"]
             elif match is not None:
                 outcome = "seen whole"
             elif before:
@@ -765,6 +805,7 @@ class PicModel:
             if match is not None:
                 consumed[match] = True
             state.outcomes.append(outcome)
+            value_defined.append(known)
         misses = state.outcomes.count("missed")
         sent = [k for k, outcome in enumerate(state.outcomes) if outcome not in ("carried", "sent before")]
 
@@ -782,6 +823,8 @@ class PicModel:
                 continue
             frame_symbol = (record.last_symbol - (len(entries) - 1 - n)) % period
             store[state.lead_slot + n] = decoder_word(u, frame_symbol, sat(entry["i"], 8), sat(entry["q"], 8))
+            if not entry["defined"]:
+                undefined_slots.add(state.lead_slot + n)
             state.carried_out.append(frame_symbol)
 
         # window symbol slots and the new record
@@ -791,10 +834,19 @@ class PicModel:
             slot = state.first_slot + k
             if k in sent:
                 store[slot] = decoder_word(u, frame_symbol, int(state.final_i[k]), int(state.final_q[k]))
+                if not value_defined[k]:
+                    undefined_slots.add(slot)
             else:
                 store[slot] = decoder_word(u, HELD_SYMBOL, 0, 0)
             if geometry.end_cut(k):
-                new_entries.append({"tag": frame_symbol % 16, "i": int(zo_i[k]), "q": int(zo_q[k])})
-        assert len(new_entries) <= CARRY_ENTRIES
-        self.records[u] = EdgeRecord(window, state.entry, geometry.frame_symbol(geometry.symbols - 1), new_entries)
+                new_entries.append({"tag": frame_symbol % 16, "i": int(zo_i[k]), "q": int(zo_q[k]),
+                                    "defined": defined})
+
+        # A user with more end-cut symbols than entries (a delay spread above 127 chips) leaves no
+        # record, so the next window takes it as a user that was not in this list.
+        if len(new_entries) > CARRY_ENTRIES:
+            self.records[u] = None
+        else:
+            self.records[u] = EdgeRecord(window, state.entry, geometry.frame_symbol(geometry.symbols - 1),
+                                         new_entries)
         return misses

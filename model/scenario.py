@@ -128,7 +128,7 @@ class Scenario:
         for u in range(self.listed(w)):
             spec = self.user(u, w)
             fingers = self.fingers(u, w)
-            geometry = user_geometry(spec.entry, fingers, w)
+            geometry = user_geometry(spec.entry, fingers, w, wide=True)
             first, _, _, estimate_i, estimate_q = self.symbols(u, spec)
             sf = spec.entry.spreading_factor
             start = (WINDOW_CHIPS * w + spec.entry.offset - geometry.dmax) // sf - first

@@ -4,7 +4,7 @@ import numpy as np
 import pytest
 
 import gen_cases
-from pic_model import ADDRESS_ERRORS, ADDRESS_WINDOWS, UserEntry, Weights, rnd, sat
+from pic_model import ADDRESS_ERRORS, ADDRESS_WINDOWS, Finger, UserEntry, Weights, rnd, sat, user_geometry
 from scenario import Path, Scenario, UserSpec, random_users
 
 WEIGHTS = Weights(stage1=120, tanh_shift=11, out_shift=0, z_shift=0, table=list(range(96, 160, 4)))
@@ -249,3 +249,85 @@ def test_one_changed_field_drops_the_record(field, value):
     start_cut = [k for k in range(state.geometry.symbols) if state.geometry.start_cut(k)]
     assert start_cut and moved_outputs[1][2].carry_misses == len(start_cut)
     assert state.carried_out == [] and "sent before" not in state.outcomes
+
+
+def spread_scenario(offset, wide_delays, after, table=(0,) * 16):
+    """User 0 within the spread rule, then above it, then with every finger on one delay. User 1
+    keeps the rules on sample indices that user 0 does not use."""
+    gains = (17 + 9j, 14 + 12j, 19 + 6j, 12 + 13j)
+    delays = [[2, wide_delays[1], 100, 120], wide_delays, [after] * 4]
+    wide = UserSpec(UserEntry(0x05A3C1, 64, 9, offset), 100,
+                    [Path(True, 0, delay, gain) for delay, gain in zip(delays[0], gains)], delays)
+    other = UserSpec(UserEntry(0x0613A9, 64, 41, 14222), 100,
+                     [Path(True, sample, delay, gain) for sample, delay, gain in
+                      zip((1, 2, 3, 1), (30, 70, 110, 45), (29 + 14j, -16 + 31j, 22 - 20j, -25 - 11j))])
+    weights = Weights(stage1=128, tanh_shift=14, out_shift=5, z_shift=6, table=list(table))
+    return Scenario([wide, other], 3, weights, seed=41, noise=4.0)
+
+
+SPREAD_CASES = [(35487, [2, 85, 201, 120], 96, range(559, 571), [567, 568, 569, 570], range(568, 577), [567]),
+                (5898, [2, 84, 216, 120], 75, range(96, 109), [104, 105, 106, 107, 108], range(106, 115),
+                 [104, 105])]
+
+
+@pytest.mark.parametrize("offset, wide_delays, after, wide_symbols, end_cut, after_symbols, lost", SPREAD_CASES)
+def test_user_above_the_spread_rule_leaves_no_record(offset, wide_delays, after, wide_symbols, end_cut,
+                                                     after_symbols, lost):
+    model, outputs = spread_scenario(offset, wide_delays, after).run()
+    results = [output[2] for output in outputs]
+    assert [result.dropped_lists for result in results] == [0, 1, 0]
+
+    state = results[1].users[0]
+    geometry = state.geometry
+    assert state.spread_break and geometry.dmax - geometry.dmin > 127
+    assert [geometry.frame_symbol(k) for k in range(geometry.symbols)] == list(wide_symbols)
+    assert [geometry.frame_symbol(k) for k in range(geometry.symbols) if geometry.end_cut(k)] == end_cut
+    assert "missed" not in state.outcomes
+
+    # the next window finds no record, so its start-cut symbol goes out with its own part alone
+    state = results[2].users[0]
+    geometry = state.geometry
+    assert [geometry.frame_symbol(k) for k in range(geometry.symbols)] == list(after_symbols)
+    assert [k for k in range(geometry.symbols) if geometry.start_cut(k)] == [0]
+    assert state.outcomes == ["missed"] + ["own"] * (geometry.symbols - 2) + ["carried"]
+    assert state.carried_out == []
+    words = [word for word in decoded(outputs[2][4]) if word[0] == 0]
+    assert [symbol for _, symbol, _, _ in words] == list(after_symbols)[:-1]
+    for k, (_, _, value_i, value_q) in enumerate(words):
+        assert (value_i, value_q) == own_part(state, k)
+    assert results[2].carry_misses == 1
+    assert model.apb_read(ADDRESS_ERRORS) == (results[0].carry_misses + 1) | 1 << 16
+
+    # every frame symbol once, and those that window 1 cut and window 2 does not see never
+    sent = sent_symbols(outputs)[0]
+    assert len(set(sent)) == len(sent)
+    assert sorted(set(range(sent[0], sent[-1] + 1)) - set(sent)) == lost
+    assert all(len(set(symbols)) == len(symbols) for symbols in sent_symbols(outputs).values())
+
+
+def test_undefined_parts_of_a_list_above_the_spread_rule():
+    model, outputs = spread_scenario(*SPREAD_CASES[0][:3]).run()
+    results = [output[2] for output in outputs]
+    flagged = [[word >> 16 & 0x1F for word, undefined in zip(result.decoder, result.undefined_words) if undefined]
+               for result in results]
+    assert flagged == [[], [0] * 7, []]
+    assert [result.undefined_samples for result in results] == [set(), {0}, set()]
+    # the other user's record of window 1 serves window 2
+    assert "missed" not in results[2].users[1].outcomes and "completed" in results[2].users[1].outcomes
+
+    # with a stage-2 weight, every user's stage 2 depends on the undefined window energy
+    _, outputs = spread_scenario(*SPREAD_CASES[0][:3], table=[0] * 15 + [64]).run()
+    result = outputs[1][2]
+    users = {word >> 16 & 0x1F for word, undefined in zip(result.decoder, result.undefined_words) if undefined}
+    assert users == {0, 1} and result.undefined_samples == {0, 1, 2, 3}
+    assert not any(outputs[2][2].undefined_words[:8]) and any(outputs[2][2].undefined_words[8:])
+
+
+def test_spread_rule_is_kept_unless_asked():
+    entry = UserEntry(0x05A3C1, 64, 9, 35487)
+    fingers = [Finger(True, 0, delay, 1, 1) for delay in (2, 85, 201, 120)]
+    with pytest.raises(ValueError):
+        user_geometry(entry, fingers, 1)
+    geometry = user_geometry(entry, fingers, 1, wide=True)
+    assert (geometry.b, geometry.o, geometry.symbols) == (559, 223, 12)
+    assert geometry.counts == [6, 6, 6, 6]

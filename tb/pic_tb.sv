@@ -226,9 +226,9 @@ module pic_tb;
   // case files
   logic [48:0] apb_lines [APB_LINES];
   logic [71:0] fe_lines [FE_LINES];
-  logic [64:0] rake_lines [RAKE_LINES];
-  logic [64:0] res_lines [RES_LINES];
-  logic [32:0] dec_lines [DEC_LINES];
+  logic [65:0] rake_lines [RAKE_LINES];
+  logic [68:0] res_lines [RES_LINES];
+  logic [33:0] dec_lines [DEC_LINES];
   logic [31:0] count_lines [16];
 
   int apb_count = 0;
@@ -246,6 +246,7 @@ module pic_tb;
   int second_header = 0;
   int window_line [17];
   logic [7:0] expected_dropped_lists = '0;
+  logic list_breaks [17];
 
   task automatic load_case(input string name);
     string directory;
@@ -339,15 +340,19 @@ module pic_tb;
     headers = 0;
     second_header = rake_count;
     expected_dropped_lists = '0;
+    for (int w = 0; w < 17; w++)
+      list_breaks[w] = 1'b0;
     for (int i = 0; i < rake_count; i++) begin
       if (rake_lines[i][64]) begin
+        if (headers < 17)
+          list_breaks[headers] = rake_lines[i][65];
         headers = headers + 1;
         if (headers == 2)
           second_header = i;
         if (rake_lines[i][3:0] == last_window)
           last_window_users = int'(rake_lines[i][9:4]);
-        // a list with no user breaks the capacity rules and counts as dropped
-        if (rake_lines[i][9:4] == 0)
+        // a list with no user, or one marked for a user that breaks a rule, counts as dropped
+        if (rake_lines[i][9:4] == 0 || rake_lines[i][65])
           expected_dropped_lists = expected_dropped_lists + 1;
       end
     end
@@ -434,7 +439,7 @@ module pic_tb;
   logic [31:0] rake_random = 32'h9e37_79b9;
 
   always @(posedge clk) begin
-    logic [64:0] line;
+    logic [65:0] line;
 
     if (rake_fin_valid && rake_fin_ready) begin
       if (rake_fin_first)
@@ -477,16 +482,28 @@ module pic_tb;
   int res_hold = 0;
   logic [31:0] res_random = 32'h6a09_e667;
 
+  // samples that the case leaves undefined
+  function automatic logic [63:0] residual_mask(input logic [68:0] line);
+    logic [63:0] mask;
+    for (int sample = 0; sample < 4; sample++)
+      mask[16 * sample +: 16] = {16{!line[65 + sample]}};
+    return mask;
+  endfunction
+
   always @(posedge clk) begin
+    logic [63:0] mask;
+
     if (res_restart_done != res_restart_request) begin
       res_index = res_restart_index;
       res_restart_done = res_restart_request;
     end
 
     if (outputs_judged && rake_res_valid && rake_res_ready) begin
+      if (res_index < res_count)
+        mask = residual_mask(res_lines[res_index]);
       if (res_index >= res_count)
         fail($sformatf("residual chip %0d beyond the %0d expected", res_index, res_count));
-      else if ({rake_res_first, rake_res_data} !== res_lines[res_index])
+      else if ({rake_res_first, rake_res_data & mask} !== {res_lines[res_index][64], res_lines[res_index][63:0] & mask})
         fail($sformatf("residual chip %0d (window %0d chip %0d): got first %b data %h, expected first %b data %h",
                        res_index, res_index / 512, res_index % 512, rake_res_first, rake_res_data,
                        res_lines[res_index][64], res_lines[res_index][63:0]));
@@ -516,24 +533,43 @@ module pic_tb;
   longint dec_cycle = 0;
   int completions = 0;
   longint completion_cycle [64];
+  int windows_draining = 0;
+  logic window_open = 1'b0;
+
+  // a line with bit 33 set leaves I and Q undefined
+  function automatic logic decoder_word_matches(input logic last, input logic [31:0] data, input logic [33:0] line);
+    if (line[33])
+      return {last, data[31:16]} === line[32:16];
+    return {last, data} === line[32:0];
+  endfunction
 
   always @(posedge clk) begin
+    string undefined;
+
     dec_cycle = dec_cycle + 1;
     if (dec_restart_done != dec_restart_request) begin
       dec_index = 0;
       completions = 0;
+      windows_draining = 0;
+      window_open = 1'b0;
       dec_restart_done = dec_restart_request;
     end
 
     if (outputs_judged && dec_valid && dec_ready) begin
+      if (!window_open)
+        windows_draining = windows_draining + 1;
+      window_open = !dec_last;
+      undefined = "";
+      if (dec_index < dec_count && dec_lines[dec_index][33])
+        undefined = " (I and Q undefined)";
       if (dec_index >= dec_count)
         fail($sformatf("decoder word %0d beyond the %0d expected", dec_index, dec_count));
-      else if ({dec_last, dec_data} !== dec_lines[dec_index])
-        fail($sformatf("decoder word %0d: got last %b user %0d symbol %0d I %0d Q %0d, expected last %b user %0d symbol %0d I %0d Q %0d",
+      else if (!decoder_word_matches(dec_last, dec_data, dec_lines[dec_index]))
+        fail($sformatf("decoder word %0d: got last %b user %0d symbol %0d I %0d Q %0d, expected last %b user %0d symbol %0d I %0d Q %0d%s",
                        dec_index, dec_last, dec_data[20:16], dec_data[31:21],
                        $signed(dec_data[7:0]), $signed(dec_data[15:8]),
                        dec_lines[dec_index][32], dec_lines[dec_index][20:16], dec_lines[dec_index][31:21],
-                       $signed(dec_lines[dec_index][7:0]), $signed(dec_lines[dec_index][15:8])));
+                       $signed(dec_lines[dec_index][7:0]), $signed(dec_lines[dec_index][15:8]), undefined));
       dec_index = dec_index + 1;
       if (dec_last) begin
         if (completions < 64)
@@ -556,6 +592,24 @@ module pic_tb;
     end else begin
       dec_ready_drive = random_below(dec_random, 100) >= 35;
     end
+  end
+
+  // The dut's assertions flag a list that breaks a rule, so they are off while such a window is
+  // processed: from the first decoder word of the window before it to its own first word.
+  logic assertions_off = 1'b0;
+
+  always @(posedge clk) begin
+    logic wanted;
+
+    wanted = windows_draining < 17 && list_breaks[windows_draining];
+    if (wanted && !assertions_off) begin
+      $assertoff(0, dut);
+      $display("dut assertions off for window %0d at %0.1f ns", windows_draining, $realtime);
+    end else if (!wanted && assertions_off) begin
+      $asserton(0, dut);
+      $display("dut assertions on at %0.1f ns", $realtime);
+    end
+    assertions_off = wanted;
   end
 
   // watchdog
@@ -1698,9 +1752,31 @@ module pic_tb;
     check_case_end(1'b0);
   endtask
 
+  // A second case after the test's own, from a core reset, so that a short case needs no run of its own.
+  task automatic test_next_case(input string name);
+    int none [4] = '{default: 0};
+
+    fe_enable = 1'b0;
+    rake_enable = 1'b0;
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    restart_traffic();
+    $display("then case %s after a core reset", name);
+    load_case(name);
+    set_stream_phases(none, none);
+    repeat (4) @(posedge pclk);
+    #6.3;
+    rst_n = 1'b1;
+    core_released = $realtime;
+    reset_core_shadow();
+    test_case(1'b0, 1'b0);
+  endtask
+
   // main sequence
   string test_name = "workload";
   string default_case;
+  string next_case;
 
   initial begin
     int seed;
@@ -1770,6 +1846,11 @@ module pic_tb;
     endcase
     if (traffic_write_index < apb_count)
       fail($sformatf("test %s left %0d writes of apb.hex unissued", test_name, apb_count - traffic_write_index));
+    if ($value$plusargs("then=%s", next_case)) begin
+      test_next_case(next_case);
+      if (traffic_write_index < apb_count)
+        fail($sformatf("case %s left %0d writes of apb.hex unissued", next_case, apb_count - traffic_write_index));
+    end
     finish_run();
   end
 

@@ -65,7 +65,7 @@ layout. No other ECO script, patch or metal change exists.
 The RTL is frozen at commit 5b0fec2, the last change that a run called for
 (the scheduler's amplitude saturation, run r11). From there on an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Thirteen changes have been made since, in the scheduler, the
+its commit. Fourteen changes have been made since, in the scheduler, the
 combiner, the carry table, the list port, the APB slave and the engine's
 partial-sum register:
 
@@ -84,10 +84,12 @@ partial-sum register:
 | 6812e66 | the D2 combine's saturated word is registered ahead of the symbol store write | run r41's routed top, -0.518 ns on `ss_write_data` (the carry add, the saturation and the store write multiplexer in one period) |
 | 27449b5 | the D2 combine's 17-bit sums are registered ahead of the saturation as well | run r42's placement of 6812e66, -1.65 ns into the new register (the add's operands lie about 1.4 mm apart) |
 | ecdd9bd | each edge record keeps the 50 used bits of the user-table entry that wrote it and is used only for the same entry; the carry add's operand and sum registers take the ungated clock | a user that replaced another at its index took the former user's record (R-17); run r43's sign-off, -0.044 ns on `total_real_d[16]`, which the final-word clock gate clocked 0.57 ns ahead of its operands |
+| 88a5f71 | a user with more end-cut symbols than carry entries leaves no edge record | after a list that broke the delay-spread rule, the next window sent carried parts under wrong frame symbol numbers and withheld symbols (R-20) |
 
 Each was checked by the bench against the model, 9d0e4ad, 17129a3,
-7633884 and ecdd9bd with cases that fail without them (`moving`, `returns`,
-`nouser`, `replace` and the `USER_HI` reads of the `tables` run). 26d5bfa adds one cycle to a
+7633884, ecdd9bd and 88a5f71 with cases that fail without them (`moving`,
+`returns`, `nouser`, `replace`, `spread` and the `USER_HI` reads of the
+`tables` run). 26d5bfa adds one cycle to a
 window, the leading slots of 7633884 add three, 6812e66 and 27449b5 one
 each, and the turnaround stays at 12 cycles. 97ea0f2's multiply was also proved equal to the old
 one for every input by a SAT proof in Yosys (outside the repository's
