@@ -156,6 +156,19 @@ proc sized_up {master} {
   return ""
 }
 
+# a stronger cell of the same function, as sizing would pick it
+proc has_larger_drive {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> function size]} {
+    return 0
+  }
+  foreach cell [get_lib_cells ${function}_*] {
+    if {[regexp "^${function}_(\\d+)\$" [get_name $cell] -> other] && $other > $size} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # loads {pin x y} split in two along the wider spread until no group holds more than group_size
 proc load_groups {loads} {
   if {[llength $loads] <= $::group_size} {
@@ -240,8 +253,13 @@ proc isolate_slow_loads {report prefix} {
     }
     # A buffer in series with a few critical loads on a light net only adds its own delay, and each
     # round stacked one more (run r43's ECO retried: three on one nand3 output, 0.7 ns), so such a
-    # net, and one that a buffer already drives, is left to the sizing repair.
-    if {[llength $moved] == 0 && ($load_cap <= $heavy_load || [regexp {^sg13g2_(buf|inv)_} $master])} {
+    # net, and one that a buffer already drives, is left to the sizing repair. A gate that has no
+    # stronger size still gets one buffer above 50 fF, where a buf_8 beside an o21ai_1 gains 0.2 ns at
+    # the slow corner (run r44's ECO left one at 107 fF and 1.27 ns, the worst path's largest delay).
+    set unsized_load 50e-15
+    set sizable [expr {$master eq "" || [has_larger_drive $master]}]
+    if {[llength $moved] == 0 && ([regexp {^sg13g2_(buf|inv)_} $master]
+        || ($load_cap <= $heavy_load && ($sizable || $load_cap <= $unsized_load)))} {
       puts $report "$name: $loads critical loads ([format %.1f [expr {$load_cap * 1e15}]] fF) left to sizing"
       continue
     }
