@@ -231,3 +231,50 @@ Before the run, 13058f9 passed ``make test`` in a fresh clone with an empty
 (29 of 30, 18 of 20 in control, survivors 6, 93 and 95), the engine
 through global placement and the early checks of both levels. ``make
 update_latency`` at the same RTL gave 3 cycles.
+
+Trials on this run's databases
+------------------------------
+
+Three trials ran afterwards on copies of this run's build folder, with the
+scripts of the commits named. None changes the figures above.
+
+``make flat_timing_eco`` (scripts as at 13058f9) on the ECO'd hierarchy
+that the ECO above left: setup -0.1439 ns at func slow (TNS -0.2674), on
+``u_engine2/prt_data[2]`` to ``sum_real[153]``, 28 ps below the flow's
+figure for the top on the engine model; +0.6499 ns in shift; hold +0.0386
+ns at fast and +0.0792 ns at slow in both modes. It fails at func slow.
+
+The last hold repair of 57882a7 (stage ``6_hold``) on the second repair
+round's database. The extraction confirmed the miss, three hold buffers
+went in, six nets were routed again, and the final report reads:
+
+.. code-block:: text
+
+   rerouted: setup 0.064 ns (total 0.000), hold 0.072 ns slow, -0.004 ns fast
+   repaired, new nets without wire: setup 0.064 ns (total 0.000), hold 0.072 ns slow, 0.032 ns fast
+   setup_slack_func_slow_ns 0.0663      hold_slack_func_fast_ns 0.0315
+   setup_slack_shift_slow_ns 0.6603     hold_slack_shift_fast_ns 0.0315
+
+The miss came from the second round's clock split: the capture register's
+leaf gained a split buffer (``buf_clknet_7_55_0_..._ring_clk_split0``,
+0.22 ns at fast) after that round's hold repair had judged its net without
+wire. The stage took 2,317 s, most of it the router's first passes, beside
+other runs on the same cores.
+
+The kit-update ECO with the slow-edge rule of 184ad9e, from this run's
+frozen database. Six gates without a stronger size got a buffer (among
+them ``_53982_``, an o21ai_1 at 107 fF and 1.27 ns on the worst path). One
+round routed clean and the ECO stopped there:
+
+.. code-block:: text
+
+   frozen start, updated kit: setup -0.160 ns (total -1.194), hold 0.025 ns slow, -0.011 ns fast
+   _53982_/Y: buffer for all 2 loads (107.3 fF)
+   round 1, extracted: setup 0.036 ns (total 0.000), hold 0.079 ns slow, 0.039 ns fast
+   no round 2: the database of round 1 is saved unchanged
+
+Its final report reads +0.0358 ns setup at func slow, +0.5906 ns in shift
+and +0.0385 ns hold at fast, with a clock slew of 136.5 ps at typical, and
+``make flat_timing_eco`` on that hierarchy passed at slow and fast in both
+modes (+0.0358 ns setup, +0.0385 ns hold). Its sign-off was not run,
+because the top's RTL has changed since 13058f9.

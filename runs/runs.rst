@@ -650,3 +650,30 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0 router violations in every round
      - not run
      - frozen start under the update -0.160; rounds 1 and 2 -0.113 and -0.145 after extraction; one gate moved up for port skew
+   * - r44, flat timing of the ECO
+     - ``make flat_timing_eco`` on the ECO'd hierarchy of the row above
+     - flat timing, both modes, slow and fast
+     - -0.1439 func slow (``u_engine2/prt_data[2]`` to ``sum_real[153]``), +0.6499 shift slow
+     - -0.2674
+     - +0.0386 fast, +0.0792 slow
+     - not applicable
+     - not applicable
+     - fails at func slow, 28 ps below the flow's figure on the engine model
+   * - r44, hold stage tried
+     - ``pic_top`` stage ``6_hold`` of 57882a7 on a copy of r44's second repair round
+     - final database and GDS
+     - +0.0663 func slow, +0.6603 shift slow (flow's final report)
+     - 0
+     - +0.0315 fast, +0.0727 slow
+     - 0 router violations
+     - not run
+     - three hold buffers, six nets routed again; the 4 ps miss came from a clock leaf split after the round's hold repair
+   * - r44, ECO retried
+     - ``pic_top`` kit-update ECO on a copy of r44's frozen database, with the ECO scripts of 184ad9e
+     - final database and GDS, flat timing of the ECO'd hierarchy
+     - +0.0358 func slow, +0.5906 shift slow (flow's final report and flat timing)
+     - 0
+     - +0.0385 fast, +0.0791 slow
+     - 0 router violations
+     - not run
+     - one round; a buffer beside six gates without a stronger size (o21ai_1 ``_53982_`` at 107 fF among them); -0.116 before

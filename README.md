@@ -22,41 +22,36 @@ Release 1.0 is tagged `v1.0` (commit a102054, figures from run r34,
 `runs/r34_release_signoff.rst`); it is not signed off, and no later commit
 has been released. The design is not signed off.
 
-The hub RTL was repaired after the last sign-off runs (design review R-16
-to R-19: edge symbols under moving finger delays, stale carries of a
-returning user or of a user that replaced another at its index, lists
-with N = 0 and the torn `USER_HI` read), and the D2 combine's store write
-path was pipelined (commits 6812e66 and 27449b5) and its carry add moved
-to the ungated clock (ecdd9bd), so the top is being laid out again. Run
-r44 (`runs/r44_edge_owner_top.rst`) is the `make signoff` of that RTL
-(13058f9, with the ECO scripts of 77203a9). Both engine configurations
-sign off in it with the figures of runs r37 and r38. The top's routed
-database read -0.829 ns at func slow after extraction, and its two routed
-repair rounds brought the final database to +0.0638 ns setup at func slow
-and +0.660 ns in shift. The top's sign-off gives the same setup and a
-hold miss of 4 ps at the fast corner in both modes, on one register pair
-of the carry table's ring (-0.004014 ns), and every other group passed,
-DRC and LVS included. Flat timing of the frozen hierarchy finds the same
-hold miss and +0.0366 ns setup. The top's kit-update ECO clears the hold
-miss (+0.039 ns at fast) but ends at -0.116 ns setup at func slow on the
-stage-2 sum registers by the flow's final report. Its sign-off, flat
-timing of the ECO'd hierarchy and the hand-off had not run when this was
-written, and have no figures here.
+The hub RTL was repaired after runs r37 and r38, the last in which every
+level signed off: design review R-16 to R-20 (edge symbols under moving
+finger delays, stale carries of a returning user or of one that replaced
+another at its index, lists with N = 0, the torn `USER_HI` read and a user
+that breaks the delay-spread rule), and the D2 combine's store write path
+was pipelined and its carry add moved to the ungated clock (see the RTL
+freeze table). None of these changes touches the engine. Run r44
+(`runs/r44_edge_owner_top.rst`) laid out the top at 13058f9, which has
+every repair but R-20. Both engine configurations sign off in it. The
+frozen top's sign-off fails on a hold miss of 4 ps at the fast corner
+(-0.004014 ns, one register pair of the carry table's ring) with setup
++0.0638 ns, and its kit-update ECO ends at -0.116 ns setup by the flow's
+final report (-0.1439 ns by flat timing of the ECO'd hierarchy). Trials on
+copies of r44's databases met both: the last hold repair of 57882a7 gave
++0.0315 ns hold and +0.0663 ns setup, and the ECO with the slow-edge rule
+of 184ad9e gave +0.0358 ns setup and +0.0385 ns hold, with flat timing of
+its hierarchy passing. Run r45 (`runs/r45_spread_top.rst`) is `make
+signoff` of the top at the current RTL with both. Its engines sign off
+again, and its top was in detailed routing when this was written.
 
 | configuration | run r44 (13058f9) | run r43 (27449b5) | runs r37 and r38 (hub RTL before the repairs) |
 |---|---|---|---|
 | `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` |
 | `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` |
 | `signoff/pic_top.toml` | `SIGNOFF FAIL pic_top: 29 passed; failed: slack` (hold at fast -0.004014 ns func, -0.004015 ns shift, 1 of 22,526 endpoints; and the clone's stale setup row of `signoff/pending`, since replaced) | `SIGNOFF OPEN pic_top: 29 passed; open: slack` (setup -0.044334 ns at func slow) | `SIGNOFF PASS pic_top: 30 passed` |
-| `signoff/pic_top_eco.toml` | not run when this was written; the ECO's final database reads setup -0.116 ns (func slow) and hold +0.039 ns (fast) by the flow | not reached: `make eco LEVEL=pic_top` stopped with DRT-0222 | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
+| `signoff/pic_top_eco.toml` | not run; the ECO's final database reads setup -0.116 ns (func slow) and hold +0.039 ns (fast) by the flow, and flat timing of its hierarchy -0.1439 ns setup | not reached: `make eco LEVEL=pic_top` stopped with DRT-0222 | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
 
-`signoff/pending` lists what is known to fail or is not yet measured: the
-frozen top's hold at the fast corner by run r44's sign-off and by flat
-timing, and the ECO'd top's setup by the flow's final report of its ECO. The ECO's DRT-0222
-is mended (13058f9), and a retry of the ECO on run r43's database with the
-scripts of 77203a9 routed every round and ended at -0.495 ns on that
-database's `total_real_d[16]`, a path that ecdd9bd has since moved to the
-ungated clock (`runs/r43_store_pipeline_top.rst`).
+`signoff/pending` holds no sign-off row, because the top at the current
+RTL has not reached sign-off and the trials above met r44's misses. Its
+`flat_timing` row gives the flat timing measured so far.
 
 The kit-update ECO scripts in `eco/` are the ones that run on the new
 layout. No other ECO script, patch or metal change exists.
@@ -98,26 +93,28 @@ scripts); the bench alone does not see a one-LSB rounding error in it.
 ## Targets and results
 
 The engine's figures come from run r44 and the RTL's from the bench at
-13058f9, on the design as it stands. The top's come from runs r37 (frozen,
-commit 1e26df0) and r38 (its kit-update ECO, commit dab049a), the last
-runs in which every level signed off, on the hub RTL before the repairs of
-R-16 to R-19. Their status column gives the status of the top at 27449b5
-where run r43 measured it, and "not measured" where it did not. The top
-at 13058f9 (run r44) had no sign-off figure when this was written.
+e6a2cc6, on the design as it stands. The top's first figures come from
+runs r37 (frozen, commit 1e26df0) and r38 (its kit-update ECO, commit
+dab049a), the last runs in which every level signed off, on the hub RTL
+before the repairs of R-16 to R-20. The figures of the top at 13058f9 come
+from run r44's sign-off and, for the ECO'd top, from the flow's final
+report and flat timing, since the ECO's sign-off did not run. The status
+column judges the top at 13058f9. The top at the current RTL has no layout
+figure yet.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| window throughput | 18,432 cycles a window | 16,992 cycles between window completions at 32 users, SF 64; `WINDOW_CYCLES` at most 16,993 against the specification's bound of 16,999 (bench at 13058f9) | met on the RTL |
-| stage turnaround | at most 12 cycles | 12 (bench at 13058f9) | met on the RTL |
-| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency` at 13058f9) | met on the RTL |
+| window throughput | 18,432 cycles a window | 16,992 cycles between window completions at 32 users, SF 64; `WINDOW_CYCLES` at most 16,993 against the specification's bound of 16,999 (bench at e6a2cc6) | met on the RTL |
+| stage turnaround | at most 12 cycles | 12 (bench at e6a2cc6) | met on the RTL |
+| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency` at e6a2cc6) | met on the RTL |
 | engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.497 ns (shift), +0.777 ns (func); +0.452 ns and +0.570 ns under the update | met |
 | engine hold, every corner, 50 ps | slack at least 0 | +0.045 ns; +0.049 ns under the update | met |
 | engine start utilization | 54% | 54.1% | met |
 | engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.36 x 914.76 um (1,089,808 um2) | met |
 | engine static IR drop | at most 1.5% (half of 3%) | 0.060%; 0.061% under the update | met |
 | engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Top at 27449b5, run r43's sign-off: -0.0443 ns (func), +0.615 ns (shift), on `total_real_d[16]`. Top at 13058f9, run r44's sign-off: +0.0638 ns (func), +0.6603 ns (shift) | met on 13058f9 (run r44's sign-off); not measured under the update |
-| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update. Top at 27449b5, run r43's sign-off: +0.0525 ns. Top at 13058f9, run r44's sign-off: -0.004014 ns at fast (func; shift -0.004015 ns), on the carry table's `ring_identity[712]` | not met on 13058f9; not measured under the update |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Top at 27449b5, run r43's sign-off: -0.0443 ns (func), +0.615 ns (shift), on `total_real_d[16]`. Top at 13058f9, run r44's sign-off: +0.0638 ns (func), +0.6603 ns (shift); ECO'd by the flow's final report: -0.116 ns (func, `sum_real[153]`) | met on 13058f9 (run r44's sign-off); not met under the update (flow's report, no sign-off) |
+| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update. Top at 27449b5, run r43's sign-off: +0.0525 ns. Top at 13058f9, run r44's sign-off: -0.004014 ns at fast (func; shift -0.004015 ns), on the carry table's `ring_identity[712]`; ECO'd by the flow's final report: +0.039 ns | not met on 13058f9; met under the update by the flow's report (no sign-off) |
 | top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update). Top at 27449b5, run r43's sign-off: 116.5 ps. Top at 13058f9, run r44's sign-off: 128.5 ps | met; not measured under the update on 13058f9 |
 | top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer. Top at 27449b5, run r43's sign-off: 0.399 ns. Top at 13058f9, run r44's sign-off: 0.4976 ns (`dec_data[30]`) | met; not measured under the update on 13058f9 |
 | top slew, capacitance, fanout | within the cells' limits | met; run r43's and run r44's sign-off: electrical group passed | met; not measured under the update on 13058f9 |
@@ -133,7 +130,7 @@ at 13058f9 (run r44) had no sign-off figure when this was written.
 | coverage | 90% lines and branches | top 99.3% lines, 96.7% branches (`make test` at 13058f9); engine 100% and 98.8% | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top (same run); survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
 | scan shift, four-state reset | every chain, no unknown control output | 9 chains (21,770 flops) and 8 engine chains shift exactly; 8 control outputs known after reset (run r44, 13058f9) | met |
-| flat timing, frozen and ECO'd hierarchy | slack at least 0 in every mode and corner | run r44 (13058f9), frozen: setup +0.0366 ns func slow (`u_engine2`'s output paths), +0.7244 ns shift slow; hold -0.0040 ns at fast in both modes, on the carry table's ring pair that sign-off also finds. The ECO'd hierarchy (`make flat_timing_eco`, SPEF extracted under the update) runs in `make signoff` after the top's ECO, which run r44 had not finished when this was written. Before the repairs (r37, frozen): setup +0.0871 ns, hold +0.045 ns | not met on 13058f9 (hold by 4 ps); not measured for the ECO'd hierarchy |
+| flat timing, frozen and ECO'd hierarchy | slack at least 0 in every mode and corner | run r44 (13058f9), frozen: setup +0.0366 ns func slow (`u_engine2`'s output paths), +0.7244 ns shift slow; hold -0.0040 ns at fast in both modes, on the carry table's ring pair that sign-off also finds. ECO'd (`make flat_timing_eco`, SPEF extracted under the update): setup -0.1439 ns func slow (`u_engine2/prt_data[2]` to `sum_real[153]`), +0.6499 ns shift slow; hold +0.0386 ns at fast. Before the repairs (r37, frozen): setup +0.0871 ns, hold +0.045 ns | not met on 13058f9 (frozen hold by 4 ps, ECO'd setup by 0.144 ns) |
 
 ## Layout of the repository
 
