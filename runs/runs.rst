@@ -677,3 +677,21 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0 router violations
      - not run
      - one round; a buffer beside six gates without a stronger size (o21ai_1 ``_53982_`` at 107 fF among them); -0.116 before
+   * - r45
+     - ``pic_engine`` and its kit-update ECO, 57882a7 (frozen build taken over from r44's identical inputs)
+     - sign-off, ``SIGNOFF PASS pic_engine`` and ``SIGNOFF PASS pic_engine_eco``
+     - the figures of r41
+     - 0
+     - +0.045; +0.049 under the update
+     - 0
+     - 0
+     - the same figures as r41
+   * - r45
+     - ``pic_top``, 57882a7 (spread-rule repair, last hold repair stage)
+     - second routed repair round, rerouting when this was written
+     - -0.614 after detailed route and extraction, -0.837 after the first repair round
+     - -7.513; -18.217
+     - -0.029 fast; +0.017 fast
+     - 0 at global route (11 congested gcells)
+     - 0 router violations, 0 antenna violations
+     - 10,799 flops in synthesis; placement -0.336 est., tree -0.373 est., global route -0.997 est.; worst after round 1 on ``new_data[*]`` behind a buf_2 at 521 fF

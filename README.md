@@ -9,9 +9,9 @@ to the secondary RAKE and the final soft symbols to the decoder. It is built
 on IHP SG13G2 (the `ihp-sg13g2` kit) at 138.24 MHz as a top level `pic_top`
 with four copies of the hardened engine `pic_engine` and 20 SRAMs.
 
-![pic_top, routed (run r44)](runs/pic_top_r44_route.png)
+![pic_top, routed (run r45)](runs/pic_top_r45_route.png)
 
-*pic_top from commit 13058f9 after detailed routing (run r44): engines 0
+*pic_top from commit 57882a7 after detailed routing (run r45): engines 0
 to 2 on the west leg, engine 3 mirrored in the southeast corner, the top
 SRAMs under the notch, and the hub logic around the inside corner and up
 the corridor.*
@@ -40,7 +40,10 @@ copies of r44's databases met both: the last hold repair of 57882a7 gave
 of 184ad9e gave +0.0358 ns setup and +0.0385 ns hold, with flat timing of
 its hierarchy passing. Run r45 (`runs/r45_spread_top.rst`) is `make
 signoff` of the top at the current RTL with both. Its engines sign off
-again, and its top was in detailed routing when this was written.
+again. Its top routed clean and read -0.614 ns setup after extraction
+and -0.837 ns after the first repair round, on the carry entries' data
+registers. The second round was rerouting when this was written, so the
+top at the current RTL has no final, sign-off or ECO figure yet.
 
 | configuration | run r44 (13058f9) | run r43 (27449b5) | runs r37 and r38 (hub RTL before the repairs) |
 |---|---|---|---|
@@ -127,7 +130,7 @@ figure yet.
 | ECO: withdrawn cells | 0 at either level | 0 | met before the repairs; not measured on 27449b5 |
 | ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 85 of 61,947 (42 added, 43 resized, 0.137%) | met before the repairs; not measured on 27449b5 |
 | ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met before the repairs; not measured on 27449b5 |
-| coverage | 90% lines and branches | top 99.3% lines, 96.7% branches (`make test` at 13058f9); engine 100% and 98.8% | met |
+| coverage | 90% lines and branches | top 99.4% lines, 97.0% branches (`make test` at e6a2cc6); engine 100% and 98.8% | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top (same run); survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
 | scan shift, four-state reset | every chain, no unknown control output | 9 chains (21,770 flops) and 8 engine chains shift exactly; 8 control outputs known after reset (run r44, 13058f9) | met |
 | flat timing, frozen and ECO'd hierarchy | slack at least 0 in every mode and corner | run r44 (13058f9), frozen: setup +0.0366 ns func slow (`u_engine2`'s output paths), +0.7244 ns shift slow; hold -0.0040 ns at fast in both modes, on the carry table's ring pair that sign-off also finds. ECO'd (`make flat_timing_eco`, SPEF extracted under the update): setup -0.1439 ns func slow (`u_engine2/prt_data[2]` to `sum_real[153]`), +0.6499 ns shift slow; hold +0.0386 ns at fast. Before the repairs (r37, frozen): setup +0.0871 ns, hold +0.045 ns | not met on 13058f9 (frozen hold by 4 ps, ECO'd setup by 0.144 ns) |
