@@ -47,6 +47,10 @@ The top's stages, by their reports:
      - -0.837 (TNS -18.217)
      - +0.017
      - 15 clock nets split, 1,012 nets rerouted
+   * - second repair round, rerouted, extracted
+     - -0.449 (TNS -2.410)
+     - +0.039
+     - worst ``sum_quad[232]``
 
 Detailed routing ran from 15:00 to 17:37 with two antenna rounds. After
 extraction the worst setup paths are the stage-1 carry register
@@ -67,13 +71,13 @@ is the step that meets this one.
 In the second round (from 18:45) the slow-edge and sizing steps took the
 estimate from -0.714 ns (``new_data[81]``) to -0.213 ns (TNS -9.5, worst
 ``sum_quad[129]``), again with the new nets unwired, and six hold buffers
-went in. Its reroute was running when this record was written, so the
-second round's extracted figure, the last hold repair (``6_hold``), the
-final database and every later step of ``make signoff`` have no figure
-here. The run goes on past this record. If the second round ends below
-zero, the ``6_hold`` stage, which repairs hold only, will not meet setup.
-A setup step in that stage, without the clock split that caused r44's
-hold miss, is then the change to make.
+went in. After its reroute and extraction (19:40) the top reads -0.449 ns
+setup (TNS -2.410) on ``sum_quad[232]`` to ``sum_quad[228]``, and +0.039
+ns hold at fast. The last hold repair (``6_hold``) repairs hold only, so
+the frozen top will miss setup. A setup step in that stage, without the
+clock split that caused r44's hold miss, is the change to make. The final
+database and every later step of ``make signoff`` have no figure here, and
+the run goes on past this record.
 
 Commit e55e114 (bench, model, documents and the ECO's slow-edge rule of
 184ad9e) was pulled into the clone at 16:23. It changes no input of a

@@ -688,10 +688,10 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - the same figures as r41
    * - r45
      - ``pic_top``, 57882a7 (spread-rule repair, last hold repair stage)
-     - second routed repair round, rerouting when this was written
-     - -0.614 after detailed route and extraction, -0.837 after the first repair round
-     - -7.513; -18.217
-     - -0.029 fast; +0.017 fast
+     - second routed repair round, extracted; last hold stage running when this was written
+     - -0.614 after detailed route and extraction, -0.837 and -0.449 after the first and second repair rounds
+     - -7.513; -18.217; -2.410
+     - -0.029 fast; +0.017 fast; +0.039 fast
      - 0 at global route (11 congested gcells)
      - 0 router violations, 0 antenna violations
      - 10,799 flops in synthesis; placement -0.336 est., tree -0.373 est., global route -0.997 est.; worst after round 1 on ``new_data[*]`` behind a buf_2 at 521 fF

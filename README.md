@@ -42,8 +42,10 @@ its hierarchy passing. Run r45 (`runs/r45_spread_top.rst`) is `make
 signoff` of the top at the current RTL with both. Its engines sign off
 again. Its top routed clean and read -0.614 ns setup after extraction
 and -0.837 ns after the first repair round, on the carry entries' data
-registers. The second round was rerouting when this was written, so the
-top at the current RTL has no final, sign-off or ECO figure yet.
+registers, and -0.449 ns after the second, on the stage-2 sum registers
+(`sum_quad[232]`). Its last hold stage repairs hold only, so the frozen
+top will miss setup. The top at the current RTL has no final, sign-off or
+ECO figure yet.
 
 | configuration | run r44 (13058f9) | run r43 (27449b5) | runs r37 and r38 (hub RTL before the repairs) |
 |---|---|---|---|
