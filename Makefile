@@ -154,11 +154,12 @@ $(BUILD)/6_repair.odb: $(HASHES)/repair
 	$(call run_stage,6_repair1_extract,env EXTRACT_STAGE=6_repair1 $(OPENROAD) flow/common/extract.tcl)
 	$(call run_stage,6_repair,$(ROUTER) flow/common/repair2.tcl)
 
-# a last hold repair on the second round's extraction, for a level whose config.mk sets ROUTED_STAGE to 6_hold
+# a third routed repair round, on the second one's extraction, for a level whose config.mk sets ROUTED_STAGE
+# to 6_hold
 .PHONY: repair_hold
 repair_hold: $(BUILD)/6_hold.odb
 
-$(HASHES)/hold: $(BUILD)/6_repair.odb $(COMMON) flow/common/extract.tcl flow/common/spef.tcl flow/common/repair_steps.tcl flow/common/repair_hold.tcl $(SDC_FUNC) FORCE
+$(HASHES)/hold: $(BUILD)/6_repair.odb $(COMMON) flow/common/extract.tcl flow/common/spef.tcl flow/common/repair_steps.tcl flow/common/leaf_skew.tcl flow/common/repair_hold.tcl $(SDC_FUNC) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/6_hold.odb: $(HASHES)/hold

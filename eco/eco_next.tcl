@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 source flow/common/repair_steps.tcl
 source flow/common/clock_split.tcl
+source flow/common/leaf_skew.tcl
 source eco/kit_update.tcl
 source eco/eco_round.tcl
 

@@ -1,6 +1,7 @@
 # One repair round of the kit-update ECO on a database whose parasitics were extracted under the update.
 # The engine buses and the SRAM outputs carry the added wire capacitance first: slow edges on failing
-# paths get a buffer beside their driver, then sizing and pin swaps, then hold with the cells that remain.
+# paths get a buffer beside their driver, registers that still capture failing paths a later clock where
+# their hold and launch allow it, then sizing and pin swaps, then hold with the cells that remain.
 # The repair reads the same extraction as sign-off, so the margins cover only the rerouted nets. The
 # fill is taken out first; the cells that differ from the states before (cell_states) are legalized and
 # their nets routed again as stage.
@@ -298,6 +299,7 @@ proc eco_round {report before buffer_prefix stage} {
   buffer_macro_outputs $report
   isolate_slow_loads $report $buffer_prefix
   repair_design -slew_margin $::slew_margin
+  skew_failing_leaves $report
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -sequence "sizeup,swap"
   repair_timing -hold -hold_margin $::eco_hold_margin
   puts $report [slack_line "repaired, new nets without wire"]

@@ -28,7 +28,8 @@ ECO_INPUTS := flow/common/setup.tcl $(TECH_LEF) flow/common/layer_rc.tcl flow/co
   flow/$(LEVEL)/config.mk $(foreach block,$(HARD_BLOCKS),$(foreach dir,build/$(block)_eco,$(dir)/$(block).lef \
   $(dir)/$(block)_slow.lib $(dir)/$(block)_fast.lib))
 
-$(ECO_HASHES)/eco: $(ECO_BUILD)/6_start_slow.spef $(ECO_INPUTS) eco/eco.tcl eco/eco_round.tcl eco/kit_update.tcl flow/common/repair_steps.tcl flow/common/clock_split.tcl FORCE
+$(ECO_HASHES)/eco: $(ECO_BUILD)/6_start_slow.spef $(ECO_INPUTS) eco/eco.tcl eco/eco_round.tcl eco/kit_update.tcl flow/common/repair_steps.tcl flow/common/clock_split.tcl \
+  flow/common/leaf_skew.tcl FORCE
 	$(call hash_inputs)
 
 $(ECO_BUILD)/6_eco.odb: LOGS := $(ECO_BUILD)/logs
@@ -37,7 +38,7 @@ $(ECO_BUILD)/6_eco.odb: $(ECO_HASHES)/eco
 
 # the second and third rounds, each on the previous round's own extraction
 ECO_NEXT_INPUTS := $(ECO_INPUTS) $(KIT_UPDATE_FILES) flow/common/extract.tcl flow/common/spef.tcl eco/eco_next.tcl \
-  eco/eco_round.tcl eco/kit_update.tcl flow/common/repair_steps.tcl flow/common/clock_split.tcl
+  eco/eco_round.tcl eco/kit_update.tcl flow/common/repair_steps.tcl flow/common/clock_split.tcl flow/common/leaf_skew.tcl
 
 $(ECO_HASHES)/eco2: $(ECO_BUILD)/6_eco.odb $(ECO_NEXT_INPUTS) FORCE
 	$(call hash_inputs)
