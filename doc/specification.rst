@@ -594,6 +594,15 @@ starts and ends on a flip-flop clocked straight from the tree's root
 (``scripts/check_skew_buffers.tcl`` lists any port-path register behind a
 delay buffer and fails).
 
+The top's last routed repair round and every ECO round also delay single
+registers that still capture failing paths, by buffers between them and
+their clock leaf, as far as their launch slack and their hold at both
+corners allow. Sizing does not reach the paths from engine 2's partial
+sums into the stage-2 sum array, which cross 1.7 mm of the corridor ahead
+of a 26-bit add. In run r45, 27 such buffers on 8 leaves (5 ahead of
+``sum_quad[232]``) took the top from -0.449 ns to -0.0034 ns after
+extraction. Port-path registers are left out here too.
+
 Clock gates (``pic_clock_gate`` on ``sg13g2_slgcp_1``, test enable from
 ``scan_en``) stop every register group that idles: idle lanes, the tables,
 the stream and the combiner. Every flip-flop is scanned. An engine has 8

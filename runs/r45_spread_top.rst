@@ -72,12 +72,67 @@ In the second round (from 18:45) the slow-edge and sizing steps took the
 estimate from -0.714 ns (``new_data[81]``) to -0.213 ns (TNS -9.5, worst
 ``sum_quad[129]``), again with the new nets unwired, and six hold buffers
 went in. After its reroute and extraction (19:40) the top reads -0.449 ns
-setup (TNS -2.410) on ``sum_quad[232]`` to ``sum_quad[228]``, and +0.039
-ns hold at fast. The last hold repair (``6_hold``) repairs hold only, so
-the frozen top will miss setup. A setup step in that stage, without the
-clock split that caused r44's hold miss, is the change to make. The final
-database and every later step of ``make signoff`` have no figure here, and
-the run goes on past this record.
+setup (TNS -2.410) on ``sum_quad[232]`` to ``sum_quad[227]``, and +0.039
+ns hold at fast. The stage ``6_hold`` of 57882a7 repairs hold only, and
+the session ended while it ran.
+
+Third repair round
+------------------
+
+The failing registers are entries 8 and 5 of the stage-2 quadrature sum
+array, which add engine 2's partial sum to the next entry. The worst path:
+
+.. code-block:: text
+
+   2.593    4.486 ^ u_engine2/prt_data[24] (pic_engine)
+   0.274    4.783 ^ rep_u_engine2_prt_data_24_020206/X (sg13g2_buf_8)
+   0.172    4.971 ^ place19145/X (sg13g2_buf_8)
+   0.191    5.172 ^ rebuffer23273/X (sg13g2_buf_8)    365 fF, 1.2 mm to its loads
+   0.259    5.773 v _47238_/Y (sg13g2_nand2_2)         0.678 ns edge at its input
+   ...      (26-bit ripple add, 29 cells)
+  -0.449   slack (VIOLATED)
+
+The bus from engine 2 crosses 1.7 mm of the corridor, and the adder's carry
+chain takes 4.6 ns. The sum registers have 1.4 to 2.5 ns to spare on the
+paths they launch and 0.3 to 0.45 ns of hold at fast. Three versions of the
+stage were tried on the second round's database in this clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage ``6_hold``
+     - estimate after repair (ns)
+     - final report, func slow (ns)
+   * - repeaters every 500 um on long wires of failing paths (5 buf_8 on 2 nets), then sizing and pin swaps
+     - +0.013
+     - -0.4663 (TNS -2.506); the net took 0.84 ns against 0.79 before
+   * - sizing alone (47 cells upsized), then leaf skew on what sizing left
+     - -0.449 before the sizer's last phase, +0.013 after its 28 pin swaps, so the skew step found no miss
+     - stopped in detailed routing
+   * - leaf skew (27 buf_8 on 8 leaves), then sizing without pin swaps and hold (031301c)
+     - -0.012
+     - -0.0034 (TNS -0.0034, one endpoint)
+
+The swaps are judged on pins that have no extracted wire, so their gain is
+not real, and sizing alone does not move these paths. Commit 031301c moves
+the failing registers of a clock leaf behind buffers where their launch
+slack and their hold at D and RESET_B allow it. The final database reads
+-0.0034 ns setup on ``sum_quad[154]`` (-0.008 ns after the second round,
+so the skew step never saw it), +0.5713 ns in shift, +0.0100 ns hold at
+fast and +0.1062 ns at slow, with a clock slew of 117.2 ps at typical. The
+stage's report:
+
+.. code-block:: text
+
+   skew: clknet_leaf_35_u_core.u_combiner.sum_clk, 1 registers, capture -0.449, launch 1.455, hold 0.842 slow 0.299 fast, 5 buffers
+   skew: clknet_leaf_12_u_core.u_combiner.sum_clk, 4 registers, capture -0.438, launch 1.933, hold 1.085 slow 0.395 fast, 5 buffers
+   skew: clknet_5_0_0_u_core.u_combiner.carry_clk, 1 registers, capture -0.199, launch 5.644, hold 0.785 slow 0.278 fast, 3 buffers
+   leaf skew buffers 27
+   repaired, new nets without wire: setup -0.012 ns (total -0.014), hold 0.107 ns slow, 0.039 ns fast
+
+Every kit-update ECO round runs the same skew step since 031301c. The
+engine's ECO ran again with it (0 skew buffers, the database unchanged by
+its report) and its sign-off was repeated.
 
 Commit e55e114 (bench, model, documents and the ECO's slow-edge rule of
 184ad9e) was pulled into the clone at 16:23. It changes no input of a
