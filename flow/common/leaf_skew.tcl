@@ -10,6 +10,15 @@ set skew_margin 0.05
 set skew_launch_slack 0.5
 set skew_hold_floor 0.02
 
+# A register whose fast-corner hold at a pin is below hold_debt_below, and whose worst hold path into that
+# pin enters through a pin with more than hold_debt_room of setup slack, may go skew_hold_debt below zero:
+# the hold repair that follows can delay that path alone. On a copy of run r45's second ECO round, the
+# sum register behind five skew buffers (0.074 ns of hold at fast, its hold path from the next entry of
+# the sum array) took two more buffers this way, and the round ended at -0.012 ns against -0.134 ns.
+set skew_hold_debt 0.15
+set hold_debt_below 0.2
+set hold_debt_room 1.0
+
 # the worst slack at a pin in one scene, or 1e9 where no path ends there
 proc scene_slack {pin delay scene} {
   set ends [find_timing_paths -to $pin -path_delay $delay -scene $scene]
@@ -45,6 +54,29 @@ proc port_path_registers {} {
   return $registers
 }
 
+# the largest setup slack at an input pin of the worst fast-corner hold path into a pin, the pin left out
+proc hold_path_room {pin} {
+  set ends [find_timing_paths -to $pin -path_delay min -scene fast]
+  if {[llength $ends] == 0} {
+    return 0
+  }
+  set inputs {}
+  foreach point [get_property [lindex $ends 0] points] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] eq "input" && [get_full_name $point_pin] ne [get_full_name $pin]} {
+      lappend inputs $point_pin
+    }
+  }
+  set room 0
+  foreach input $inputs {
+    set slack [get_property $input slack_max]
+    if {$slack ne "" && $slack < 1e9} {
+      set room [expr {max($room, $slack)}]
+    }
+  }
+  return $room
+}
+
 # {setup at slow, {slow hold, fast hold}} of a register at D and RESET_B. The scan data and enable pins are
 # left out: their hold misses go to the hold repair that follows, at no cost in the functional mode.
 proc register_slacks {register} {
@@ -56,7 +88,11 @@ proc register_slacks {register} {
     }
     set setup [expr {min($setup, [scene_slack $input max slow])}]
     foreach scene {slow fast} {
-      dict set hold $scene [expr {min([dict get $hold $scene], [scene_slack $input min $scene])}]
+      set slack [scene_slack $input min $scene]
+      if {$scene eq "fast" && $slack < $::hold_debt_below && [hold_path_room $input] > $::hold_debt_room} {
+        set slack [expr {$slack + $::skew_hold_debt}]
+      }
+      dict set hold $scene [expr {min([dict get $hold $scene], $slack)}]
     }
   }
   return [list $setup $hold]
