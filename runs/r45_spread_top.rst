@@ -3,15 +3,17 @@ Run r45: the top laid out with the spread-rule repair
 
 Commit 88a5f71 makes a user with more end-cut symbols than carry entries
 leave no edge record (design review R-20), which adds one flop to the
-combiner (10,799 in synthesis). Commit 57882a7 adds the top's last hold
-repair (stage ``6_hold``) after the second routed repair round. ``make
-signoff`` of 57882a7 started at 13:56 in a fresh clone, on 15 cores, with
-the engine's frozen build, its ECO and the kit update copied from run
-r44's build folder, whose inputs are the same. The engine's stages were
-not run again.
+combiner (10,799 in synthesis). ``make signoff`` of 57882a7 started at
+13:56 in a fresh clone, on 15 cores, with the engine's frozen build, its
+ECO and the kit update copied from run r44's build folder, whose inputs
+are the same. The engine's stages were not run again. The session that
+started the run ended during the top's last routed repair round. The
+next one changed that round (031301c, see below), ran it again in the
+same clone from the second round's database, and ran the rest of ``make
+signoff`` step by step with the same commands.
 
-Results so far
---------------
+Engine
+------
 
 .. code-block:: text
 
@@ -135,7 +137,89 @@ engine's ECO ran again with it (0 skew buffers, the database unchanged by
 its report) and its sign-off was repeated.
 
 Commit e55e114 (bench, model, documents and the ECO's slow-edge rule of
-184ad9e) was pulled into the clone at 16:23. It changes no input of a
-frozen top stage. The top's ECO will run with 184ad9e's scripts, and the
-engine's ECO will run again inside the top's finish with them. The
-engine's ECO leaves no net to sizing, so its database cannot change.
+184ad9e) was pulled into the clone at 16:23, and 031301c at 22:08, after
+its stage had run from the clone's working copy of the same files.
+
+Sign-off of the frozen top
+--------------------------
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 1185 s
+         fail setup/func/slow_1p08V_125C: -0.003392 ns (at least 0), u_engine2/prt_data[24] to
+         u_core.u_combiner.sum_quad[154]$_DFF_P_/D; 1 of 22616 endpoints miss, by 0.003392 ns in all
+   SIGNOFF FAIL pic_top (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+
+Every other group passed: hold +0.009943 ns at fast, shift setup +0.5713
+ns, clock slew 117.2 ps, port skew 0.3549 ns, IR drop 0.244%, 0 DRC
+markers, LVS, gate-level simulation, 29 of 30 mutants caught, and the
+bench's 16,992 cycles a window. The project's checks passed:
+``check_final`` (channels 22.68 um, pins in order), ``check_skew_buffers``
+(1,469 port-path registers, none behind a skew buffer), update latency 3
+cycles, turnaround 12, four-state reset and scan shift (9 chains, 21,771
+flops). ``make hold_buffers`` counts 2,048 hold buffers (248 scan, 409
+macro, 1,333 logic, 58 mixed).
+
+``make flat_timing`` fails at func slow on the same endpoint, by 0.0295
+ns (TNS -0.0439 ns), and passes the other three mode and corner pairs
+(hold +0.0100 ns at fast, shift setup +0.5714 ns). Flat timing reads the
+engine's netlist where sign-off reads its model, and was 26 ps worse here.
+
+``sum_quad[154]`` read -0.008 ns in the final database of the first
+version of the last round. The skew step of 031301c did not list its
+leaf, so it did not fail when the step ran, and the sizing and hold
+repair after the step left it 3.4 ps short.
+
+Kit-update ECO of the top
+-------------------------
+
+The ECO started from the frozen top at -0.177 ns under the update and
+ran three rounds. Round 1 replaced no withdrawn cell (the flow already
+avoids them), split two clock nets, buffered three macro outputs and six
+slow edges, and put 13 skew buffers on 7 leaves. Rounds 2 and 3 read
+-0.105 and -0.134 ns after extraction, and the final report -0.0862 ns
+(TNS -0.0970 ns). ``make check_eco``: 0 withdrawn cells, 52 of 68,719
+instances changed (48 added, 4 resized, 0.076%), outline, macros and pins
+unchanged. The engine's ECO changed 6 of 27,865 instances (0.022%).
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 891 s
+         fail setup/func/slow_1p08V_125C: -0.086229 ns (at least 0), u_engine2/prt_data[24] to
+         u_core.u_combiner.sum_quad[232]$_DFF_P_/D; 3 of 22616 endpoints miss, by 0.09699 ns in all
+   SIGNOFF FAIL pic_top_eco (not signed off): 30 passed; failed: slack; not applicable: rebuilt, faults, record
+
+Every other group passed, the frozen check among them: hold +0.032442 ns
+at fast, shift setup +0.4760 ns, clock slew 124.6 ps, port skew 0.4459
+ns, IR drop 0.247%, 0 DRC markers and LVS. ``check_skew_buffers`` found no
+port-path register behind a skew buffer. ``make flat_timing_eco`` fails at
+func slow by 0.1130 ns (TNS -0.1505 ns) on the same register and passes
+the other pairs (hold +0.0324 ns at fast). ``make check_ir`` gives 0.304%
+for engine and top together, and 0.307% under the update. ``make
+handoff`` wrote the hand-off views of the ECO'd design.
+
+The second round's worst register is ``sum_quad[232]``, behind five
+skew buffers from the frozen flow, with 0.074 ns of hold left at fast.
+Its worst hold path comes from ``sum_quad[257]`` (the next entry of the
+array) through a gate input that the setup path does not use:
+
+.. code-block:: text
+
+   0.165    1.483 v u_core.u_combiner.sum_quad[257]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   0.043    1.526 ^ _59034_/Y (sg13g2_nand3_1)
+   0.043    1.569 v _59040_/Y (sg13g2_nand2_1)
+            0.071   slack (MET)      frozen top, fast corner
+
+The setup path enters ``_59040_`` through ``_59039_``. A third round on a
+copy of the second round's database, with a skew step that counts 0.15 ns
+more of hold where a register's hold path enters through a pin with more
+than 1.0 ns of setup slack, put two more buffers on that register and
+ended at -0.012 ns (TNS -0.017 ns) after extraction, with +0.010 ns hold
+at fast. That rule is commit 1baf5ba. No layout has been made with it.
+
+Not run
+-------
+
+The top was not laid out again at 1baf5ba. The stage ``6_hold`` keeps its
+name although it now repairs setup too, since the top's ``config.mk``
+names it and every stage's hash reads that file.

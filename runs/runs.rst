@@ -687,11 +687,47 @@ reduced with ImageMagick (``convert PICTURE -resize 600x -colors 32``).
      - 0
      - the same figures as r41
    * - r45
-     - ``pic_top``, 57882a7 (spread-rule repair, last hold repair stage)
-     - second routed repair round, extracted; last hold stage running when this was written
-     - -0.614 after detailed route and extraction, -0.837 and -0.449 after the first and second repair rounds
-     - -7.513; -18.217; -2.410
-     - -0.029 fast; +0.017 fast; +0.039 fast
+     - ``pic_top``, 57882a7 to the second routed repair round, then stage ``6_hold`` of 031301c
+     - sign-off, ``SIGNOFF FAIL pic_top: 29 passed; failed: slack``
+     - -0.003392 func slow (``sum_quad[154]``, sign-off); -0.614 after detailed route, -0.837 and -0.449 after the first and second repair rounds
+     - -0.003392; -7.513; -18.217; -2.410
+     - +0.009943 fast (sign-off); -0.029, +0.017 and +0.039 fast after route and the rounds
      - 0 at global route (11 congested gcells)
-     - 0 router violations, 0 antenna violations
-     - 10,799 flops in synthesis; placement -0.336 est., tree -0.373 est., global route -0.997 est.; worst after round 1 on ``new_data[*]`` behind a buf_2 at 521 fF
+     - 0 (sign-off drc, antenna groups passed)
+     - 10,799 flops; placement -0.336 est., tree -0.373 est., global route -0.997 est.; the last round put 27 skew buffers on 8 clock leaves; IR 0.244%, clock slew 117.2 ps, port skew 0.3549 ns
+   * - r45, last round tried
+     - ``pic_top`` stage ``6_hold`` with long-wire repeaters, then sizing and pin swaps, on the second round's database
+     - final database and GDS
+     - -0.4663 func slow (flow's final report)
+     - -2.506
+     - +0.0389 fast
+     - not applicable
+     - 0 router violations
+     - 5 repeaters on 2 nets; the repeated net took 0.84 ns against 0.79 before; the swaps' estimate (+0.013) was not real
+   * - r45, flat timing
+     - ``make flat_timing`` on the frozen hierarchy of run r45
+     - flat timing, both modes, slow and fast
+     - -0.0295 func slow (``u_engine2/prt_data[24]`` to ``sum_quad[154]``), +0.5714 shift slow
+     - -0.0439
+     - +0.0100 fast
+     - not applicable
+     - not applicable
+     - 26 ps below sign-off's figure, which times the engine by its model
+   * - r45, ECO
+     - ``pic_top`` kit-update ECO of run r45's frozen top, 031301c
+     - sign-off, ``SIGNOFF FAIL pic_top_eco: 30 passed; failed: slack``
+     - -0.086229 func slow (``sum_quad[232]``, sign-off); flat timing of the hierarchy -0.1130
+     - -0.09699
+     - +0.032442 fast
+     - 0 router violations in every round
+     - 0 (sign-off drc)
+     - frozen start under the update -0.177; rounds 1 and 2 -0.105 and -0.134 after extraction; 13 skew buffers in round 1, none after (the worst register's fast hold of 0.074 ns bound it); one register moved up for port skew
+   * - r45, ECO round tried
+     - ECO round 3 of 1baf5ba on a copy of run r45's second ECO round
+     - extracted round, no final database
+     - -0.012 func slow
+     - -0.017
+     - +0.010 fast
+     - not applicable
+     - not run
+     - two more skew buffers on ``sum_quad[232]``, whose hold path the hold repair could delay alone; -0.134 before

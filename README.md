@@ -28,35 +28,34 @@ finger delays, stale carries of a returning user or of one that replaced
 another at its index, lists with N = 0, the torn `USER_HI` read and a user
 that breaks the delay-spread rule), and the D2 combine's store write path
 was pipelined and its carry add moved to the ungated clock (see the RTL
-freeze table). None of these changes touches the engine. Run r44
-(`runs/r44_edge_owner_top.rst`) laid out the top at 13058f9, which has
-every repair but R-20. Both engine configurations sign off in it. The
-frozen top's sign-off fails on a hold miss of 4 ps at the fast corner
-(-0.004014 ns, one register pair of the carry table's ring) with setup
-+0.0638 ns, and its kit-update ECO ends at -0.116 ns setup by the flow's
-final report (-0.1439 ns by flat timing of the ECO'd hierarchy). Trials on
-copies of r44's databases met both: the last hold repair of 57882a7 gave
-+0.0315 ns hold and +0.0663 ns setup, and the ECO with the slow-edge rule
-of 184ad9e gave +0.0358 ns setup and +0.0385 ns hold, with flat timing of
-its hierarchy passing. Run r45 (`runs/r45_spread_top.rst`) is `make
-signoff` of the top at the current RTL with both. Its engines sign off
-again. Its top routed clean and read -0.614 ns setup after extraction
-and -0.837 ns after the first repair round, on the carry entries' data
-registers, and -0.449 ns after the second, on the stage-2 sum registers
-(`sum_quad[232]`). Its last hold stage repairs hold only, so the frozen
-top will miss setup. The top at the current RTL has no final, sign-off or
-ECO figure yet.
+freeze table). None of these changes touches the engine.
 
-| configuration | run r44 (13058f9) | run r43 (27449b5) | runs r37 and r38 (hub RTL before the repairs) |
+Run r45 (`runs/r45_spread_top.rst`) is `make signoff` of the current RTL
+(88a5f71), with the top's last routed repair round and the ECO rounds of
+031301c. Both engine configurations sign off. The frozen top fails on one
+setup endpoint by 3.4 ps (`sum_quad[154]`, from engine 2's partial sums)
+and passes every other check, and flat timing of the frozen hierarchy
+reads -0.0295 ns there. The ECO'd top fails setup by 0.086 ns on three
+endpoints of the same register group (`sum_quad[232]`), and flat timing of
+its hierarchy by 0.113 ns. Every other check passes at both levels and in
+the ECO. These paths cross 1.7 mm of the corridor ahead of a 26-bit ripple
+add, and sizing does not move them. The last repair round and the ECO
+rounds therefore delay the capturing registers' clocks as far as their
+hold allows (031301c), which took the frozen top from -0.449 ns to -0.0034
+ns. On a copy of the ECO's second round, letting that skew go below the
+hold bound where the register's hold path can be delayed alone took the
+round to -0.012 ns (commit 1baf5ba, not yet laid out).
+
+| configuration | run r45 (88a5f71, flow 031301c) | run r44 (13058f9) | runs r37 and r38 (hub RTL before the repairs) |
 |---|---|---|---|
 | `signoff/pic_engine.toml` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` | `SIGNOFF PASS pic_engine: 29 passed` |
 | `signoff/pic_engine_eco.toml` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` | `SIGNOFF PASS pic_engine_eco: 30 passed` |
-| `signoff/pic_top.toml` | `SIGNOFF FAIL pic_top: 29 passed; failed: slack` (hold at fast -0.004014 ns func, -0.004015 ns shift, 1 of 22,526 endpoints; and the clone's stale setup row of `signoff/pending`, since replaced) | `SIGNOFF OPEN pic_top: 29 passed; open: slack` (setup -0.044334 ns at func slow) | `SIGNOFF PASS pic_top: 30 passed` |
-| `signoff/pic_top_eco.toml` | not run; the ECO's final database reads setup -0.116 ns (func slow) and hold +0.039 ns (fast) by the flow, and flat timing of its hierarchy -0.1439 ns setup | not reached: `make eco LEVEL=pic_top` stopped with DRT-0222 | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
+| `signoff/pic_top.toml` | `SIGNOFF FAIL pic_top: 29 passed; failed: slack` (setup -0.003392 ns at func slow, 1 of 22,616 endpoints) | `SIGNOFF FAIL pic_top: 29 passed; failed: slack` (hold -0.004014 ns at fast) | `SIGNOFF PASS pic_top: 30 passed` |
+| `signoff/pic_top_eco.toml` | `SIGNOFF FAIL pic_top_eco: 30 passed; failed: slack` (setup -0.086229 ns at func slow, 3 of 22,616 endpoints) | not run; flow's final report -0.116 ns setup | `SIGNOFF PASS pic_top_eco: 32 passed` (with `--release` at f715f8b) |
 
-`signoff/pending` holds no sign-off row, because the top at the current
-RTL has not reached sign-off and the trials above met r44's misses. Its
-`flat_timing` row gives the flat timing measured so far.
+`signoff/pending` lists the misses of run r45 with their figures and
+causes: the frozen and the ECO'd top's setup and the flat timing of both
+hierarchies. The design is not signed off.
 
 The kit-update ECO scripts in `eco/` are the ones that run on the new
 layout. No other ECO script, patch or metal change exists.
@@ -97,45 +96,41 @@ scripts); the bench alone does not see a one-LSB rounding error in it.
 
 ## Targets and results
 
-The engine's figures come from run r44 and the RTL's from the bench at
-e6a2cc6, on the design as it stands. The top's first figures come from
-runs r37 (frozen, commit 1e26df0) and r38 (its kit-update ECO, commit
-dab049a), the last runs in which every level signed off, on the hub RTL
-before the repairs of R-16 to R-20. The figures of the top at 13058f9 come
-from run r44's sign-off and, for the ECO'd top, from the flow's final
-report and flat timing, since the ECO's sign-off did not run. The status
-column judges the top at 13058f9. The top at the current RTL has no layout
-figure yet.
+The figures come from run r45 (RTL 88a5f71, flow 031301c): the sign-off
+of each level and of its kit-update ECO, the project's own checks, and the
+bench inside the top's sign-off. The engine's figures are those of its
+frozen build, whose inputs are unchanged since run r41. Figures of the
+top before the repairs (runs r37 and r38) stand where run r45 has none.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| window throughput | 18,432 cycles a window | 16,992 cycles between window completions at 32 users, SF 64; `WINDOW_CYCLES` at most 16,993 against the specification's bound of 16,999 (bench at e6a2cc6) | met on the RTL |
-| stage turnaround | at most 12 cycles | 12 (bench at e6a2cc6) | met on the RTL |
-| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency` at e6a2cc6) | met on the RTL |
+| window throughput | 18,432 cycles a window | 16,992 cycles between window completions at 32 users, SF 64 (sign-off's bench); `WINDOW_CYCLES` at most 16,993 against the specification's bound of 16,999 (bench at e6a2cc6) | met on the RTL |
+| stage turnaround | at most 12 cycles | 12 (sign-off's bench, and `make check_latency`) | met on the RTL |
+| residual update, read to write-back | at most 4 cycles | 3 in every engine and pass, also next to a stream access (`make update_latency`) | met on the RTL |
 | engine setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.497 ns (shift), +0.777 ns (func); +0.452 ns and +0.570 ns under the update | met |
 | engine hold, every corner, 50 ps | slack at least 0 | +0.045 ns; +0.049 ns under the update | met |
 | engine start utilization | 54% | 54.1% | met |
 | engine outline | at most 1,094,800 um2, 1:1.3 | 1,191.36 x 914.76 um (1,089,808 um2) | met |
 | engine static IR drop | at most 1.5% (half of 3%) | 0.060%; 0.061% under the update | met |
 | engine DRC, LVS, antennas | clean | 0, pass, 0 | met |
-| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | +0.0872 ns (func), +0.795 ns (shift); +0.0058 ns (func), +0.749 ns (shift) under the update. Top at 27449b5, run r43's sign-off: -0.0443 ns (func), +0.615 ns (shift), on `total_real_d[16]`. Top at 13058f9, run r44's sign-off: +0.0638 ns (func), +0.6603 ns (shift); ECO'd by the flow's final report: -0.116 ns (func, `sum_real[153]`) | met on 13058f9 (run r44's sign-off); not met under the update (flow's report, no sign-off) |
-| top hold, every corner, 50 ps | slack at least 0 | +0.0543 ns; +0.0410 ns under the update. Top at 27449b5, run r43's sign-off: +0.0525 ns. Top at 13058f9, run r44's sign-off: -0.004014 ns at fast (func; shift -0.004015 ns), on the carry table's `ring_identity[712]`; ECO'd by the flow's final report: +0.039 ns | not met on 13058f9; met under the update by the flow's report (no sign-off) |
-| top clock slew at the registers | at most 150 ps at typical | 117.2 ps; r39: 154.1 ps (165.1 ps under the update); r40: clocks group passed, 110.6 ps by the flow's report (109.3 ps by sign-off under the update). Top at 27449b5, run r43's sign-off: 116.5 ps. Top at 13058f9, run r44's sign-off: 128.5 ps | met; not measured under the update on 13058f9 |
-| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3725 ns; 0.4066 ns under the update; no port-path register behind a skew buffer. Top at 27449b5, run r43's sign-off: 0.399 ns. Top at 13058f9, run r44's sign-off: 0.4976 ns (`dec_data[30]`) | met; not measured under the update on 13058f9 |
-| top slew, capacitance, fanout | within the cells' limits | met; run r43's and run r44's sign-off: electrical group passed | met; not measured under the update on 13058f9 |
-| top routing, antennas, DRC | clean | 0 router violations, 0 antenna violations, 0 DRC markers; run r43's and run r44's sign-off: 0 router violations, antenna and drc groups passed (0 markers) | met; not measured under the update on 13058f9 |
-| top LVS | clean | pass (13 of 13 items); run r43's and run r44's sign-off: pass (13 of 13) | met; not measured under the update on 13058f9 |
-| top static IR drop | at most 1.5% | 0.239%; 0.242% under the update; run r43's sign-off: 0.249%; run r44's sign-off: 0.247% | met; not measured under the update on 13058f9 |
-| top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2); run r43: the same | met |
-| channels between engines | at most 25 um | 22.68 um (engines 0 to 2) | met before the repairs; not measured on 27449b5 |
-| flow against sign-off | within 30 ps at every mode and corner | the flow's report of each mode and corner equals sign-off's to 0.1 ps (top +0.0871 and +0.0543 ns, ECO'd top +0.0058 ns). Its own summary, timed with `scan_en` and `test_mode` free, read `dec_ready` 0.36 ns worse, because it picked the port budgets' reference register before reading the parasitics; since a2db1bb it reads them first (run r40: +0.020 against +0.0219 ns) | met before the repairs; not measured on 27449b5 |
-| ECO: withdrawn cells | 0 at either level | 0 | met before the repairs; not measured on 27449b5 |
-| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 85 of 61,947 (42 added, 43 resized, 0.137%) | met before the repairs; not measured on 27449b5 |
-| ECO: outline, macros, pins | unchanged | unchanged (`check_eco` and sign-off's frozen check) | met before the repairs; not measured on 27449b5 |
+| top setup, slow, 5% OCV, 0.22 ns | slack at least 0 | -0.003392 ns (func, 1 of 22,616 endpoints, `sum_quad[154]`), +0.5713 ns (shift); under the update -0.086229 ns (func, 3 endpoints, `sum_quad[232]`), +0.4760 ns (shift) | not met (frozen by 3.4 ps, ECO'd by 0.086 ns) |
+| top hold, every corner, 50 ps | slack at least 0 | +0.009943 ns at fast; +0.032442 ns under the update | met |
+| top clock slew at the registers | at most 150 ps at typical | 117.2 ps; 124.6 ps under the update | met |
+| top port skew, registers on port paths | within 0.5 ns of the mean (with macros) | 0.3549 ns, no port-path register behind a skew buffer; 0.4459 ns under the update | met |
+| top slew, capacitance, fanout | within the cells' limits | electrical group passed; under the update the same | met |
+| top routing, antennas, DRC | clean | 0 router violations, antenna and drc groups passed (0 markers); the same under the update | met |
+| top LVS | clean | pass (13 of 13 items); under the update the same | met |
+| top static IR drop | at most 1.5% | 0.244%; 0.247% under the update (engine and top together 0.304%, 0.307% under the update, `make check_ir`) | met |
+| top outline | at most 9,514,100 um2 | 3,073.14 um notched square (9,444,189 um2) | met |
+| channels between engines | at most 25 um | 22.68 um (engines 0 to 2, `make check_final`) | met |
+| flow against sign-off | within 30 ps at every mode and corner | the flow's final report equals sign-off's to 0.1 ps: frozen top -0.0034 and +0.0100 ns against -0.003392 and +0.009943 ns; ECO'd top -0.0862 ns against -0.086229 ns | met |
+| ECO: withdrawn cells | 0 at either level | 0 at both levels (`make check_eco`) | met |
+| ECO: instances changed | at most 10% a level | engine 6 of 27,865 added (0.022%), top 52 of 68,719 (48 added, 4 resized, 0.076%) | met |
+| ECO: outline, macros, pins | unchanged | unchanged at both levels (`make check_eco`) | met |
 | coverage | 90% lines and branches | top 99.4% lines, 97.0% branches (`make test` at e6a2cc6); engine 100% and 98.8% | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top (same run); survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
-| scan shift, four-state reset | every chain, no unknown control output | 9 chains (21,770 flops) and 8 engine chains shift exactly; 8 control outputs known after reset (run r44, 13058f9) | met |
-| flat timing, frozen and ECO'd hierarchy | slack at least 0 in every mode and corner | run r44 (13058f9), frozen: setup +0.0366 ns func slow (`u_engine2`'s output paths), +0.7244 ns shift slow; hold -0.0040 ns at fast in both modes, on the carry table's ring pair that sign-off also finds. ECO'd (`make flat_timing_eco`, SPEF extracted under the update): setup -0.1439 ns func slow (`u_engine2/prt_data[2]` to `sum_real[153]`), +0.6499 ns shift slow; hold +0.0386 ns at fast. Before the repairs (r37, frozen): setup +0.0871 ns, hold +0.045 ns | not met on 13058f9 (frozen hold by 4 ps, ECO'd setup by 0.144 ns) |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 caught at the top; survivors 6, 93 and 95, each argued unobservable at the ports in the design review | met |
+| scan shift, four-state reset | every chain, no unknown control output | 9 chains (21,771 flops) and 8 engine chains (2,743 flops) shift exactly; 8 control outputs of the top and 3 of the engine known after reset | met |
+| flat timing, frozen and ECO'd hierarchy | slack at least 0 in every mode and corner | frozen (`make flat_timing`): setup -0.0295 ns func slow (`u_engine2/prt_data[24]` to `sum_quad[154]`, TNS -0.0439 ns), +0.5714 ns shift slow; hold +0.0100 ns at fast. ECO'd (`make flat_timing_eco`, SPEF extracted under the update): setup -0.1130 ns func slow (to `sum_quad[232]`, TNS -0.1505 ns), +0.4759 ns shift slow; hold +0.0324 ns at fast | not met (frozen by 0.030 ns, ECO'd by 0.113 ns) |
 
 ## Layout of the repository
 
